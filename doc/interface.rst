@@ -118,6 +118,17 @@ Ports
      - clk_scan
      - scan chain outputs
 
+Clocks at the pins
+------------------
+
+Every rising edge of ``clk_cfg`` falls on a rising edge of ``clk_core``,
+within 50 ps either way at the block's pins. The constraints add these 50 ps
+to the uncertainty of every path between the two clocks, in both directions,
+so the SoC's clock controller must hold the two pins to this skew.
+
+Resets are asynchronous. The shortest pulse is 4 cycles of the domain's own
+clock (32 ns on ``rst_core_n``, 67 ns on ``rst_cfg_n``).
+
 Pixel stream
 ------------
 
