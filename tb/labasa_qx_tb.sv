@@ -1,0 +1,499 @@
+// Self-checking top-level bench of labasa_qx against the reference model's cases.
+`timescale 1ns/1ps
+
+module labasa_qx_tb;
+
+  // CLOCKS
+  real period_ns;
+  reg clk_core;
+  reg clk_cfg;
+  reg rst_core_n;
+  reg rst_cfg_n;
+
+  // PIXEL STREAM
+  reg         s_pix_tvalid;
+  wire        s_pix_tready;
+  reg  [31:0] s_pix_tdata;
+  reg         s_pix_tlast;
+  reg         s_pix_tuser;
+
+  // QUAD STREAM
+  wire        m_quad_tvalid;
+  reg         m_quad_tready;
+  wire [63:0] m_quad_tdata;
+  wire        m_quad_tlast;
+  wire        m_quad_tuser;
+
+  // AXI4-LITE
+  reg  [11:0] s_axil_awaddr;
+  reg         s_axil_awvalid;
+  wire        s_axil_awready;
+  reg  [31:0] s_axil_wdata;
+  reg  [3:0]  s_axil_wstrb;
+  reg         s_axil_wvalid;
+  wire        s_axil_wready;
+  wire [1:0]  s_axil_bresp;
+  wire        s_axil_bvalid;
+  reg         s_axil_bready;
+  reg  [11:0] s_axil_araddr;
+  reg         s_axil_arvalid;
+  wire        s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0]  s_axil_rresp;
+  wire        s_axil_rvalid;
+  reg         s_axil_rready;
+  wire        irq;
+
+  // SCAN
+  reg        scan_en;
+  reg        scan_mode;
+  reg  [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  labasa_qx dut (
+    .clk_core(clk_core),
+    .clk_cfg(clk_cfg),
+    .rst_core_n(rst_core_n),
+    .rst_cfg_n(rst_cfg_n),
+    .s_pix_tvalid(s_pix_tvalid),
+    .s_pix_tready(s_pix_tready),
+    .s_pix_tdata(s_pix_tdata),
+    .s_pix_tlast(s_pix_tlast),
+    .s_pix_tuser(s_pix_tuser),
+    .m_quad_tvalid(m_quad_tvalid),
+    .m_quad_tready(m_quad_tready),
+    .m_quad_tdata(m_quad_tdata),
+    .m_quad_tlast(m_quad_tlast),
+    .m_quad_tuser(m_quad_tuser),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // REGISTER MAP
+  localparam [11:0] REG_ID            = 12'h000;
+  localparam [11:0] REG_CTRL          = 12'h004;
+  localparam [11:0] REG_FRAME_SIZE    = 12'h008;
+  localparam [11:0] REG_THRESHOLD     = 12'h00C;
+  localparam [11:0] REG_FIT           = 12'h010;
+  localparam [11:0] REG_IRQ_STATUS    = 12'h014;
+  localparam [11:0] REG_IRQ_ENABLE    = 12'h018;
+  localparam [11:0] REG_STATUS        = 12'h01C;
+  localparam [11:0] REG_FRAME_COUNT   = 12'h020;
+  localparam [11:0] REG_FRAME_CYCLES  = 12'h024;
+  localparam [11:0] REG_QUADS         = 12'h028;
+  localparam [11:0] REG_DROPPED_BEATS = 12'h050;
+  localparam [63:0] ABORT_BEAT        = 64'h0000_0000_0001_0000;
+
+  // CASE DATA
+  localparam integer MAX_BEATS  = 90000;
+  localparam integer MAX_EXPECT = 4096;
+  localparam integer NUM_COUNTS = 10;
+  reg [31:0] config_mem [0:7];
+  reg [31:0] beat_mem [0:MAX_BEATS-1];
+  reg [65:0] expect_mem [0:MAX_EXPECT-1];
+  reg [31:0] count_mem [0:NUM_COUNTS*8-1];
+
+  string test_name;
+  string case_dir;
+  integer errors;
+  integer seed;
+  integer in_gap_pct;
+  integer out_stall_pct;
+  integer frame_width;
+  integer frame_height;
+  integer frame_total;
+  integer beat_next;
+  integer expect_next;
+  integer expect_total;
+  integer eof_seen;
+  integer beats_accepted;
+  longint cycle;
+  longint frame_first_cycle;
+  longint last_frame_cycles;
+  reg frame_open;
+  reg expect_abort;
+  reg check_enable;
+
+  // WATCHDOG
+  longint watchdog_limit;
+
+  initial begin
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    period_ns = 8.333;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.333;
+  end
+
+  // clk_cfg is clk_core divided by two, both edges from the same time step
+  always #(period_ns / 2.0) clk_core = ~clk_core;
+  always #(period_ns) clk_cfg = ~clk_cfg;
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_limit) begin
+      $display("BENCH FAIL watchdog at cycle %0d in test %s", cycle, test_name);
+      $finish;
+    end
+  end
+
+  // OUTPUT MONITOR
+  always @(posedge clk_core) begin
+    if (m_quad_tready === 1'b1 && m_quad_tvalid === 1'b1 && rst_core_n === 1'b1) begin
+      if (expect_abort) begin
+        if (m_quad_tuser !== 1'b1 || m_quad_tlast !== 1'b1 || m_quad_tdata !== ABORT_BEAT) begin
+          $display("ERROR first beat after reset is %b %b %h, expected the aborted end-of-frame beat",
+                   m_quad_tuser, m_quad_tlast, m_quad_tdata);
+          errors = errors + 1;
+        end
+        expect_abort <= 1'b0;
+      end else if (check_enable) begin
+        if (expect_next >= expect_total) begin
+          $display("ERROR unexpected beat %b %b %h", m_quad_tuser, m_quad_tlast, m_quad_tdata);
+          errors = errors + 1;
+        end else if ({m_quad_tuser, m_quad_tlast, m_quad_tdata} !== expect_mem[expect_next]) begin
+          $display("ERROR beat %0d is %b %b %h, expected %b %b %h", expect_next,
+                   m_quad_tuser, m_quad_tlast, m_quad_tdata,
+                   expect_mem[expect_next][65], expect_mem[expect_next][64], expect_mem[expect_next][63:0]);
+          errors = errors + 1;
+        end
+        expect_next <= expect_next + 1;
+      end
+      if (m_quad_tuser === 1'b1) begin
+        eof_seen <= eof_seen + 1;
+        if (frame_open) begin
+          last_frame_cycles <= cycle - frame_first_cycle;
+          frame_open <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (s_pix_tvalid === 1'b1 && s_pix_tready === 1'b1) begin
+      beats_accepted <= beats_accepted + 1;
+      if (s_pix_tuser === 1'b1 && !frame_open) begin
+        frame_first_cycle <= cycle;
+        frame_open <= 1'b1;
+      end
+    end
+  end
+
+  // quad stream back-pressure
+  always @(posedge clk_core) begin
+    if (out_stall_pct == 0)
+      m_quad_tready <= 1'b1;
+    else
+      m_quad_tready <= (($urandom % 100) >= out_stall_pct);
+  end
+
+  // AXI4-LITE TASKS
+  task automatic axil_write(input [11:0] addr, input [31:0] data, input [3:0] strb);
+    integer guard;
+    begin
+      @(posedge clk_cfg);
+      s_axil_awaddr <= addr;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wdata <= data;
+      s_axil_wstrb <= strb;
+      s_axil_wvalid <= 1'b1;
+      s_axil_bready <= 1'b1;
+      guard = 0;
+      while (s_axil_awvalid || s_axil_wvalid) begin
+        @(posedge clk_cfg);
+        if (s_axil_awready)
+          s_axil_awvalid <= 1'b0;
+        if (s_axil_wready)
+          s_axil_wvalid <= 1'b0;
+        guard = guard + 1;
+        if (guard > 100) begin
+          $display("ERROR AXI4-Lite write to %h not accepted", addr);
+          errors = errors + 1;
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+        end
+        #0;
+      end
+      guard = 0;
+      while (!(s_axil_bvalid === 1'b1) && guard < 100) begin
+        @(posedge clk_cfg);
+        guard = guard + 1;
+      end
+      if (guard >= 100) begin
+        $display("ERROR AXI4-Lite write response to %h missing", addr);
+        errors = errors + 1;
+      end else if (s_axil_bresp !== 2'b00) begin
+        $display("ERROR AXI4-Lite write response %b", s_axil_bresp);
+        errors = errors + 1;
+      end
+      @(posedge clk_cfg);
+      s_axil_bready <= 1'b0;
+    end
+  endtask
+
+  task automatic axil_read(input [11:0] addr, output [31:0] data);
+    integer guard;
+    begin
+      @(posedge clk_cfg);
+      s_axil_araddr <= addr;
+      s_axil_arvalid <= 1'b1;
+      s_axil_rready <= 1'b1;
+      guard = 0;
+      do begin
+        @(posedge clk_cfg);
+        guard = guard + 1;
+      end while (!(s_axil_arready === 1'b1) && guard < 100);
+      s_axil_arvalid <= 1'b0;
+      while (!(s_axil_rvalid === 1'b1) && guard < 200) begin
+        @(posedge clk_cfg);
+        guard = guard + 1;
+      end
+      if (guard >= 200) begin
+        $display("ERROR AXI4-Lite read of %h not answered", addr);
+        errors = errors + 1;
+        data = 32'hxxxxxxxx;
+      end else begin
+        data = s_axil_rdata;
+        if (s_axil_rresp !== 2'b00) begin
+          $display("ERROR AXI4-Lite read response %b", s_axil_rresp);
+          errors = errors + 1;
+        end
+      end
+      @(posedge clk_cfg);
+      s_axil_rready <= 1'b0;
+    end
+  endtask
+
+  task automatic expect_reg(input [11:0] addr, input [31:0] value, input string what);
+    reg [31:0] data;
+    begin
+      axil_read(addr, data);
+      if (data !== value) begin
+        $display("ERROR %s (register %h) reads %h, expected %h", what, addr, data, value);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // PIXEL STREAM TASKS
+  task automatic send_beat(input [31:0] data, input last, input user);
+    begin
+      while (in_gap_pct != 0 && ($urandom % 100) < in_gap_pct)
+        @(posedge clk_core);
+      s_pix_tdata <= data;
+      s_pix_tlast <= last;
+      s_pix_tuser <= user;
+      s_pix_tvalid <= 1'b1;
+      do
+        @(posedge clk_core);
+      while (s_pix_tready !== 1'b1);
+      s_pix_tvalid <= 1'b0;
+      s_pix_tlast <= 1'b0;
+      s_pix_tuser <= 1'b0;
+    end
+  endtask
+
+  task automatic send_frame;
+    integer beats_per_row;
+    integer row;
+    integer col;
+    begin
+      beats_per_row = frame_width / 4;
+      for (row = 0; row < frame_height; row = row + 1) begin
+        for (col = 0; col < beats_per_row; col = col + 1) begin
+          send_beat(beat_mem[beat_next], col == beats_per_row - 1, row == 0 && col == 0);
+          beat_next = beat_next + 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_eof(input integer count);
+    integer guard;
+    begin
+      guard = 0;
+      while (eof_seen < count) begin
+        @(posedge clk_core);
+      end
+      repeat (2) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic check_counts(input integer frame);
+    integer k;
+    reg [31:0] data;
+    begin
+      for (k = 0; k < NUM_COUNTS; k = k + 1) begin
+        axil_read(REG_QUADS + 4 * k, data);
+        if (data !== count_mem[frame * NUM_COUNTS + k]) begin
+          $display("ERROR frame %0d counter %h reads %0d, expected %0d", frame, REG_QUADS + 4 * k,
+                   data, count_mem[frame * NUM_COUNTS + k]);
+          errors = errors + 1;
+        end
+      end
+    end
+  endtask
+
+  // RESET AND SET-UP
+  task automatic apply_reset;
+    begin
+      rst_core_n = 1'b0;
+      rst_cfg_n = 1'b0;
+      s_pix_tvalid = 1'b0;
+      s_pix_tdata = 32'h0;
+      s_pix_tlast = 1'b0;
+      s_pix_tuser = 1'b0;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_rready = 1'b0;
+      s_axil_awaddr = 12'h0;
+      s_axil_araddr = 12'h0;
+      s_axil_wdata = 32'h0;
+      s_axil_wstrb = 4'h0;
+      scan_en = 1'b0;
+      scan_mode = 1'b0;
+      scan_in = 8'h0;
+      expect_abort = 1'b1;
+      repeat (8) @(posedge clk_cfg);
+      rst_core_n = 1'b1;
+      rst_cfg_n = 1'b1;
+      repeat (4) @(posedge clk_cfg);
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string path;
+    begin
+      case_dir = {"tests/cases/", name};
+      path = {case_dir, "/config.hex"};
+      $readmemh(path, config_mem);
+      path = {case_dir, "/beats.hex"};
+      $readmemh(path, beat_mem);
+      path = {case_dir, "/counts.hex"};
+      $readmemh(path, count_mem);
+      for (int k = 0; k < MAX_EXPECT; k = k + 1)
+        expect_mem[k] = 66'h3_ffff_ffff_ffff_ffff;
+      path = {case_dir, "/expect.hex"};
+      $readmemh(path, expect_mem);
+      expect_total = 0;
+      while (expect_total < MAX_EXPECT && expect_mem[expect_total] !== 66'h3_ffff_ffff_ffff_ffff)
+        expect_total = expect_total + 1;
+      frame_width = config_mem[0];
+      frame_height = config_mem[1];
+      frame_total = config_mem[4];
+      beat_next = 0;
+      expect_next = 0;
+    end
+  endtask
+
+  task automatic configure;
+    begin
+      axil_write(REG_FRAME_SIZE, {7'd0, config_mem[1][8:0], 6'd0, config_mem[0][9:0]}, 4'hF);
+      axil_write(REG_THRESHOLD, config_mem[2], 4'hF);
+      axil_write(REG_FIT, config_mem[3], 4'hF);
+      axil_write(REG_IRQ_ENABLE, 32'h3, 4'hF);
+      axil_write(REG_CTRL, 32'h1, 4'hF);
+    end
+  endtask
+
+  // run every frame of the loaded case and check beats and counters
+  task automatic run_case;
+    integer frame;
+    begin
+      check_enable = 1'b1;
+      for (frame = 0; frame < frame_total; frame = frame + 1) begin
+        send_frame;
+        wait_eof(eof_seen + 1);
+        check_counts(frame);
+      end
+      repeat (20) @(posedge clk_core);
+      if (expect_next != expect_total) begin
+        $display("ERROR %0d of %0d expected beats seen", expect_next, expect_total);
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    cycle = 0;
+    eof_seen = 0;
+    beats_accepted = 0;
+    frame_open = 1'b0;
+    check_enable = 1'b0;
+    in_gap_pct = 0;
+    out_stall_pct = 0;
+    watchdog_limit = 64'd2000000;
+    m_quad_tready = 1'b1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    apply_reset;
+    expect_reg(REG_ID, 32'h51584C41, "ID");
+
+    case (test_name)
+      "workload": begin
+        load_case("workload");
+        configure;
+        run_case;
+        $display("FIGURE frame_cycles %0d", last_frame_cycles);
+        if (last_frame_cycles > 60000) begin
+          $display("ERROR frame_cycles %0d over 60000", last_frame_cycles);
+          errors = errors + 1;
+        end
+      end
+      "big640": begin
+        watchdog_limit = 64'd3000000;
+        load_case("big640");
+        configure;
+        run_case;
+        $display("FIGURE big640_cycles %0d", last_frame_cycles);
+      end
+      "random": begin
+        in_gap_pct = 30;
+        out_stall_pct = 40;
+        load_case("random");
+        configure;
+        run_case;
+      end
+      default: begin
+        load_case(test_name);
+        configure;
+        run_case;
+      end
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
