@@ -130,9 +130,15 @@ module labasa_qx_tb;
   longint cycle;
   longint frame_first_cycle;
   longint last_frame_cycles;
+  longint eof_cycle;
+  longint aw_cycle;
+  integer quad_beats;
   reg frame_open;
   reg expect_abort;
   reg check_enable;
+  reg abort_send;
+  reg hold_eof;
+  reg [15:0] flag_patch [0:63];
 
   // WATCHDOG
   longint watchdog_limit;
@@ -179,8 +185,9 @@ module labasa_qx_tb;
         end
         expect_next <= expect_next + 1;
       end
-      if (m_quad_tuser === 1'b1) begin
+      if (m_quad_tuser === 1'b1 && !expect_abort) begin
         eof_seen <= eof_seen + 1;
+        eof_cycle <= cycle;
         if (frame_open) begin
           last_frame_cycles <= cycle - frame_first_cycle;
           frame_open <= 1'b0;
@@ -199,11 +206,34 @@ module labasa_qx_tb;
     end
   end
 
-  // quad stream back-pressure
   always @(posedge clk_core) begin
-    if (out_stall_pct == 0)
+    if (m_quad_tready === 1'b1 && m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b0)
+      quad_beats <= quad_beats + 1;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1)
+      aw_cycle <= cycle;
+  end
+
+  // quad stream back-pressure; hold_eof parks an end-of-frame beat
+  integer out_hold_left;
+  always @(posedge clk_core) begin
+    if (hold_eof && m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b1)
+      m_quad_tready <= 1'b0;
+    else if (hold_eof)
       m_quad_tready <= 1'b1;
-    else
+    else if (out_stall_pct == 0)
+      m_quad_tready <= 1'b1;
+    else if (out_stall_pct > 100) begin
+      if (out_hold_left > 0) begin
+        out_hold_left <= out_hold_left - 1;
+        m_quad_tready <= 1'b0;
+      end else begin
+        out_hold_left <= out_stall_pct;
+        m_quad_tready <= 1'b1;
+      end
+    end else
       m_quad_tready <= (($urandom % 100) >= out_stall_pct);
   end
 
@@ -298,7 +328,7 @@ module labasa_qx_tb;
   // PIXEL STREAM TASKS
   task automatic send_beat(input [31:0] data, input last, input user);
     begin
-      while (in_gap_pct != 0 && ($urandom % 100) < in_gap_pct)
+      while (in_gap_pct != 0 && ($urandom % 100) < in_gap_pct && !abort_send)
         @(posedge clk_core);
       s_pix_tdata <= data;
       s_pix_tlast <= last;
@@ -306,7 +336,7 @@ module labasa_qx_tb;
       s_pix_tvalid <= 1'b1;
       do
         @(posedge clk_core);
-      while (s_pix_tready !== 1'b1);
+      while (s_pix_tready !== 1'b1 && !abort_send);
       s_pix_tvalid <= 1'b0;
       s_pix_tlast <= 1'b0;
       s_pix_tuser <= 1'b0;
@@ -319,8 +349,8 @@ module labasa_qx_tb;
     integer col;
     begin
       beats_per_row = frame_width / 4;
-      for (row = 0; row < frame_height; row = row + 1) begin
-        for (col = 0; col < beats_per_row; col = col + 1) begin
+      for (row = 0; row < frame_height && !abort_send; row = row + 1) begin
+        for (col = 0; col < beats_per_row && !abort_send; col = col + 1) begin
           send_beat(beat_mem[beat_next], col == beats_per_row - 1, row == 0 && col == 0);
           beat_next = beat_next + 1;
         end
@@ -332,7 +362,7 @@ module labasa_qx_tb;
     integer guard;
     begin
       guard = 0;
-      while (eof_seen < count) begin
+      while (eof_seen < count && !abort_send) begin
         @(posedge clk_core);
       end
       repeat (2) @(posedge clk_core);
@@ -436,6 +466,315 @@ module labasa_qx_tb;
     end
   endtask
 
+  // restart the loaded case from its first frame, as after a clk_core reset
+  task automatic rewind_case;
+    begin
+      beat_next = 0;
+      expect_next = 0;
+      eof_seen = 0;
+    end
+  endtask
+
+  // one frame of the loaded case, beats and counters checked
+  task automatic run_frame(input integer frame);
+    integer target;
+    begin
+      target = eof_seen + 1;
+      send_frame;
+      wait_eof(target);
+      check_counts(frame);
+    end
+  endtask
+
+  // clk_core reset alone, shortest pulse, starting on a chosen clk_core phase
+  task automatic pulse_core_reset(input integer phase);
+    begin
+      @(posedge clk_cfg);
+      repeat (phase) @(posedge clk_core);
+      #(period_ns / 4.0);
+      rst_core_n = 1'b0;
+      abort_send = 1'b1;
+      s_pix_tvalid <= 1'b0;
+      repeat (4) @(posedge clk_core);
+      expect_abort = 1'b1;
+      check_enable = 1'b1;
+      #(period_ns / 4.0);
+      rst_core_n = 1'b1;
+      abort_send = 1'b0;
+      rewind_case;
+    end
+  endtask
+
+  task automatic pulse_cfg_reset(input integer phase);
+    begin
+      @(posedge clk_cfg);
+      repeat (phase) @(posedge clk_core);
+      #(period_ns / 4.0);
+      rst_cfg_n = 1'b0;
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid <= 1'b0;
+      s_axil_arvalid <= 1'b0;
+      repeat (4) @(posedge clk_cfg);
+      #(period_ns / 4.0);
+      rst_cfg_n = 1'b1;
+    end
+  endtask
+
+  // clk_core reset in mid-frame, then the case again from its first frame
+  task automatic core_reset_in_frame(input integer delay, input integer phase);
+    integer frame;
+    reg [31:0] data;
+    begin
+      fork
+        begin
+          send_frame;
+        end
+        begin
+          repeat (delay) @(posedge clk_core);
+          pulse_core_reset(phase);
+        end
+      join
+      // the first cycle after the reset: a frame start is already waiting
+      for (frame = 0; frame < frame_total; frame = frame + 1)
+        run_frame(frame);
+      expect_reg(REG_FRAME_COUNT, frame_total, "FRAME_COUNT after a clk_core reset");
+      if (irq !== 1'b1) begin
+        $display("ERROR irq low after frames with the interrupt enabled");
+        errors = errors + 1;
+      end
+      axil_write(REG_IRQ_STATUS, 32'h3, 4'hF);
+      expect_reg(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clear");
+    end
+  endtask
+
+  // clk_cfg reset in mid-frame: the frame finishes with its shadowed set-up
+  task automatic cfg_reset_in_frame(input integer delay, input integer phase);
+    reg [31:0] data;
+    integer target;
+    begin
+      target = eof_seen + 1;
+      fork
+        begin
+          send_frame;
+        end
+        begin
+          repeat (delay) @(posedge clk_core);
+          pulse_cfg_reset(phase);
+          // an access in the first clk_cfg cycle after the reset ends
+          axil_read(REG_ID, data);
+          if (data !== 32'h51584C41) begin
+            $display("ERROR ID reads %h right after a clk_cfg reset", data);
+            errors = errors + 1;
+          end
+          expect_reg(REG_CTRL, 32'h0, "CTRL after a clk_cfg reset");
+          expect_reg(REG_FRAME_SIZE, 32'h0078_00A0, "FRAME_SIZE after a clk_cfg reset");
+          expect_reg(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a clk_cfg reset");
+          if (irq !== 1'b0) begin
+            $display("ERROR irq high after a clk_cfg reset");
+            errors = errors + 1;
+          end
+        end
+      join
+      wait_eof(target);
+      check_counts(beat_next == 0 ? 0 : frame_index_of_beat(beat_next) - 1);
+      configure;
+    end
+  endtask
+
+  function automatic integer frame_index_of_beat(input integer beat);
+    frame_index_of_beat = beat / (frame_width / 4 * frame_height);
+  endfunction
+
+  // a write-one-to-clear that meets the frame_done event in both clk_core phases
+  task automatic clear_meets_event(input integer offset);
+    reg [31:0] data;
+    longint gap;
+    begin
+      hold_eof = 1'b1;
+      check_enable = 1'b0;
+      beat_next = 0;
+      send_frame;
+      while (!(m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b1))
+        @(posedge clk_core);
+      fork
+        begin
+          repeat (20) @(posedge clk_core);
+          hold_eof = 1'b0;
+        end
+        begin
+          repeat (20 + offset) @(posedge clk_core);
+          axil_write(REG_IRQ_STATUS, 32'h1, 4'hF);
+        end
+      join
+      repeat (8) @(posedge clk_core);
+      axil_read(REG_IRQ_STATUS, data);
+      gap = eof_cycle - aw_cycle;
+      if (gap >= 4 && data[0] !== 1'b1) begin
+        $display("ERROR frame_done lost: event %0d cycles after the clear was accepted", gap);
+        errors = errors + 1;
+      end
+      if (gap <= -6 && data[0] !== 1'b0) begin
+        $display("ERROR frame_done not cleared: event %0d cycles before the clear", -gap);
+        errors = errors + 1;
+      end
+      if (data[0] === 1'b1 && irq !== 1'b1) begin
+        $display("ERROR irq low with frame_done set and enabled");
+        errors = errors + 1;
+      end
+      axil_write(REG_IRQ_STATUS, 32'h3, 4'hF);
+      check_enable = 1'b1;
+    end
+  endtask
+
+  // clk_core reset while a quad is half sent, at each beat of a quad
+  task automatic reset_at_quad_beat(input integer beat);
+    integer base;
+    begin
+      rewind_case;
+      check_enable = 1'b0;
+      base = quad_beats;
+      fork
+        begin
+          send_frame;
+        end
+        begin
+          while (quad_beats - base < beat)
+            @(posedge clk_core);
+          pulse_core_reset(beat % 2);
+        end
+      join
+      check_enable = 1'b1;
+      run_frame(0);
+    end
+  endtask
+
+  // register behaviour seen from the AXI4-Lite port
+  task automatic register_checks;
+    reg [31:0] data;
+    begin
+      expect_reg(REG_CTRL, 32'h0, "CTRL reset value");
+      expect_reg(REG_FRAME_SIZE, 32'h0078_00A0, "FRAME_SIZE reset value");
+      expect_reg(REG_THRESHOLD, 32'd20, "THRESHOLD reset value");
+      expect_reg(REG_FIT, 32'd24, "FIT reset value");
+      expect_reg(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset value");
+      expect_reg(REG_STATUS, 32'h0, "STATUS reset value");
+      expect_reg(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT reset value");
+      expect_reg(12'h0FC, 32'h0, "unmapped register");
+      axil_write(REG_ID, 32'h0, 4'hF);
+      expect_reg(REG_ID, 32'h51584C41, "ID after a write");
+      axil_write(REG_FRAME_SIZE, 32'h01FF_03FF, 4'hF);
+      expect_reg(REG_FRAME_SIZE, 32'h01E0_0280, "FRAME_SIZE clamped high");
+      axil_write(REG_FRAME_SIZE, 32'h0001_0011, 4'hF);
+      expect_reg(REG_FRAME_SIZE, 32'h0008_0020, "FRAME_SIZE clamped low");
+      axil_write(REG_FRAME_SIZE, 32'h0032_00D7, 4'hF);
+      expect_reg(REG_FRAME_SIZE, 32'h0030_00D0, "FRAME_SIZE rounded down");
+      axil_write(REG_THRESHOLD, 32'hFFFF_FF33, 4'h1);
+      expect_reg(REG_THRESHOLD, 32'h33, "THRESHOLD byte write");
+      axil_write(REG_THRESHOLD, 32'hFFFF_FF44, 4'h2);
+      expect_reg(REG_THRESHOLD, 32'h33, "THRESHOLD write to an unused byte");
+      // read and write of one register accepted in one cycle
+      @(posedge clk_cfg);
+      s_axil_awaddr <= REG_FIT;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wdata <= 32'd77;
+      s_axil_wstrb <= 4'hF;
+      s_axil_wvalid <= 1'b1;
+      s_axil_bready <= 1'b1;
+      s_axil_araddr <= REG_FIT;
+      s_axil_arvalid <= 1'b1;
+      s_axil_rready <= 1'b1;
+      fork
+        begin
+          do @(posedge clk_cfg); while (s_axil_awready !== 1'b1);
+          s_axil_awvalid <= 1'b0;
+          s_axil_wvalid <= 1'b0;
+        end
+        begin
+          do @(posedge clk_cfg); while (s_axil_arready !== 1'b1);
+          s_axil_arvalid <= 1'b0;
+          while (s_axil_rvalid !== 1'b1) @(posedge clk_cfg);
+          if (aw_cycle == cycle || s_axil_rdata === 32'd24) begin
+            if (s_axil_rdata !== 32'd24) begin
+              $display("ERROR read met a write of FIT and returned %0d, expected the old 24", s_axil_rdata);
+              errors = errors + 1;
+            end
+          end
+        end
+      join
+      repeat (4) @(posedge clk_cfg);
+      s_axil_bready <= 1'b0;
+      s_axil_rready <= 1'b0;
+      expect_reg(REG_FIT, 32'd77, "FIT after the write");
+    end
+  endtask
+
+  // framing errors and dropped beats
+  task automatic malformed_frames;
+    integer frame;
+    integer target;
+    integer k;
+    reg [31:0] data;
+    begin
+      // beats outside a frame are dropped
+      for (k = 0; k < 5; k = k + 1)
+        send_beat(32'h12345678, 1'b0, 1'b0);
+      axil_write(REG_CTRL, 32'h0, 4'hF);
+      send_beat(32'h0, 1'b0, 1'b1);
+      repeat (50) @(posedge clk_core);
+      expect_reg(REG_DROPPED_BEATS, 32'd6, "DROPPED_BEATS");
+      expect_reg(REG_STATUS, 32'h0, "STATUS with the block disabled");
+      axil_write(REG_CTRL, 32'h1, 4'hF);
+      for (frame = 0; frame < frame_total; frame = frame + 1) begin
+        target = eof_seen + 1;
+        send_bad_frame(frame % 3);
+        wait_eof(target);
+        check_counts(frame);
+        axil_read(REG_IRQ_STATUS, data);
+        if (data[1] !== 1'b1) begin
+          $display("ERROR frame_error not set after a malformed frame");
+          errors = errors + 1;
+        end
+        axil_write(REG_IRQ_STATUS, 32'h3, 4'hF);
+      end
+    end
+  endtask
+
+  // kind 0: tlast in mid-row; 1: tlast missing; 2: tuser in mid-frame
+  task automatic send_bad_frame(input integer kind);
+    integer beats_per_row;
+    integer row;
+    integer col;
+    reg last;
+    reg user;
+    begin
+      beats_per_row = frame_width / 4;
+      for (row = 0; row < frame_height; row = row + 1) begin
+        for (col = 0; col < beats_per_row; col = col + 1) begin
+          last = col == beats_per_row - 1;
+          user = row == 0 && col == 0;
+          if (kind == 0 && row == 1 && col == 0)
+            last = 1'b1;
+          if (kind == 1 && row == 1 && col == beats_per_row - 1)
+            last = 1'b0;
+          if (kind == 2 && row == 2 && col == 1)
+            user = 1'b1;
+          send_beat(beat_mem[beat_next], last, user);
+          beat_next = beat_next + 1;
+        end
+      end
+    end
+  endtask
+
+  // expected end-of-frame beats of a malformed case carry framing_error
+  task automatic patch_framing_flags;
+    integer k;
+    begin
+      for (k = 0; k < expect_total; k = k + 1)
+        if (expect_mem[k][65])
+          expect_mem[k][17] = 1'b1;
+    end
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -448,6 +787,12 @@ module labasa_qx_tb;
     out_stall_pct = 0;
     watchdog_limit = 64'd2000000;
     m_quad_tready = 1'b1;
+    abort_send = 1'b0;
+    hold_eof = 1'b0;
+    quad_beats = 0;
+    out_hold_left = 0;
+    eof_cycle = 0;
+    aw_cycle = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -478,6 +823,56 @@ module labasa_qx_tb;
       "random": begin
         in_gap_pct = 30;
         out_stall_pct = 40;
+        load_case("random");
+        configure;
+        run_case;
+      end
+      "backpressure": begin
+        out_stall_pct = 3000;
+        watchdog_limit = 64'd1500000;
+        load_case("workload");
+        configure;
+        run_case;
+      end
+      "malformed": begin
+        load_case("random");
+        patch_framing_flags;
+        configure;
+        check_enable = 1'b1;
+        malformed_frames;
+      end
+      "resets": begin
+        load_case("random");
+        configure;
+        check_enable = 1'b1;
+        core_reset_in_frame(37, 0);
+        core_reset_in_frame(101, 1);
+        // the core reset restarts frame numbering for the expected beats
+        pulse_core_reset(0);
+        cfg_reset_in_frame(53, 0);
+        pulse_core_reset(1);
+        cfg_reset_in_frame(90, 1);
+        for (int offset = -12; offset <= 12; offset = offset + 3)
+          clear_meets_event(offset);
+        // both resets together from a random point
+        repeat ($urandom % 300) @(posedge clk_core);
+        apply_reset;
+        configure;
+        rewind_case;
+        run_case;
+      end
+      "quadreset": begin
+        load_case("workload");
+        configure;
+        check_enable = 1'b1;
+        reset_at_quad_beat(1);
+        reset_at_quad_beat(2);
+        reset_at_quad_beat(3);
+        reset_at_quad_beat(16);
+      end
+      "axil": begin
+        register_checks;
+        apply_reset;
         load_case("random");
         configure;
         run_case;
