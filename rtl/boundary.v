@@ -26,7 +26,7 @@ module boundary (
   output reg         ct0_wen,
   output reg         ct0_ren,
   output reg  [8:0]  ct0_addr,
-  output reg  [63:0] ct0_din,
+  output wire [63:0] ct0_din,
   output wire [63:0] ct0_bm,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0] ct0_q,
@@ -35,7 +35,7 @@ module boundary (
   output reg         ct1_wen,
   output reg         ct1_ren,
   output reg  [8:0]  ct1_addr,
-  output reg  [63:0] ct1_din,
+  output wire [63:0] ct1_din,
   output wire [63:0] ct1_bm,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0] ct1_q,
@@ -46,8 +46,8 @@ module boundary (
   output reg         ps0_wen,
   output wire        ps0_ren,
   output reg  [8:0]  ps0_addr,
-  output reg  [63:0] ps0_din,
-  output reg  [63:0] ps0_bm,
+  output wire [63:0] ps0_din,
+  output wire [63:0] ps0_bm,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0] ps0_q,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -55,8 +55,8 @@ module boundary (
   output reg         ps1_wen,
   output wire        ps1_ren,
   output reg  [8:0]  ps1_addr,
-  output reg  [63:0] ps1_din,
-  output reg  [63:0] ps1_bm,
+  output wire [63:0] ps1_din,
+  output wire [63:0] ps1_bm,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0] ps1_q,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -66,7 +66,7 @@ module boundary (
   output reg         lb0_wen,
   output reg         lb0_ren,
   output reg  [8:0]  lb0_addr,
-  output reg  [63:0] lb0_din,
+  output wire [63:0] lb0_din,
   output wire [63:0] lb0_bm,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0] lb0_q,
@@ -75,7 +75,7 @@ module boundary (
   output reg         lb1_wen,
   output reg         lb1_ren,
   output reg  [8:0]  lb1_addr,
-  output reg  [63:0] lb1_din,
+  output wire [63:0] lb1_din,
   output wire [63:0] lb1_bm,
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [63:0] lb1_q,
@@ -105,11 +105,6 @@ module boundary (
   localparam S_DRAIN   = 3'd4;
   localparam S_HANDOUT = 3'd5;
   localparam S_DONE    = 3'd6;
-
-  localparam [63:0] HALF_LOW  = 64'h0000_0000_FFFF_FFFF;
-  localparam [63:0] HALF_HIGH = 64'hFFFF_FFFF_0000_0000;
-  localparam [63:0] NEXT_LOW  = 64'h0000_0000_FFE0_0000;
-  localparam [63:0] NEXT_HIGH = 64'hFFE0_0000_0000_0000;
 
   function [9:0] key_hash;
     input [10:0] kb;
@@ -265,7 +260,7 @@ module boundary (
       read_need <= read_blocked;
       read_stage1 <= read_issue;
       read_stage2 <= read_stage1 & ~read_kill;
-      read_stage3 <= read_stage2 & ~read_kill;
+      read_stage3 <= read_stage2;
     end
   end
 
@@ -364,9 +359,10 @@ module boundary (
   wire        arrive_busy = arrive & (scan_even[56] | scan_odd[56]);
   wire        arrive_last = arrive & ~arrive_busy & (scan_word3 == 9'd511);
   wire        scan_issue = scanning & ~busy & ~arrive_busy & ~scan_next[9];
-  wire [10:0] first_kb = scan_even[56] ? scan_even[55:45] : scan_odd[55:45];
-  wire [10:0] first_head = scan_even[56] ? scan_even[33:23] : scan_odd[33:23];
-  wire [11:0] first_count = scan_even[56] ? scan_even[11:0] : scan_odd[11:0];
+  wire        next_even = arrive_busy & scan_even[56];
+  wire [10:0] next_kb = next_even ? scan_even[55:45] : (arrive_busy ? scan_odd[55:45] : slot_odd[55:45]);
+  wire [10:0] next_head = next_even ? scan_even[33:23] : (arrive_busy ? scan_odd[33:23] : slot_odd[33:23]);
+  wire [11:0] next_count = next_even ? scan_even[11:0] : (arrive_busy ? scan_odd[11:0] : slot_odd[11:0]);
   wire [44:0] busy_slot = busy_odd ? slot_odd[44:0] : slot_even;   // kw, head, tail, count
   wire        more_slots = ~busy_odd & slot_odd[56];
   wire        slot_finish;
@@ -430,9 +426,6 @@ module boundary (
   reg         new_stage2;
   reg         new_stage3;
 
-  wire [10:0] next_kb = arrive_busy ? first_kb : slot_odd[55:45];
-  wire [10:0] next_head = arrive_busy ? first_head : slot_odd[33:23];
-  wire [11:0] next_count = arrive_busy ? first_count : slot_odd[11:0];
   wire        lookup_start = (arrive_busy & rekeying) | (slot_finish & rekeying & more_slots);
   wire        roots_back = rekeying & busy & root_rsp_valid & response_second;
   wire [56:0] new_q = new_slot[0] ? lb1_q[56:0] : lb0_q[56:0];
@@ -580,6 +573,22 @@ module boundary (
   end
 
   // TABLE PORTS
+  // The two macros of a table never take different write data in one cycle,
+  // so they share one data register.
+  reg  [56:0] ct_data;
+  reg  [56:0] lb_data;
+  reg  [31:0] ps_data;
+  reg  [1:0]  ps_mask;            // next field only, high half
+
+  assign ct0_din = {7'd0, ct_data};
+  assign ct1_din = {7'd0, ct_data};
+  assign lb0_din = {7'd0, lb_data};
+  assign lb1_din = {7'd0, lb_data};
+  assign ps0_din = {ps_data, ps_data};
+  assign ps1_din = {ps_data, ps_data};
+  assign ps0_bm = {{11{ps_mask[1]}}, {21{ps_mask[1] & ~ps_mask[0]}}, {11{~ps_mask[1]}}, {21{~ps_mask[1] & ~ps_mask[0]}}};
+  assign ps1_bm = ps0_bm;
+
   wire        sweeping_ct = (state == S_CLEAR);
   wire        sweeping_lb = (state == S_LBCLEAR);
   wire        ct_write0 = store & ~write_slot[0];
@@ -587,6 +596,8 @@ module boundary (
   wire        ct_read0 = appending & read_issue & ~read_slot[0];
   wire        ct_read1 = appending & read_issue & read_slot[0];
   wire        ct_scan = scan_issue & rekeying;
+  wire        ct_clear = sweeping_ct | rekey_clear;
+  wire [8:0]  ct_clear_word = sweeping_ct ? sweep_word : scan_word3;
   wire [8:0]  ct_read_word = ct_scan ? scan_next[8:0] : read_slot[9:1];
 
   always @(posedge clk or negedge rst_n) begin
@@ -595,39 +606,34 @@ module boundary (
       ct0_wen <= 1'b0;
       ct0_ren <= 1'b0;
       ct0_addr <= 9'd0;
-      ct0_din <= 64'd0;
       ct1_men <= 1'b0;
       ct1_wen <= 1'b0;
       ct1_ren <= 1'b0;
       ct1_addr <= 9'd0;
-      ct1_din <= 64'd0;
+      ct_data <= 57'd0;
     end else begin
-      ct0_men <= sweeping_ct | rekey_clear | ct_write0 | ct_read0 | ct_scan;
-      ct0_wen <= sweeping_ct | rekey_clear | ct_write0;
+      ct0_men <= ct_clear | ct_write0 | ct_read0 | ct_scan;
+      ct0_wen <= ct_clear | ct_write0;
       ct0_ren <= ct_read0 | ct_scan;
-      ct1_men <= sweeping_ct | rekey_clear | ct_write1 | ct_read1 | ct_scan;
-      ct1_wen <= sweeping_ct | rekey_clear | ct_write1;
+      ct1_men <= ct_clear | ct_write1 | ct_read1 | ct_scan;
+      ct1_wen <= ct_clear | ct_write1;
       ct1_ren <= ct_read1 | ct_scan;
-      if (sweeping_ct) begin
-        ct0_addr <= sweep_word;
-        ct0_din <= 64'd0;
-        ct1_addr <= sweep_word;
-        ct1_din <= 64'd0;
-      end else if (rekey_clear) begin
-        ct0_addr <= scan_word3;
-        ct0_din <= 64'd0;
-        ct1_addr <= scan_word3;
-        ct1_din <= 64'd0;
+      if (ct_clear) begin
+        ct_data <= 57'd0;
+      end else if (store) begin
+        ct_data <= append_word;
+      end
+      if (ct_clear) begin
+        ct0_addr <= ct_clear_word;
+        ct1_addr <= ct_clear_word;
       end else begin
         if (ct_write0) begin
           ct0_addr <= write_slot[9:1];
-          ct0_din <= {7'd0, append_word};
         end else if (ct_read0 | ct_scan) begin
           ct0_addr <= ct_read_word;
         end
         if (ct_write1) begin
           ct1_addr <= write_slot[9:1];
-          ct1_din <= {7'd0, append_word};
         end else if (ct_read1 | ct_scan) begin
           ct1_addr <= ct_read_word;
         end
@@ -638,36 +644,32 @@ module boundary (
   // POINT STORE PORTS
   wire        ps_write0 = (store & ~point_index[10]) | (splice & ~splice_point[10]);
   wire        ps_write1 = (store & point_index[10]) | (splice & splice_point[10]);
-  wire [8:0]  ps_word = store ? point_index[9:1] : splice_point[9:1];
-  wire [63:0] ps_data = store ? {point_record, point_record} : {busy_slot[33:23], 21'd0, busy_slot[33:23], 21'd0};
-  wire [63:0] ps_mask = store ? (point_index[0] ? HALF_HIGH : HALF_LOW) : (splice_point[0] ? NEXT_HIGH : NEXT_LOW);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ps0_men <= 1'b0;
       ps0_wen <= 1'b0;
       ps0_addr <= 9'd0;
-      ps0_din <= 64'd0;
-      ps0_bm <= 64'd0;
       ps1_men <= 1'b0;
       ps1_wen <= 1'b0;
       ps1_addr <= 9'd0;
-      ps1_din <= 64'd0;
-      ps1_bm <= 64'd0;
+      ps_data <= 32'd0;
+      ps_mask <= 2'd0;
     end else begin
       ps0_men <= ps_write0;
       ps0_wen <= ps_write0;
       ps1_men <= ps_write1;
       ps1_wen <= ps_write1;
-      if (ps_write0) begin
-        ps0_addr <= ps_word;
-        ps0_din <= ps_data;
-        ps0_bm <= ps_mask;
-      end
-      if (ps_write1) begin
-        ps1_addr <= ps_word;
-        ps1_din <= ps_data;
-        ps1_bm <= ps_mask;
+      if (store) begin
+        ps0_addr <= point_index[9:1];
+        ps1_addr <= point_index[9:1];
+        ps_data <= point_record;
+        ps_mask <= {point_index[0], 1'b0};
+      end else if (splice) begin
+        ps0_addr <= splice_point[9:1];
+        ps1_addr <= splice_point[9:1];
+        ps_data <= {busy_slot[33:23], 21'd0};
+        ps_mask <= {splice_point[0], 1'b1};
       end
     end
   end
@@ -685,12 +687,11 @@ module boundary (
       lb0_wen <= 1'b0;
       lb0_ren <= 1'b0;
       lb0_addr <= 9'd0;
-      lb0_din <= 64'd0;
       lb1_men <= 1'b0;
       lb1_wen <= 1'b0;
       lb1_ren <= 1'b0;
       lb1_addr <= 9'd0;
-      lb1_din <= 64'd0;
+      lb_data <= 57'd0;
     end else begin
       lb0_men <= sweeping_lb | lb_write0 | lb_read0;
       lb0_wen <= sweeping_lb | lb_write0;
@@ -699,20 +700,21 @@ module boundary (
       lb1_wen <= sweeping_lb | lb_write1;
       lb1_ren <= lb_read1;
       if (sweeping_lb) begin
+        lb_data <= 57'd0;
+      end else if (new_insert) begin
+        lb_data <= insert_word;
+      end
+      if (sweeping_lb) begin
         lb0_addr <= sweep_word;
-        lb0_din <= 64'd0;
         lb1_addr <= sweep_word;
-        lb1_din <= 64'd0;
       end else begin
         if (lb_write0) begin
           lb0_addr <= new_slot[9:1];
-          lb0_din <= {7'd0, insert_word};
         end else if (lb_read0) begin
           lb0_addr <= lb_read_word;
         end
         if (lb_write1) begin
           lb1_addr <= new_slot[9:1];
-          lb1_din <= {7'd0, insert_word};
         end else if (lb_read1) begin
           lb1_addr <= lb_read_word;
         end
