@@ -1,7 +1,9 @@
 // Cluster table of black-white boundary points, with frame-end re-keying and cluster hand-out.
 module boundary (
   input  wire        clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  wire        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // pair stream
   input  wire        pair_valid,
@@ -306,7 +308,9 @@ module boundary (
   end
 
   // COUNTERS
-  always @(posedge clk or negedge rst_n) begin
+  // The register file reads these in clk_cfg, so they take the reset
+  // synchronously and never change between clk_core edges.
+  always @(posedge clk) begin
     if (!rst_n) begin
       clusters_used <= 11'd0;
       points_used <= 12'd0;

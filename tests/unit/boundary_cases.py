@@ -134,6 +134,14 @@ def case_point_limit(rng):
     return "point store overflow", pairs, flat_roots(rng, labels, 0.6), 5, 30
 
 
+def case_distinct(rng):
+    keys = set()
+    while len(keys) < 500:
+        keys.add((rng.randrange(2048), rng.randrange(2048)))
+    pairs = [point(rng, *k) for k in sorted(keys, key=lambda k: rng.random())]
+    return "new key every pair", pairs, flat_roots(rng, [], 0.0), 0, 100
+
+
 def frame_lines(name, pairs, roots, gap, ready):
     out = [line(FRAME, (ready << 16) | gap)]
     out += [line(ROOT, r) for r in roots]
@@ -160,7 +168,7 @@ def main():
     rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
     lines = []
     cases = [case_random_small, case_long_runs, case_alternating, case_four_per_pixel,
-             case_same_slot, case_probe_limit, case_point_limit]
+             case_same_slot, case_probe_limit, case_point_limit, case_distinct]
     for case in cases:
         lines += frame_lines(*case(rng))
 
@@ -172,6 +180,15 @@ def main():
         lines.append(line(PAIR, (kb << 32) | (kw << 21) | (x << 10) | y))
     lines.append(line(RESET, 0))
     lines += frame_lines("after reset", *case_four_per_pixel(rng)[1:])
+
+    # a frame cut by a reset during re-keying or hand-out
+    name, pairs, roots, gap, ready = case_point_limit(rng)
+    lines.append(line(FRAME, (ready << 16) | gap))
+    lines += [line(ROOT, r) for r in roots]
+    for kb, kw, x, y in pairs:
+        lines.append(line(PAIR, (kb << 32) | (kw << 21) | (x << 10) | y))
+    lines.append(line(RESET, 1 + rng.randrange(1500)))
+    lines += frame_lines("after reset at frame end", *case_random_small(rng)[1:])
     lines.append(line(SCRIPT_END, 0))
 
     with open(out_path, "w") as f:

@@ -162,6 +162,8 @@ module boundary_tb;
   integer last_done = 0;
   integer appends = 0;
   integer stall_cycles = 0;
+  integer probes = 0;
+  integer blocked_reads = 0;
 
   always @(posedge clk) begin
     if (pair_valid && pair_ready && first_push < 0) first_push <= cycle;
@@ -170,6 +172,8 @@ module boundary_tb;
       last_done <= cycle;
     end
     if (pair_valid && !pair_ready) stall_cycles <= stall_cycles + 1;
+    if (dut.advance) probes <= probes + 1;
+    if (dut.read_blocked) blocked_reads <= blocked_reads + 1;
   end
 
   // SCRIPT
@@ -179,6 +183,9 @@ module boundary_tb;
   integer    expected_clusters;
   integer    frames = 0;
   reg [63:0] entry;
+  integer    frame_end_start;
+  integer    rekey_cycles;
+  integer    handout_cycles;
   integer    n;
 
   task reset_dut;
@@ -229,6 +236,8 @@ module boundary_tb;
       first_push = -1;
       appends = 0;
       stall_cycles = 0;
+      probes = 0;
+      blocked_reads = 0;
 
       // pairs
       while (script[at][63:56] == PAIR) begin
@@ -239,22 +248,36 @@ module boundary_tb;
         end else begin
           pair_valid = 1'b1;
           {pair_kb, pair_kw, pair_x, pair_y} = script[at][42:0];
+          while (!pair_ready) begin
+            @(posedge clk);
+            #1;
+          end
           @(posedge clk);
-          while (!pair_ready) @(posedge clk);
           at = at + 1;
         end
       end
       #1 pair_valid = 1'b0;
 
       if (script[at][63:56] == RESET) begin
+        entry = script[at];
         at = at + 1;
+        if (entry[15:0] != 0) begin
+          repeat (5) @(posedge clk);
+          #1 roots_ready = 1'b1;
+          repeat (entry[15:0]) @(posedge clk);
+        end
         repeat ($urandom % 5) @(posedge clk);
+        $display("frame %0d: reset %0d cycles into frame end (bnd_owns_lb %0d fit_phase %0d), table swept",
+                 frames, entry[15:0], bnd_owns_lb, fit_phase);
         reset_dut;
-        $display("frame %0d: reset after its pairs, table swept", frames);
       end else begin
         repeat (5 + $urandom % 20) @(posedge clk);
         #1 roots_ready = 1'b1;
+        frame_end_start = cycle;
+        while (!fit_phase) @(posedge clk);
+        rekey_cycles = cycle - frame_end_start;
         while (!clu_done) @(posedge clk);
+        handout_cycles = cycle - frame_end_start - rekey_cycles;
         repeat (3) @(posedge clk);
 
         // counters
@@ -299,8 +322,8 @@ module boundary_tb;
           $finish;
         end
         at = at + 1;
-        $display("frame %0d: %0d clusters, %0d points, %0d appends in %0d cycles (%0d stall cycles), %0d root requests",
-                 frames, handed_count, n, appends, last_done - first_push + 1, stall_cycles, requests);
+        $display("frame %0d: %0d appends in %0d cycles (%0d stall cycles), %0d clusters, %0d points, re-key %0d cycles, hand-out %0d cycles, %0d extra probes, %0d blocked reads",
+                 frames, appends, last_done - first_push + 1, stall_cycles, handed_count, n, rekey_cycles, handout_cycles, probes, blocked_reads);
       end
       requests = 0;
       frames = frames + 1;
