@@ -60,6 +60,9 @@ module front_end (
   reg          step1;
   reg          step2;
   reg  [2:0]   queue_count;
+  reg  [2:0]   queue_count_next;
+  reg          room;              // the queue has room for one more step
+  reg          in_active;         // input rows remain
 
   reg  [9:0]   in_x;
   reg  [8:0]   in_y;
@@ -68,9 +71,7 @@ module front_end (
   reg  [9:0]   read_y;            // signed, starts 8 rows above the frame
   reg  [1:0]   read_slot;
 
-  wire         in_active = (in_y < height);
-  wire [2:0]   in_flight = queue_count + {2'd0, step1} + {2'd0, step2};
-  wire         room = (in_flight < 3'd4);
+  wire [2:0]   in_flight_next = queue_count_next + {2'd0, step} + {2'd0, step1};
   wire         pixel_ok = px_valid & (px_first | ~wait_first);
   wire         step = running & room & (~in_active | pixel_ok);
   wire         last_step = (read_x == 10'd9) & (read_y == {1'b0, height});
@@ -88,6 +89,8 @@ module front_end (
       wait_first <= 1'b0;
       step1 <= 1'b0;
       step2 <= 1'b0;
+      room <= 1'b0;
+      in_active <= 1'b0;
       in_x <= 10'd0;
       in_y <= 9'd0;
       in_slot <= 2'd0;
@@ -97,8 +100,10 @@ module front_end (
     end else begin
       step1 <= step;
       step2 <= step1;
+      room <= (in_flight_next < 3'd4);
       if (frame_start) begin
         running <= 1'b1;
+        in_active <= 1'b1;
         wait_first <= 1'b1;
         in_x <= 10'd0;
         in_y <= 9'd0;
@@ -116,6 +121,9 @@ module front_end (
         in_x <= in_x_next;
         if (in_row_end) begin
           in_y <= in_y + 9'd1;
+          if (in_y == height - 9'd1) begin
+            in_active <= 1'b0;
+          end
           if (in_y[1:0] == 2'd3) begin
             in_slot <= (in_slot == 2'd2) ? 2'd0 : in_slot + 2'd1;
           end
@@ -254,6 +262,10 @@ module front_end (
     endcase
   end
 
+  always @(*) begin
+    queue_count_next = queue_count + {2'd0, cls_push} - {2'd0, pop};
+  end
+
   assign cls_valid = (queue_count != 3'd0);
   assign cls = head[1:0];
   assign cls_eol = head[2];
@@ -281,7 +293,7 @@ module front_end (
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, cls_push} - {2'd0, pop};
+      queue_count <= queue_count_next;
     end
   end
 

@@ -255,41 +255,36 @@ module tile_minmax (
   wire [63:0]  even_mask = {48'd0, 16'hFFFF} << {result_even_group[0], 5'd0};
   wire [63:0]  odd_mask = {32'd0, 16'hFFFF, 16'd0} << {result_odd_group[0], 5'd0};
 
+  wire [15:0]  lb0_result = slot_lb0_tile3 ? result_odd : result_even;
+  wire [15:0]  lb1_result = slot_lb1_tile1 ? result_odd : result_even;
+  wire [63:0]  lb0_mask = slot_lb0_tile3 ? odd_mask : even_mask;
+  wire [63:0]  lb1_mask = slot_lb1_tile1 ? odd_mask : even_mask;
+
   always @(*) begin
     lb0_men = slot_lb0_tile2 | slot_lb0_tile3 | slot_lb0_pixel | slot_lb0_read2 | slot_lb0_read3;
     lb0_wen = slot_lb0_tile2 | slot_lb0_tile3 | slot_lb0_pixel;
-    lb0_addr = acc_addr;
-    lb0_din = {4{result_even}};
-    lb0_bm = even_mask;
     if (slot_lb0_pixel) begin
       lb0_addr = ring_even;
       lb0_din = pixel_words[63:0];
       lb0_bm = {64{1'b1}};
-    end else if (slot_lb0_tile2) begin
-      lb0_addr = even_addr;
-    end else if (slot_lb0_tile3) begin
-      lb0_addr = odd_addr;
-      lb0_din = {4{result_odd}};
-      lb0_bm = odd_mask;
+    end else begin
+      lb0_addr = slot_lb0_tile2 ? even_addr : (slot_lb0_tile3 ? odd_addr : acc_addr);
+      lb0_din = {4{lb0_result}};
+      lb0_bm = lb0_mask;
     end
   end
 
   always @(*) begin
     lb1_men = slot_lb1_tile0 | slot_lb1_tile1 | slot_lb1_pixel | slot_lb1_read0 | slot_lb1_read1;
     lb1_wen = slot_lb1_tile0 | slot_lb1_tile1 | slot_lb1_pixel;
-    lb1_addr = acc_addr;
-    lb1_din = {4{result_even}};
-    lb1_bm = even_mask;
     if (slot_lb1_pixel) begin
       lb1_addr = ring_odd;
       lb1_din = pixel_words[127:64];
       lb1_bm = {64{1'b1}};
-    end else if (slot_lb1_tile0) begin
-      lb1_addr = even_addr;
-    end else if (slot_lb1_tile1) begin
-      lb1_addr = odd_addr;
-      lb1_din = {4{result_odd}};
-      lb1_bm = odd_mask;
+    end else begin
+      lb1_addr = slot_lb1_tile0 ? even_addr : (slot_lb1_tile1 ? odd_addr : acc_addr);
+      lb1_din = {4{lb1_result}};
+      lb1_bm = lb1_mask;
     end
   end
 
