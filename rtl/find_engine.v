@@ -81,8 +81,15 @@ module find_engine (
   wire        queue_pop;
   wire [4:0]  queue_count_next = queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
 
-  always @(posedge clk) begin
-    if (queue_push) begin
+  integer slot;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        queue_a[slot] <= 11'd0;
+        queue_b[slot] <= 11'd0;
+      end
+    end else if (queue_push) begin
       queue_a[queue_wr] <= mrg_a;
       queue_b[queue_wr] <= mrg_b;
     end
