@@ -32,7 +32,6 @@ module fit_geom (
   localparam [5:0] ST_F_SXSY   = 6'd9;
   localparam [5:0] ST_F_NSYY   = 6'd10;
   localparam [5:0] ST_F_SYSY   = 6'd11;
-  localparam [5:0] ST_F_MAG    = 6'd12;
   localparam [5:0] ST_F_LEN    = 6'd13;
   localparam [5:0] ST_F_SHIFT  = 6'd14;
   localparam [5:0] ST_F_D      = 6'd15;
@@ -53,7 +52,7 @@ module fit_geom (
   localparam [5:0] ST_K_CHK    = 6'd30;
 
   reg  [5:0]  state;
-  reg  [1:0]  pass;          // 1 farthest point, 2 farthest from c0, 3 error and moments
+  reg  [1:0]  pass;          // 1 farthest point, 2 farthest from c0, 3 error, 0 segment moments
   reg         op_wait;       // an operation of the current state is in flight
 
   // CLUSTER PARAMETERS
@@ -80,38 +79,36 @@ module fit_geom (
   reg         issuing;
   reg  [9:0]  t_issue;
   reg  [9:0]  j_issue;
+  reg  [9:0]  issue_last;
   reg         v0;
-  reg         last0;
-  reg  [9:0]  j0;
-  reg  [9:0]  t0;
+  reg         odd0;
 
   wire        stream_go;
   wire [9:0]  stream_base;
+  wire [9:0]  stream_last;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       t_issue <= 10'd0;
       j_issue <= 10'd0;
+      issue_last <= 10'd0;
       sp_men <= 1'b0;
       sp_addr <= 9'd0;
       v0 <= 1'b0;
-      last0 <= 1'b0;
-      j0 <= 10'd0;
-      t0 <= 10'd0;
+      odd0 <= 1'b0;
     end else begin
       sp_men <= issuing;
       v0 <= issuing;
-      last0 <= issuing & (t_issue == last_index);
       if (issuing) begin
         sp_addr <= j_issue[9:1];
-        j0 <= j_issue;
-        t0 <= t_issue;
+        odd0 <= j_issue[0];
       end
       if (stream_go) begin
         issuing <= 1'b1;
         t_issue <= 10'd0;
         j_issue <= stream_base;
+        issue_last <= stream_last;
       end else if (issuing) begin
         t_issue <= t_issue + 10'd1;
         if (j_issue == last_index) begin
@@ -119,7 +116,7 @@ module fit_geom (
         end else begin
           j_issue <= j_issue + 10'd1;
         end
-        if (t_issue == last_index) begin
+        if (t_issue == issue_last) begin
           issuing <= 1'b0;
         end
       end
@@ -131,25 +128,24 @@ module fit_geom (
   // Read data is taken from the wrapper's capture register into s3 with
   // only the half-word select in between.
   reg         v1, v2, v3, v4, v5, v6, v7;
-  reg         last1, last2, last3, last4, last5, last6, last7;
-  reg  [9:0]  j1, j2, j3, j4, j5, j6, j7;
-  reg  [9:0]  t1, t2, t3, t4, t5, t6, t7;
+  reg         odd1, odd2;
+  reg  [9:0]  j7;             // index and loop position of the point in s7
+  reg  [9:0]  t7;
   reg  [10:0] x3;
   reg  [9:0]  y3;
   reg  [11:0] dx4, dx5, dx6, dx7;
   reg  [10:0] dy4, dy5, dy6, dy7;
   reg  [11:0] op0a, op0b, op1a, op1b;
   reg  [24:0] metric7;
-  reg  [23:0] xx7, xy7, yy7;
 
-  wire [20:0] rec_word = j2[0] ? sp_q[52:32] : sp_q[20:0];
+  wire [20:0] rec_word = odd2 ? sp_q[52:32] : sp_q[20:0];
 
   wire [11:0] dx_full = {1'b0, x3} - {1'b0, cx_q};
   wire [10:0] dy_full = {1'b0, y3} - {1'b0, cy_q};
   wire [11:0] du_full = {1'b0, x3} - {1'b0, x_c0};
   wire [10:0] dv_full = {1'b0, y3} - {1'b0, y_c0};
 
-  wire [23:0] m0, m1, m2, m3, m4;
+  wire [23:0] m0, m1, m2;
 
   wire [24:0] m0_ext = {m0[23], m0};
   wire [24:0] m1_ext = {m1[23], m1};
@@ -166,27 +162,8 @@ module fit_geom (
       v5 <= 1'b0;
       v6 <= 1'b0;
       v7 <= 1'b0;
-      last1 <= 1'b0;
-      last2 <= 1'b0;
-      last3 <= 1'b0;
-      last4 <= 1'b0;
-      last5 <= 1'b0;
-      last6 <= 1'b0;
-      last7 <= 1'b0;
-      j1 <= 10'd0;
-      j2 <= 10'd0;
-      j3 <= 10'd0;
-      j4 <= 10'd0;
-      j5 <= 10'd0;
-      j6 <= 10'd0;
-      j7 <= 10'd0;
-      t1 <= 10'd0;
-      t2 <= 10'd0;
-      t3 <= 10'd0;
-      t4 <= 10'd0;
-      t5 <= 10'd0;
-      t6 <= 10'd0;
-      t7 <= 10'd0;
+      odd1 <= 1'b0;
+      odd2 <= 1'b0;
       x3 <= 11'd0;
       y3 <= 10'd0;
       dx4 <= 12'd0;
@@ -202,9 +179,6 @@ module fit_geom (
       op1a <= 12'd0;
       op1b <= 12'd0;
       metric7 <= 25'd0;
-      xx7 <= 24'd0;
-      xy7 <= 24'd0;
-      yy7 <= 24'd0;
     end else begin
       // tags
       v1 <= v0;
@@ -214,27 +188,8 @@ module fit_geom (
       v5 <= v4;
       v6 <= v5;
       v7 <= v6;
-      last1 <= last0;
-      last2 <= last1;
-      last3 <= last2;
-      last4 <= last3;
-      last5 <= last4;
-      last6 <= last5;
-      last7 <= last6;
-      j1 <= j0;
-      j2 <= j1;
-      j3 <= j2;
-      j4 <= j3;
-      j5 <= j4;
-      j6 <= j5;
-      j7 <= j6;
-      t1 <= t0;
-      t2 <= t1;
-      t3 <= t2;
-      t4 <= t3;
-      t5 <= t4;
-      t6 <= t5;
-      t7 <= t6;
+      odd1 <= odd0;
+      odd2 <= odd1;
 
       // record capture
       x3 <= rec_word[20:10];
@@ -243,7 +198,7 @@ module fit_geom (
       // offsets and multiplier operands
       dx4 <= dx_full;
       dy4 <= dy_full;
-      if (pass == 2'd1) begin
+      if (pass == 2'd1 | pass == 2'd0) begin
         op0a <= dx_full;
         op0b <= dx_full;
         op1a <= {dy_full[10], dy_full};
@@ -274,17 +229,30 @@ module fit_geom (
       end else begin
         metric7 <= sq_sum;
       end
-      xx7 <= m2;
-      xy7 <= m4;
-      yy7 <= m3;
     end
   end
 
   fit_geom_smul u_mul0 (.clk(clk), .rst_n(rst_n), .a(op0a), .b(op0b), .p(m0));
   fit_geom_smul u_mul1 (.clk(clk), .rst_n(rst_n), .a(op1a), .b(op1b), .p(m1));
-  fit_geom_smul u_mul2 (.clk(clk), .rst_n(rst_n), .a(dx4), .b(dx4), .p(m2));
-  fit_geom_smul u_mul3 (.clk(clk), .rst_n(rst_n), .a({dy4[10], dy4}), .b({dy4[10], dy4}), .p(m3));
-  fit_geom_smul u_mul4 (.clk(clk), .rst_n(rst_n), .a(dx4), .b({dy4[10], dy4}), .p(m4));
+  fit_geom_smul u_mul2 (.clk(clk), .rst_n(rst_n), .a(dx4), .b({dy4[10], dy4}), .p(m2));
+
+  // point position in s7
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      j7 <= 10'd0;
+      t7 <= 10'd0;
+    end else if (stream_go) begin
+      j7 <= stream_base;
+      t7 <= 10'd0;
+    end else if (v7) begin
+      t7 <= t7 + 10'd1;
+      if (j7 == last_index) begin
+        j7 <= 10'd0;
+      end else begin
+        j7 <= j7 + 10'd1;
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // MOMENT VECTORS
@@ -302,12 +270,14 @@ module fit_geom (
     end
   endfunction
 
+  // moments take the products as they leave the multipliers, one stage
+  // ahead of the point comparisons
   wire [146:0] contrib = {11'd1,
-                          {10{dx7[11]}}, dx7,
-                          {10{dy7[10]}}, dy7,
-                          7'd0, xx7,
-                          {8{xy7[23]}}, xy7,
-                          6'd0, yy7};
+                          {10{dx6[11]}}, dx6,
+                          {10{dy6[10]}}, dy6,
+                          7'd0, m0,
+                          {8{m2[23]}}, m2,
+                          6'd0, m1};
 
   // ------------------------------------------------------------------
   // BEST POINT TRACKING
@@ -320,65 +290,42 @@ module fit_geom (
   reg         a_have;
   reg  [24:0] a_val;
   reg  [9:0]  a_j;
+  reg  [9:0]  a_t;
   reg         b_have;
   reg  [24:0] b_val;
   reg  [9:0]  b_j;
+  reg  [9:0]  b_t;
 
-  reg  [146:0] seg0;
-  reg  [146:0] seg1;
-  reg  [146:0] seg2;
-  reg  [146:0] seg3;
+  reg  [146:0] acc;
 
-  wire        first_point = (t7 == 10'd0);
   wire        side_b = (t7 >= t_c2);
-  wire        at_c2 = (t7 == t_c2);
-
   wire        better_best = ~best_have | (metric7 > best_val);
   wire        better_a = ~a_have | (metric7 > a_val) | ((metric7 == a_val) & (j7 < a_j));
   wire        better_b = ~b_have | (metric7 > b_val) | ((metric7 == b_val) & (j7 < b_j));
+  wire [146:0] acc_sum = mom_add(acc, contrib);
 
-  // Region A and region B never update in one cycle, so one adder pair
-  // serves both sides.
-  wire [146:0] acc_src = side_b ? seg3 : seg1;
-  wire [146:0] merge_src = side_b ? seg2 : seg0;
-  wire [146:0] acc_sum = mom_add(acc_src, contrib);
-  wire [146:0] merge_sum = mom_add(merge_src, acc_src);
-
-  wire        stream_end = v7 & last7;
+  wire        stream_end = v7 & (t7 == issue_last);
 
   // ------------------------------------------------------------------
   // LINE FIT DATAPATH
   reg  [1:0]  seg_index;
-  reg  [146:0] seg_sel;
 
-  always @(*) begin
-    case (seg_index)
-      2'd0: seg_sel = seg0;
-      2'd1: seg_sel = seg1;
-      2'd2: seg_sel = seg2;
-      default: seg_sel = seg3;
-    endcase
-  end
-
-  wire [10:0] sel_n   = seg_sel[146:136];
-  wire [21:0] sel_sx  = seg_sel[135:114];
-  wire [20:0] sel_sy  = seg_sel[113:93];
-  wire [30:0] sel_sxx = seg_sel[92:62];
-  wire [31:0] sel_sxy = seg_sel[61:30];
-  wire [29:0] sel_syy = seg_sel[29:0];
+  wire [10:0] sel_n   = acc[146:136];
+  wire [21:0] sel_sx  = acc[135:114];
+  wire [20:0] sel_sy  = acc[113:93];
+  wire [30:0] sel_sxx = acc[92:62];
+  wire [31:0] sel_sxy = acc[61:30];
+  wire [29:0] sel_syy = acc[29:0];
 
   reg  [42:0] cxx;
   reg  [42:0] cxy;
   reg  [42:0] cyy;
-  reg  [42:0] mag;
   reg  [4:0]  shift_count;
   reg  [16:0] dd;
   reg  [16:0] b2;
-  reg  [16:0] h;
   reg  [17:0] ux;
   reg  [17:0] uy;
   reg  [15:0] px_w;
-  reg  [15:0] py_w;
   reg  [1:0]  div_state;     // 0 idle, 1 px, 2 py
 
   // lines as {px, py, ux, uy}, shifted in at line3
@@ -401,7 +348,7 @@ module fit_geom (
   endfunction
 
   wire [42:0] cxy_abs = cxy[42] ? (43'd0 - cxy) : cxy;
-  wire [5:0]  mag_len = bitlen43(mag);
+  wire [5:0]  mag_len = bitlen43(cxx | cxy_abs | cyy);
   wire [4:0]  mag_len_excess = mag_len[4:0] + 5'd17;
 
   // ------------------------------------------------------------------
@@ -583,14 +530,50 @@ module fit_geom (
   // CONTROL
   wire        sides_ok = (c2 != c0) & (t_c2 != 10'd1) & (t_c2 != last_index);
 
+  // segment lengths and starts around the loop
+  wire [9:0]  len0 = a_t;
+  wire [9:0]  len1 = t_c2 - a_t;
+  wire [9:0]  len2 = b_t - t_c2;
+  wire [9:0]  len3 = n_q - b_t;
+  wire        n_small = (len0 < 10'd4) | (len1 < 10'd4) | (len2 < 10'd4) | (len3 < 10'd4);
+  wire        next_segment = (state == ST_F_PUSH) & (div_state == 2'd0) & (seg_index != 2'd3);
+  wire        first_segment = (state == ST_END3) & ~n_small;
+  reg  [9:0]  seg_base;
+  reg  [9:0]  seg_len;
+
+  always @(*) begin
+    seg_base = c0;
+    seg_len = len0;
+    if (next_segment) begin
+      case (seg_index)
+        2'd0: begin
+          seg_base = a_j;
+          seg_len = len1;
+        end
+        2'd1: begin
+          seg_base = c2;
+          seg_len = len2;
+        end
+        default: begin
+          seg_base = b_j;
+          seg_len = len3;
+        end
+      endcase
+    end
+  end
+
   assign stream_go = ((state == ST_IDLE) & start & (n != 11'd0)) |
                      (state == ST_END1) |
-                     ((state == ST_CHK2) & sides_ok);
-  assign stream_base = (state == ST_CHK2) ? c0 : 10'd0;
+                     ((state == ST_CHK2) & sides_ok) |
+                     first_segment |
+                     next_segment;
+  assign stream_base = (state == ST_CHK2) ? c0 :
+                       (first_segment | next_segment) ? seg_base : 10'd0;
+  assign stream_last = (first_segment | next_segment) ? (seg_len - 10'd1) :
+                       (state == ST_IDLE) ? (n[9:0] - 10'd1) : last_index;
 
   wire [9:0]  c2_minus_c0 = best_j - c0;
-  wire        n_small = (seg0[146:136] < 11'd4) | (seg1[146:136] < 11'd4) |
-                        (seg2[146:136] < 11'd4) | (seg3[146:136] < 11'd4);
+  wire [16:0] h = sqrt_root;
   wire [16:0] ux_pos = dd + h;
   wire [16:0] uy_neg = h - dd;
 
@@ -621,26 +604,22 @@ module fit_geom (
       a_have <= 1'b0;
       a_val <= 25'd0;
       a_j <= 10'd0;
+      a_t <= 10'd0;
       b_have <= 1'b0;
       b_val <= 25'd0;
       b_j <= 10'd0;
-      seg0 <= 147'd0;
-      seg1 <= 147'd0;
-      seg2 <= 147'd0;
-      seg3 <= 147'd0;
+      b_t <= 10'd0;
+      acc <= 147'd0;
       seg_index <= 2'd0;
       cxx <= 43'd0;
       cxy <= 43'd0;
       cyy <= 43'd0;
-      mag <= 43'd0;
       shift_count <= 5'd0;
       dd <= 17'd0;
       b2 <= 17'd0;
-      h <= 17'd0;
       ux <= 18'd0;
       uy <= 18'd0;
       px_w <= 16'd0;
-      py_w <= 16'd0;
       div_state <= 2'd0;
       line0 <= 68'd0;
       line1 <= 68'd0;
@@ -662,7 +641,7 @@ module fit_geom (
 
       // point updates from the stream
       if (state == ST_STREAM & v7) begin
-        if (pass != 2'd3) begin
+        if (pass == 2'd1 | pass == 2'd2) begin
           if (better_best) begin
             best_have <= 1'b1;
             best_val <= metric7;
@@ -670,33 +649,26 @@ module fit_geom (
             best_dx <= dx7;
             best_dy <= dy7;
           end
-        end else if (first_point) begin
-          seg0 <= 147'd0;
-          seg1 <= contrib;
-        end else if (~side_b) begin
-          if (better_a) begin
+        end else if (pass == 2'd3) begin
+          if (t7 != 10'd0 & ~side_b & better_a) begin
             a_have <= 1'b1;
             a_val <= metric7;
             a_j <= j7;
-            seg0 <= merge_sum;
-            seg1 <= contrib;
-          end else begin
-            seg1 <= acc_sum;
+            a_t <= t7;
           end
-        end else if (at_c2) begin
-          seg2 <= 147'd0;
-          seg3 <= contrib;
-        end else begin
-          if (better_b) begin
+          if (side_b & (t7 != t_c2) & better_b) begin
             b_have <= 1'b1;
             b_val <= metric7;
             b_j <= j7;
-            seg2 <= merge_sum;
-            seg3 <= contrib;
-          end else begin
-            seg3 <= acc_sum;
+            b_t <= t7;
           end
         end
+      end
+      if (state == ST_STREAM & v6 & (pass == 2'd0)) begin
+        acc <= acc_sum;
+      end
+      if (first_segment | next_segment) begin
+        acc <= 147'd0;
       end
 
       // segment means on the divider
@@ -706,7 +678,6 @@ module fit_geom (
         px_w <= div_q[15:0];
         div_state <= 2'd2;
       end else if (div_state == 2'd2 & div_done) begin
-        py_w <= div_q[15:0];
         div_state <= 2'd0;
       end
 
@@ -737,8 +708,10 @@ module fit_geom (
               state <= ST_END1;
             end else if (pass == 2'd2) begin
               state <= ST_END2;
-            end else begin
+            end else if (pass == 2'd3) begin
               state <= ST_END3;
+            end else begin
+              state <= ST_F_NSXX;
             end
           end
         end
@@ -781,12 +754,13 @@ module fit_geom (
 
         ST_END3: begin
           seg_index <= 2'd0;
+          pass <= 2'd0;
           if (n_small) begin
             done <= 1'b1;
             accept <= 1'b0;
             state <= ST_IDLE;
           end else begin
-            state <= ST_F_NSXX;
+            state <= ST_STREAM;
           end
         end
 
@@ -826,13 +800,8 @@ module fit_geom (
           end else if (mul_done) begin
             op_wait <= 1'b0;
             cyy <= mul_r[42:0];
-            state <= ST_F_MAG;
+            state <= ST_F_LEN;
           end
-        end
-
-        ST_F_MAG: begin
-          mag <= cxx | cxy_abs | cyy;
-          state <= ST_F_LEN;
         end
 
         ST_F_LEN: begin
@@ -875,7 +844,6 @@ module fit_geom (
             op_wait <= 1'b1;
           end else if (sqrt_done) begin
             op_wait <= 1'b0;
-            h <= sqrt_root;
             state <= ST_F_U;
           end
         end
@@ -899,7 +867,7 @@ module fit_geom (
 
         ST_F_PUSH: begin
           if (div_state == 2'd0) begin
-            line3 <= {px_w, py_w, ux, uy};
+            line3 <= {px_w, div_q[15:0], ux, uy};
             line2 <= line3;
             line1 <= line2;
             line0 <= line1;
@@ -908,7 +876,7 @@ module fit_geom (
               corner_index <= 2'd0;
               state <= ST_K_DEN1;
             end else begin
-              state <= ST_F_NSXX;
+              state <= ST_STREAM;
             end
           end
         end

@@ -89,8 +89,13 @@ module fit_geom_tb;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "build/geom/vectors.hex";
     end
+    vec[0] = 32'hFFFFFFFF;
     $readmemh(path, vec);
     cases = vec[0];
+    if (cases == 32'hFFFFFFFF || cases == 0) begin
+      $display("BENCH FAIL no test clusters read from %0s", path);
+      $finish;
+    end
     p = 1;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;

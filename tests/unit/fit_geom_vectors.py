@@ -65,6 +65,21 @@ def segment(rng, W, H, n):
             for i in range(n)]
 
 
+def noisy_line(rng, W, H, n):
+    """Nearly collinear points, so that adjacent lines meet far away."""
+    x0 = rng.uniform(0, 2 * W - 2)
+    y0 = rng.uniform(0, 2 * H - 2)
+    x1 = rng.uniform(0, 2 * W - 2)
+    y1 = rng.uniform(0, 2 * H - 2)
+    noise = rng.choice([0.3, 0.6, 1.0])
+    pts = []
+    for _ in range(n):
+        f = rng.random()
+        pts.append((int(round(x0 + f * (x1 - x0) + rng.gauss(0, noise))),
+                    int(round(y0 + f * (y1 - y0) + rng.gauss(0, noise)))))
+    return pts
+
+
 def extreme(rng, W, H, n):
     """Points in the far corners of the largest frame, to reach the widths."""
     pts = []
@@ -93,8 +108,10 @@ def make_case(rng):
             pts = polygon(rng, W, H, n * 2, 1.0, sides=rng.choice([3, 5, 8]))
         elif kind < 0.90:
             pts = cloud(rng, W, H, n * 2)
-        elif kind < 0.95:
+        elif kind < 0.92:
             pts = segment(rng, W, H, n * 2)
+        elif kind < 0.96:
+            pts = noisy_line(rng, W, H, n * 2)
         else:
             pts = extreme(rng, W, H, n * 2)
         pts = clip(pts, W, H)[:n]
