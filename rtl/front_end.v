@@ -71,9 +71,9 @@ module front_end (
   reg  [9:0]   read_y;            // signed, starts 8 rows above the frame
   reg  [1:0]   read_slot;
 
-  wire [2:0]   in_flight_next = queue_count_next + {2'd0, step} + {2'd0, step1};
   wire         pixel_ok = px_valid & (px_first | ~wait_first);
   wire         step = running & room & (~in_active | pixel_ok);
+  wire [2:0]   in_flight_next = queue_count_next + {2'd0, step} + {2'd0, step1};
   wire         last_step = (read_x == 10'd9) & (read_y == {1'b0, height});
 
   assign px_ready = running & room & in_active;

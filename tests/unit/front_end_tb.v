@@ -3,7 +3,7 @@
 module front_end_tb;
 
   localparam MAX_PIXELS = 640 * 480;
-  localparam FRAMES = 9;
+  integer    frames = 9;
 
   reg          clk = 1'b0;
   reg          rst_n = 1'b0;
@@ -151,6 +151,9 @@ module front_end_tb;
     .wr_addr (tile_wr_addr),
     .wr_data (tile_wr_data)
   );
+
+  integer      cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
 
   // REFERENCE
   reg  [7:0]   image [0:MAX_PIXELS-1];
@@ -353,10 +356,49 @@ module front_end_tb;
   endtask
 
   task run_frame(input integer w, input integer h, input integer mode, input integer contrast, input integer faults);
-    integer      start_cycle;
     begin
       make_image(w, h, mode);
       make_reference(w, h, contrast);
+      run_image(w, h, mode, contrast, faults);
+    end
+  endtask
+
+  // Model case: image and classes from the reference model, also checked
+  // against the testbench's own reference.
+  reg  [15:0]  case_config [0:2];
+  reg  [1:0]   model_class [0:MAX_PIXELS-1];
+  reg  [8*256-1:0] case_name;
+
+  task run_case;
+    integer      w;
+    integer      h;
+    integer      i;
+    integer      mismatches;
+    begin
+      $readmemh({case_name, ".cfg"}, case_config);
+      w = case_config[0];
+      h = case_config[1];
+      $readmemh({case_name, ".img"}, image, 0, w * h - 1);
+      $readmemh({case_name, ".cls"}, model_class, 0, w * h - 1);
+      make_reference(w, h, case_config[2]);
+      mismatches = 0;
+      for (i = 0; i < w * h; i = i + 1) begin
+        if (model_class[i] !== expected[i]) mismatches = mismatches + 1;
+      end
+      if (mismatches != 0) begin
+        $display("ERROR testbench reference and model differ in %0d pixels", mismatches);
+        errors = errors + 1;
+      end
+      for (i = 0; i < w * h; i = i + 1) begin
+        expected[i] = model_class[i];
+      end
+      run_image(w, h, 9, case_config[2], 0);
+    end
+  endtask
+
+  task run_image(input integer w, input integer h, input integer mode, input integer contrast, input integer faults);
+    integer      start_cycle;
+    begin
       @(posedge clk);
       width <= w[9:0];
       height <= h[8:0];
@@ -376,8 +418,6 @@ module front_end_tb;
     end
   endtask
 
-  integer      cycle = 0;
-  always @(posedge clk) cycle <= cycle + 1;
 
   // WATCHDOG
   always @(posedge clk) begin
@@ -415,6 +455,10 @@ module front_end_tb;
     enable = 1'b1;
 
     run_frame(32, 8, 0, 20, 0);
+    if ($value$plusargs("case=%s", case_name)) begin
+      run_case;
+      frames = 2;
+    end else begin
     run_frame(160, 120, 1, 20, 1);
     run_frame(32, 8, 2, 0, 0);
     run_frame(48, 12, 3, 20, 2);
@@ -423,17 +467,18 @@ module front_end_tb;
     run_frame(640, 8, 1, 20, 0);
     run_frame(640, 480, 1, 20, 1);
     run_frame(96, 36, 0, 128, 0);
+    end
 
     repeat (10) @(posedge clk);
-    if (sof_count != FRAMES) begin
+    if (sof_count != frames) begin
       $display("ERROR sof count %0d", sof_count);
       errors = errors + 1;
     end
-    if (last_beat_count != FRAMES) begin
+    if (last_beat_count != frames) begin
       $display("ERROR last_beat count %0d", last_beat_count);
       errors = errors + 1;
     end
-    if (last_seen != FRAMES) begin
+    if (last_seen != frames) begin
       $display("ERROR cls_last count %0d", last_seen);
       errors = errors + 1;
     end
