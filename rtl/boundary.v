@@ -338,9 +338,10 @@ module boundary (
   end
 
   // SLOT SCANNER
-  // Frame end reads a table two slots a word, a word a cycle. A word with a
-  // valid slot stops the scan, and the reads behind it are dropped and
-  // issued again once its slots are done.
+  // Frame end reads a table two slots a word, a word a cycle. The scan runs
+  // ahead over empty words while the slots of one word are in progress. A
+  // second word with a valid slot parks the scan: it and the reads behind it
+  // are dropped and issued again once the first word is done.
   reg  [9:0]  scan_next;
   reg         scan_stage1;
   reg         scan_stage2;
@@ -348,8 +349,9 @@ module boundary (
   reg  [8:0]  scan_word1;
   reg  [8:0]  scan_word2;
   reg  [8:0]  scan_word3;
+  reg         scan_parked;
+  reg         scan_end;           // last word taken
   reg         busy;               // slots of one word in progress
-  reg  [8:0]  busy_word;
   reg         busy_odd;
   reg  [44:0] slot_even;          // kw, head, tail, count
   reg  [56:0] slot_odd;
@@ -360,9 +362,11 @@ module boundary (
   wire [56:0] scan_even = rekeying ? ct0_q[56:0] : lb0_q[56:0];
   wire [56:0] scan_odd = rekeying ? ct1_q[56:0] : lb1_q[56:0];
   wire        arrive = scanning & scan_stage3;
-  wire        arrive_busy = arrive & (scan_even[56] | scan_odd[56]);
-  wire        arrive_last = arrive & ~arrive_busy & (scan_word3 == 9'd511);
-  wire        scan_issue = scanning & ~busy & ~arrive_busy & ~scan_next[9];
+  wire        arrive_used = arrive & (scan_even[56] | scan_odd[56]);
+  wire        arrive_busy = arrive_used & ~busy;
+  wire        arrive_park = arrive_used & busy;
+  wire        arrive_flush = arrive_used;
+  wire        scan_issue = scanning & ~scan_parked & ~arrive_flush & ~scan_next[9];
   wire        next_even = arrive_busy & scan_even[56];
   wire [10:0] next_kb = next_even ? scan_even[55:45] : (arrive_busy ? scan_odd[55:45] : slot_odd[55:45]);
   wire [10:0] next_head = next_even ? scan_even[33:23] : (arrive_busy ? scan_odd[33:23] : slot_odd[33:23]);
@@ -370,8 +374,7 @@ module boundary (
   wire [44:0] busy_slot = busy_odd ? slot_odd[44:0] : slot_even;   // kw, head, tail, count
   wire        more_slots = ~busy_odd & slot_odd[56];
   wire        slot_finish;
-  wire        busy_finish = slot_finish & ~more_slots;
-  wire        scan_done = arrive_last | (busy_finish & (busy_word == 9'd511));
+  wire        scan_done = scan_end & ~busy;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -382,8 +385,9 @@ module boundary (
       scan_word1 <= 9'd0;
       scan_word2 <= 9'd0;
       scan_word3 <= 9'd0;
+      scan_parked <= 1'b0;
+      scan_end <= 1'b0;
       busy <= 1'b0;
-      busy_word <= 9'd0;
       busy_odd <= 1'b0;
       slot_even <= 45'd0;
       slot_odd <= 57'd0;
@@ -392,21 +396,29 @@ module boundary (
       scan_stage1 <= 1'b0;
       scan_stage2 <= 1'b0;
       scan_stage3 <= 1'b0;
+      scan_parked <= 1'b0;
+      scan_end <= 1'b0;
       busy <= 1'b0;
     end else begin
       scan_word1 <= scan_next[8:0];
       scan_word2 <= scan_word1;
       scan_word3 <= scan_word2;
       scan_stage1 <= scan_issue;
-      scan_stage2 <= scan_stage1 & ~arrive_busy;
-      scan_stage3 <= scan_stage2 & ~arrive_busy;
-      if (scan_issue) begin
-        scan_next <= scan_next + 10'd1;
+      scan_stage2 <= scan_stage1 & ~arrive_flush;
+      scan_stage3 <= scan_stage2 & ~arrive_flush;
+      if (arrive & ~arrive_park & (scan_word3 == 9'd511)) begin
+        scan_end <= 1'b1;
       end
       if (arrive_busy) begin
         scan_next <= {1'b0, scan_word3} + 10'd1;
+      end else if (arrive_park) begin
+        scan_next <= {1'b0, scan_word3};
+        scan_parked <= 1'b1;
+      end else if (scan_issue) begin
+        scan_next <= scan_next + 10'd1;
+      end
+      if (arrive_busy) begin
         busy <= 1'b1;
-        busy_word <= scan_word3;
         busy_odd <= ~scan_even[56];
         slot_even <= scan_even[44:0];
         slot_odd <= scan_odd;
@@ -415,6 +427,7 @@ module boundary (
           busy_odd <= 1'b1;
         end else begin
           busy <= 1'b0;
+          scan_parked <= 1'b0;
         end
       end
     end
