@@ -326,20 +326,23 @@ module labasa_qx_tb;
   endtask
 
   // PIXEL STREAM TASKS
+  // inputs change on the falling edge, so no process started on clk_cfg races clk_core
   task automatic send_beat(input [31:0] data, input last, input user);
     begin
+      @(negedge clk_core);
       while (in_gap_pct != 0 && ($urandom % 100) < in_gap_pct && !abort_send)
-        @(posedge clk_core);
-      s_pix_tdata <= data;
-      s_pix_tlast <= last;
-      s_pix_tuser <= user;
-      s_pix_tvalid <= 1'b1;
+        @(negedge clk_core);
+      s_pix_tdata = data;
+      s_pix_tlast = last;
+      s_pix_tuser = user;
+      s_pix_tvalid = 1'b1;
       do
         @(posedge clk_core);
       while (s_pix_tready !== 1'b1 && !abort_send);
-      s_pix_tvalid <= 1'b0;
-      s_pix_tlast <= 1'b0;
-      s_pix_tuser <= 1'b0;
+      @(negedge clk_core);
+      s_pix_tvalid = 1'b0;
+      s_pix_tlast = 1'b0;
+      s_pix_tuser = 1'b0;
     end
   endtask
 
@@ -494,7 +497,7 @@ module labasa_qx_tb;
       #(period_ns / 4.0);
       rst_core_n = 1'b0;
       abort_send = 1'b1;
-      s_pix_tvalid <= 1'b0;
+      s_pix_tvalid = 1'b0;
       repeat (4) @(posedge clk_core);
       expect_abort = 1'b1;
       check_enable = 1'b1;
