@@ -1,11 +1,4 @@
 // Front end that steps the tile unit and the threshold together, one pixel position a step.
-//
-// A step is decided in the issue stage, where the pixel is taken and every
-// memory access of the step is issued. The step then passes two stages in
-// consecutive cycles, so read data meets its step in stage 2, and from there
-// on each unit holds its state until the next step. The threshold trails the
-// input by 8W - 16 steps, and the class of pixel t leaves in stage 2 of step
-// t + 8W - 16. Steps continue without input until the last pixel is classed.
 module front_end (
   input  wire        clk,
   input  wire        rst_n,
@@ -55,6 +48,14 @@ module front_end (
 );
 
   // STEP CONTROL
+  // A step is decided in the issue stage, where the pixel is taken and every
+  // memory access of the step is issued. The step then passes two stages in
+  // consecutive cycles, so read data meets its step in stage 2, and from there
+  // on each unit holds its state until the next step. The threshold trails the
+  // input by 8W - 16 steps, and the class of pixel t leaves in stage 2 of step
+  // t + 8W - 16. Steps continue without input until the last pixel is classed.
+  // Pixels wait until frame_start, and any pixel ahead of the one marked
+  // px_first is dropped, so the order of sof and frame_start does not matter.
   reg          running;
   reg          wait_first;        // pixels before the frame's first are dropped
   reg          step1;

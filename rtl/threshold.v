@@ -1,14 +1,4 @@
 // Pixel class from the 3 x 3 tile neighborhood around the pixel's tile.
-//
-// Positions are counted in raster order. The read position r runs 10
-// pixels ahead of the classified pixel, so pixel t is classified in the
-// step where r = t + 10. In read column c (x_r / 4) the three tile rows
-// around the pixel row are read at column phases 0, 1 and 2, reduced
-// vertically, and shifted into a window of three columns at phase 3. At
-// phase 0 of column c the window holds columns c-3 .. c-1 for column c-2,
-// wrapping into the previous row for c < 2. Its min and max are formed at
-// phase 0, the midpoint and the contrast test at phase 1, and the four
-// pixels of column c-2 are classified at phases 2, 3, 0 and 1.
 module threshold (
   input  wire        clk,
   input  wire        rst_n,
@@ -49,6 +39,15 @@ module threshold (
 );
 
   // READ POSITION DECODE
+  // Positions are counted in raster order. The read position r runs 10
+  // pixels ahead of the classified pixel, so pixel t is classified in the
+  // step where r = t + 10. In read column c (x_r / 4) the three tile rows
+  // around the pixel row are read at column phases 0, 1 and 2, reduced
+  // vertically, and shifted into a window of three columns at phase 3. At
+  // phase 0 of column c the window holds columns c-3 .. c-1 for column c-2,
+  // wrapping into the previous row for c < 2. Its min and max are formed at
+  // phase 0, the midpoint and the contrast test at phase 1, and the four
+  // pixels of column c-2 are classified at phases 2, 3, 0 and 1.
   wire [1:0]   column_phase = read_x[1:0];
   wire [7:0]   column = read_x[9:2];
   wire         row_negative = read_y[9];
@@ -90,6 +89,10 @@ module threshold (
     endcase
   end
 
+  // A finished tile is written in the third cycle after its last pixel is
+  // taken, and the first read of its row comes W - 27 steps later, so the
+  // read never meets the write for W >= 32. The old row in the same slot was
+  // last read 29 steps before the write.
   assign tile_rd_en = step & tile_row_ok;
 
   // PIXEL WORD READS

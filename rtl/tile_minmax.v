@@ -1,28 +1,4 @@
 // Tile minimum and maximum, accumulated over four rows in line buffer words.
-//
-// The front end issues its memory accesses at step phase (input x mod 16)
-// in fixed slots, so the two single-port macros never see two accesses in
-// one cycle. This unit owns these slots:
-//
-//   phase  u_lb0                        u_lb1
-//   0      write tile 2 of last group
-//   1                                   write odd pixel word
-//   2      write tile 3 of last group   read tile 0
-//   6                                   read tile 1
-//   8                                   write tile 0
-//   9      write even pixel word
-//   10     read tile 2                  write tile 1
-//   14     read tile 3
-//
-// The threshold reads pixel words at phase 15 (u_lb0) and 7 (u_lb1).
-//
-// Pixel words form a ring of width/2 words in each macro from address 0,
-// even words (pixels x mod 16 = 0..7) in u_lb0 and odd words in u_lb1.
-// The accumulating tile row sits in 20 words of each macro from address 320.
-// Group g (input x / 16, tiles 4g .. 4g+3) uses word 320 + g/2, bits
-// 32*(g mod 2) + 31 .. 32*(g mod 2): tiles 0 and 1 of the group in u_lb1,
-// tiles 2 and 3 in u_lb0, each as {tmax, tmin} with the odd tile in the
-// upper 16 bits.
 module tile_minmax (
   input  wire        clk,
   input  wire        rst_n,
@@ -249,6 +225,29 @@ module tile_minmax (
   end
 
   // LINE BUFFER REQUESTS
+  // Every access is issued in a fixed slot of the step phase (input x mod 16),
+  // so each single-port macro sees one access a step at most. This unit owns
+  // these slots:
+  //
+  //   phase  u_lb0                        u_lb1
+  //   0      write tile 2 of last group
+  //   1                                   write odd pixel word
+  //   2      write tile 3 of last group   read tile 0
+  //   6                                   read tile 1
+  //   8                                   write tile 0
+  //   9      write even pixel word
+  //   10     read tile 2                  write tile 1
+  //   14     read tile 3
+  //
+  // The threshold reads pixel words at phase 15 (u_lb0) and 7 (u_lb1).
+  //
+  // Pixel words form a ring of width/2 words in each macro from address 0,
+  // even words (pixels x mod 16 = 0..7) in u_lb0 and odd words in u_lb1.
+  // The accumulating tile row sits in 20 words of each macro from address 320.
+  // Group g (input x / 16, tiles 4g .. 4g+3) uses word 320 + g/2, bits
+  // 32*(g mod 2) + 31 .. 32*(g mod 2): tiles 0 and 1 of the group in u_lb1,
+  // tiles 2 and 3 in u_lb0, each as {tmax, tmin} with the odd tile in the
+  // upper 16 bits.
   wire [8:0]   acc_addr = ACC_BASE + {4'd0, group[5:1]};
   wire [8:0]   even_addr = ACC_BASE + {4'd0, result_even_group[5:1]};
   wire [8:0]   odd_addr = ACC_BASE + {4'd0, result_odd_group[5:1]};

@@ -4,6 +4,7 @@ module front_end_tb;
 
   localparam MAX_PIXELS = 640 * 480;
   integer    frames = 9;
+  integer    aborted = 0;
 
   reg          clk = 1'b0;
   reg          rst_n = 1'b0;
@@ -328,6 +329,7 @@ module front_end_tb;
   endtask
 
   integer      injected = 0;
+  integer      beat_limit = MAX_PIXELS;
 
   task send_frame(input integer w, input integer h, input integer faults);
     integer b;
@@ -339,7 +341,7 @@ module front_end_tb;
     integer      bad_beat;
     begin
       bad_beat = (faults != 0) ? 1 + ($urandom % (w * h / 4 - 1)) : -1;
-      for (b = 0; b < w * h / 4; b = b + 1) begin
+      for (b = 0; b < w * h / 4 && b < beat_limit; b = b + 1) begin
         y = (4 * b) / w;
         x = (4 * b) % w;
         base = y * w + x;
@@ -455,6 +457,25 @@ module front_end_tb;
     enable = 1'b1;
 
     run_frame(32, 8, 0, 20, 0);
+
+    // a clk_core reset in the middle of a frame
+    make_image(160, 120, 0);
+    make_reference(160, 120, 20);
+    width = 10'd160;
+    height = 9'd120;
+    frame_w = 160;
+    frame_h = 120;
+    class_index = 0;
+    beat_limit = 2000 + ($urandom % 100);
+    send_frame(160, 120, 0);
+    beat_limit = MAX_PIXELS;
+    repeat ($urandom % 50) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    aborted = 1;
+    $display("reset after %0d classes of a 160x120 frame", class_index);
+
     if ($value$plusargs("case=%s", case_name)) begin
       run_case;
       frames = 2;
@@ -470,7 +491,7 @@ module front_end_tb;
     end
 
     repeat (10) @(posedge clk);
-    if (sof_count != frames) begin
+    if (sof_count != frames + aborted) begin
       $display("ERROR sof count %0d", sof_count);
       errors = errors + 1;
     end
