@@ -1,28 +1,26 @@
-# Unit testbenches of the labeling units, run with Icarus.
+ROOT  := $(abspath ../..)
+BUILD := $(ROOT)/build/infra/unit
+SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-ROOT    := $(abspath ../..)
-BUILD   := $(ROOT)/build/lab
-SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SRAM_2P := $(SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
-           $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-           $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-IVERILOG := iverilog -g2012 -DFUNCTIONAL -Wall -Wno-timescale
-SEED    ?= 1
+SRAM_MODELS := \
+  $(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM)/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
+  $(SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: find_engine labeler
+WRAPPERS := \
+  $(ROOT)/rtl/sram_1p_512x64.v \
+  $(ROOT)/rtl/sram_2p_512x16.v \
+  $(ROOT)/rtl/sram_2p_512x32.v \
+  $(ROOT)/rtl/clock_gate.v \
+  $(ROOT)/rtl/reset_sync.v \
+  $(ROOT)/tb/models/sg13g2_slgcp_1.v
 
-find_engine:
+.PHONY: wrappers
+
+wrappers:
 	mkdir -p $(BUILD)
-	$(IVERILOG) -o $(BUILD)/find_engine_tb.vvp find_engine_tb.v \
-	  $(ROOT)/rtl/find_engine.v $(ROOT)/rtl/sram_2p_512x16.v $(SRAM_2P)
-	vvp -n $(BUILD)/find_engine_tb.vvp +seed=$(SEED) | tee $(BUILD)/find_engine.log
-	grep -q "^PASS" $(BUILD)/find_engine.log
-
-labeler:
-	mkdir -p $(BUILD)
-	python3 labeler_cases.py --out $(BUILD)/labeler_cases.txt --seed $(SEED)
-	$(IVERILOG) -o $(BUILD)/labeler_tb.vvp labeler_tb.v \
-	  $(ROOT)/rtl/labeler.v $(ROOT)/rtl/labeler_skid.v $(ROOT)/rtl/find_engine.v \
-	  $(ROOT)/rtl/sram_2p_512x16.v $(ROOT)/rtl/sram_2p_512x32.v $(SRAM_2P)
-	vvp -n $(BUILD)/labeler_tb.vvp +cases=$(BUILD)/labeler_cases.txt +seed=$(SEED) | tee $(BUILD)/labeler.log
-	grep -q "^PASS" $(BUILD)/labeler.log
+	iverilog -g2005 -DFUNCTIONAL -o $(BUILD)/wrappers_tb wrappers_tb.v $(WRAPPERS) $(SRAM_MODELS)
+	vvp -n $(BUILD)/wrappers_tb | tee $(BUILD)/wrappers_tb.log
+	grep -q '^PASS' $(BUILD)/wrappers_tb.log
