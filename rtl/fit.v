@@ -3,7 +3,9 @@ module fit #(
   parameter PRESORT_RUN = 8
 ) (
   input  wire         clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  wire         rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  wire         clu_valid,
   output reg          clu_ready,
@@ -86,8 +88,11 @@ module fit #(
   wire [21:0] sum_x;
   wire [21:0] sum_y;
   wire        cx_done;
+  wire        cy_done;
   wire [10:0] cx_quotient;
-  wire [10:0] cy_quotient;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [10:0] cy_quotient;          // bit 10 is zero, Y sums stay below n * 1024
+  /* verilator lint_on UNUSEDSIGNAL */
   wire        presort_done;
   wire        merge_done;
   wire        merge_in_sp1;
@@ -155,7 +160,7 @@ module fit #(
           end
         end
         ST_CENTROID: begin
-          if (cx_done) begin
+          if (cx_done && cy_done) begin
             cx <= cx_quotient;
             cy <= cy_quotient[9:0];
             presort_start <= 1'b1;
@@ -286,7 +291,7 @@ module fit #(
     .start    (centroid_start),
     .dividend (sum_y),
     .divisor  (count[10:0]),
-    .done     (),
+    .done     (cy_done),
     .quotient (cy_quotient)
   );
 

@@ -63,24 +63,24 @@ module fit_angle (
     endcase
   end
 
-  // Stage 0 holds the octant, stages 1 to 8 each resolve one quotient bit.
-  reg         stage_valid    [0:8];
-  reg  [31:0] stage_point    [0:8];
-  reg  [10:0] stage_rem      [0:8];
-  reg  [10:0] stage_divisor  [0:8];
-  reg  [7:0]  stage_quotient [0:8];
+  // Stage 0 holds the octant, stages 1 to 4 each resolve two quotient bits.
+  reg         stage_valid    [0:4];
+  reg  [25:0] stage_point    [0:4];
+  reg  [10:0] stage_rem      [0:4];
+  reg  [10:0] stage_divisor  [0:4];
+  reg  [7:0]  stage_quotient [0:4];
 
   // point word: quadrant, mirror, force zero, force full, then X and Y
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid[0] <= 1'b0;
-      stage_point[0] <= 32'd0;
+      stage_point[0] <= 26'd0;
       stage_rem[0] <= 11'd0;
       stage_divisor[0] <= 11'd0;
       stage_quotient[0] <= 8'd0;
     end else begin
       stage_valid[0] <= abs_valid;
-      stage_point[0] <= {6'd0, quadrant, mirror, major == 11'd0, equal, abs_x, abs_y};
+      stage_point[0] <= {quadrant, mirror, major == 11'd0, equal, abs_x, abs_y};
       stage_rem[0] <= minor;
       stage_divisor[0] <= major;
       stage_quotient[0] <= 8'd0;
@@ -90,32 +90,36 @@ module fit_angle (
   // DIVIDER
   genvar step;
   generate
-    for (step = 1; step <= 8; step = step + 1) begin : gen_step
-      wire [11:0] shifted = {stage_rem[step-1], 1'b0};
-      wire [12:0] trial = {1'b0, shifted} - {2'b00, stage_divisor[step-1]};
-      wire        fits = ~trial[12];
+    for (step = 1; step <= 4; step = step + 1) begin : gen_step
+      wire [10:0] divisor = stage_divisor[step-1];
+      wire [11:0] first_shift = {stage_rem[step-1], 1'b0};
+      wire        first_fits = first_shift >= {1'b0, divisor};
+      wire [10:0] first_rem = first_fits ? first_shift[10:0] - divisor : first_shift[10:0];
+      wire [11:0] second_shift = {first_rem, 1'b0};
+      wire        second_fits = second_shift >= {1'b0, divisor};
+      wire [10:0] second_rem = second_fits ? second_shift[10:0] - divisor : second_shift[10:0];
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           stage_valid[step] <= 1'b0;
-          stage_point[step] <= 32'd0;
+          stage_point[step] <= 26'd0;
           stage_rem[step] <= 11'd0;
           stage_divisor[step] <= 11'd0;
           stage_quotient[step] <= 8'd0;
         end else begin
           stage_valid[step] <= stage_valid[step-1];
           stage_point[step] <= stage_point[step-1];
-          stage_divisor[step] <= stage_divisor[step-1];
-          stage_rem[step] <= fits ? trial[10:0] : shifted[10:0];
-          stage_quotient[step] <= {stage_quotient[step-1][6:0], fits};
+          stage_divisor[step] <= divisor;
+          stage_rem[step] <= second_rem;
+          stage_quotient[step] <= {stage_quotient[step-1][5:0], first_fits, second_fits};
         end
       end
     end
   endgenerate
 
   // RECORD
-  wire [31:0] last_point = stage_point[8];
-  wire [7:0]  ratio = last_point[22] ? 8'd0 : (last_point[21] ? 8'd255 : stage_quotient[8]);
+  wire [25:0] last_point = stage_point[4];
+  wire [7:0]  ratio = last_point[22] ? 8'd0 : (last_point[21] ? 8'd255 : stage_quotient[4]);
   wire [8:0]  fraction = last_point[23] ? ~{1'b0, ratio} : {1'b0, ratio};
 
   always @(posedge clk or negedge rst_n) begin
@@ -123,7 +127,7 @@ module fit_angle (
       out_valid <= 1'b0;
       out_record <= 32'd0;
     end else begin
-      out_valid <= stage_valid[8];
+      out_valid <= stage_valid[4];
       out_record <= {last_point[25:24], fraction, last_point[20:0]};
     end
   end

@@ -15,8 +15,8 @@ module fit_divider (
   reg  [3:0]  steps_left;
 
   wire [11:0] shifted = {rem, low_bits[10]};
-  wire [12:0] trial = {1'b0, shifted} - {2'b00, held_divisor};
-  wire        fits = ~trial[12];
+  wire        fits = shifted >= {1'b0, held_divisor};
+  wire [10:0] trial = shifted[10:0] - held_divisor;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -34,7 +34,7 @@ module fit_divider (
         held_divisor <= divisor;
         steps_left <= 4'd11;
       end else if (steps_left != 4'd0) begin
-        rem <= fits ? trial[10:0] : shifted[10:0];
+        rem <= fits ? trial : shifted[10:0];
         low_bits <= {low_bits[9:0], 1'b0};
         quotient <= {quotient[9:0], fits};
         steps_left <= steps_left - 4'd1;

@@ -22,6 +22,9 @@ module fit_merge #(
   output reg         sorted_in_sp1
 );
 
+  localparam [31:0] RUN_WORD = RUN;
+  localparam [10:0] FIRST_RUN = RUN_WORD[10:0];
+
   // PASS CONTROL
   reg  [1:0]  state;                // 0 idle, 1 setup, 2 merging
   reg  [10:0] run_len;
@@ -47,8 +50,8 @@ module fit_merge #(
   wire        a_ready;
   wire        b_ready;
 
-  wire        need_a = a_left != 11'd0;
-  wire        need_b = b_left != 11'd0;
+  reg         need_a;
+  reg         need_b;
   wire        a_first = a_head <= b_head;
   wire        take = state == 2'd2 && ((need_a && need_b) ? (a_ready && b_ready) : (need_a ? a_ready : (need_b && b_ready)));
   wire        take_a = need_a && (!need_b || a_first);
@@ -74,6 +77,8 @@ module fit_merge #(
       pair_base <= 12'd0;
       a_left <= 11'd0;
       b_left <= 11'd0;
+      need_a <= 1'b0;
+      need_b <= 1'b0;
       next_a_len <= 11'd0;
       next_b_len <= 11'd0;
       done <= 1'b0;
@@ -95,7 +100,7 @@ module fit_merge #(
         2'd0: begin
           if (start) begin
             state <= 2'd1;
-            run_len <= RUN;
+            run_len <= FIRST_RUN;
             source_sp1 <= 1'b1;
           end
         end
@@ -111,6 +116,8 @@ module fit_merge #(
             pair_base <= 12'd0;
             a_left <= run_len;
             b_left <= first_b_room > run_len ? run_len : first_b_room;
+            need_a <= 1'b1;
+            need_b <= 1'b1;
           end
         end
         2'd2: begin
@@ -120,10 +127,14 @@ module fit_merge #(
               pair_base <= following;
               a_left <= next_a_len;
               b_left <= next_b_len;
+              need_a <= next_a_len != 11'd0;
+              need_b <= next_b_len != 11'd0;
             end else if (take_a) begin
               a_left <= a_left - 11'd1;
+              need_a <= a_left != 11'd1;
             end else begin
               b_left <= b_left - 11'd1;
+              need_b <= b_left != 11'd1;
             end
             if (pass_end) begin
               state <= 2'd1;

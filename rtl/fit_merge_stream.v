@@ -80,19 +80,28 @@ module fit_merge_stream (
 
   // PREFETCH QUEUE
   // Entry 0 is always the head, so the merge compare starts at a register.
+  // Both outcomes of the pop are prepared from the fill alone, and the pop
+  // only steers the last multiplexer, because it arrives late from the compare.
   reg  [DEPTH*32-1:0] entries;
-  wire [3:0]          kept = fill - {3'd0, pop};
-  wire [DEPTH*32-1:0] shifted = pop ? {32'd0, entries[DEPTH*32-1:32]} : entries;
-  reg  [DEPTH*32-1:0] entries_next;
+  reg  [DEPTH*32-1:0] entries_held;
+  reg  [DEPTH*32-1:0] entries_popped;
+  wire [3:0]          fill_less = fill - 4'd1;
+  wire [3:0]          fill_more = fill + 4'd1;
+  wire [DEPTH*32-1:0] entries_next = pop ? entries_popped : entries_held;
   integer slot;
 
   always @(*) begin
-    entries_next = shifted;
+    entries_held = entries;
+    entries_popped = {32'd0, entries[DEPTH*32-1:32]};
     for (slot = 0; slot < DEPTH; slot = slot + 1) begin
-      if (slot == kept && push_records != 2'd0)
-        entries_next[slot*32 +: 32] = push_low;
-      else if (slot == kept + 4'd1 && push_records == 2'd2)
-        entries_next[slot*32 +: 32] = push_high;
+      if (slot == {28'd0, fill} && push_records != 2'd0)
+        entries_held[slot*32 +: 32] = push_low;
+      else if (slot == {28'd0, fill_more} && push_records == 2'd2)
+        entries_held[slot*32 +: 32] = push_high;
+      if (slot == {28'd0, fill_less} && push_records != 2'd0)
+        entries_popped[slot*32 +: 32] = push_low;
+      else if (slot == {28'd0, fill} && push_records == 2'd2)
+        entries_popped[slot*32 +: 32] = push_high;
     end
   end
 
@@ -107,7 +116,7 @@ module fit_merge_stream (
     if (!rst_n)
       fill <= 4'd0;
     else
-      fill <= kept + {2'd0, push_records};
+      fill <= fill + {2'd0, push_records} - {3'd0, pop};
   end
 
   assign head = entries[31:0];

@@ -10,7 +10,9 @@ module fit_presort #(
   input  wire [9:0]  cy,
   output reg         rd_men,
   output reg  [8:0]  rd_addr,
-  input  wire [63:0] rd_q,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [63:0] rd_q,          // the next pointers are not copied
+  /* verilator lint_on UNUSEDSIGNAL */
   output reg         wr_men,
   output reg  [8:0]  wr_addr,
   output reg  [63:0] wr_din,
@@ -18,7 +20,10 @@ module fit_presort #(
 );
 
   localparam [31:0] PAD = 32'hFFFF_FFFF;
-  localparam PAIRS = RUN / 2;
+  localparam [31:0] PAIRS_WORD = RUN / 2;
+  localparam [31:0] LAST_WORD = RUN / 2 - 1;
+  localparam [7:0]  PAIRS = PAIRS_WORD[7:0];
+  localparam [7:0]  LAST_FILL = LAST_WORD[7:0];
 
   wire [9:0] words = count[10:1] + {9'd0, count[0]};
 
@@ -68,6 +73,7 @@ module fit_presort #(
   end
 
   wire        key_valid;
+  wire        key1_valid;
   wire [31:0] key0;
   wire [31:0] key1;
 
@@ -91,7 +97,7 @@ module fit_presort #(
     .in_y       (lane1_point[9:0]),
     .cx         (cx),
     .cy         (cy),
-    .out_valid  (),
+    .out_valid  (key1_valid),
     .out_record (key1)
   );
 
@@ -106,8 +112,8 @@ module fit_presort #(
 
   wire       last_pair = pairs_in + 10'd1 == words;
   wire [31:0] odd_key = (last_pair && count[0]) ? PAD : key1;
-  wire       shift_in = key_valid | flushing;
-  wire       fill_done = collect_fill == PAIRS - 1;
+  wire       shift_in = (key_valid & key1_valid) | flushing;
+  wire       fill_done = collect_fill == LAST_FILL;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,7 +1,7 @@
 // Batcher odd-even merge sorting network over RUN records, pipelined.
 module fit_sortnet #(
   parameter RUN = 8,
-  parameter STAGE_LAYERS = 2
+  parameter STAGE_LAYERS = 1
 ) (
   input  wire              clk,
   input  wire              rst_n,
@@ -73,12 +73,13 @@ module fit_sortnet #(
       for (position = 0; position < RUN; position = position + 1) begin : gen_position
         localparam PARTNER = partner_of(layer, position);
         wire [31:0] own = layer_in[layer][position*32 +: 32];
-        wire [31:0] other = layer_in[layer][PARTNER*32 +: 32];
 
         if (PARTNER > position) begin : gen_low
+          wire [31:0] other = layer_in[layer][PARTNER*32 +: 32];
           assign swap[position] = own > other;
           assign sorted[position*32 +: 32] = swap[position] ? other : own;
         end else if (PARTNER < position) begin : gen_high
+          wire [31:0] other = layer_in[layer][PARTNER*32 +: 32];
           assign swap[position] = 1'b0;
           assign sorted[position*32 +: 32] = swap[PARTNER] ? other : own;
         end else begin : gen_pass
