@@ -71,13 +71,18 @@
     "plusargs": [
       "+test=workload",
       "+test=big640",
-      "+test=random",
+      "+test=fitlimit",
+      "+test=merges",
+      "+test=appends",
+      "+test=overflow",
+      "+test=random +seed=3",
       "+test=backpressure",
       "+test=malformed",
       "+test=resets",
       "+test=quadreset",
       "+test=axil"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/qx_model.py",

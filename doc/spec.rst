@@ -330,8 +330,8 @@ Tile memory slot schedule
 
 The threshold of pixel row ``y`` needs tile rows ``ty-1 .. ty+1`` with
 ``ty = y >> 2``. The threshold trails the input by ``8W - 16`` pixels in
-raster order, so it works on pixel ``(x, y)`` while pixel ``(x + 16, y + 7)``
-arrives (``(x + 16 - W, y + 8)`` near the end of a row). While input rows
+raster order, so it works on pixel ``(x, y)`` while pixel ``(x - 16, y + 8)``
+arrives (``(x + W - 16, y + 7)`` near the start of a row). While input rows
 ``4t+8 .. 4t+11`` arrive, tile row ``t+2`` accumulates in 40 line-buffer
 words and the threshold reads tile rows ``t-1 .. t+1`` from slots
 ``(t-1) mod 3 .. (t+1) mod 3``.
