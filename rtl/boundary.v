@@ -374,7 +374,13 @@ module boundary (
   wire [44:0] busy_slot = busy_odd ? slot_odd[44:0] : slot_even;   // kw, head, tail, count
   wire        more_slots = ~busy_odd & slot_odd[56];
   wire        slot_finish;
+  wire        new_read;
   wire        scan_done = scan_end & ~busy;
+
+  // A parked word is read again as soon as the last slot of the busy word
+  // starts its final probe read, so it tends to arrive just as that slot is
+  // written. When it arrives too early it parks again.
+  wire        scan_resume = slot_finish | (rekeying & new_read);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -427,8 +433,10 @@ module boundary (
           busy_odd <= 1'b1;
         end else begin
           busy <= 1'b0;
-          scan_parked <= 1'b0;
         end
+      end
+      if (scan_resume & ~more_slots) begin
+        scan_parked <= 1'b0;
       end
     end
   end
@@ -452,7 +460,7 @@ module boundary (
   wire        new_insert = new_eval & (~new_valid | new_match);
   wire        splice = new_eval & new_valid & new_match;
   wire        new_advance = new_eval & new_valid & ~new_match;
-  wire        new_read = roots_back | new_advance;
+  assign new_read = roots_back | new_advance;
   wire [9:0]  new_read_slot = roots_back ? key_hash(root_black, root_rsp_root) : new_slot + 10'd1;
   wire [11:0] splice_count = new_q[11:0] + busy_slot[11:0];
   wire [56:0] insert_word = splice ? {1'b1, root_black, root_white, new_q[33:23], busy_slot[22:12], splice_count}
