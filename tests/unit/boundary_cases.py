@@ -142,6 +142,18 @@ def case_distinct(rng):
     return "new key every pair", pairs, flat_roots(rng, [], 0.0), 0, 100
 
 
+def case_workload(rng):
+    """Pairs and final roots of the bench's workload frame, as the model labels it."""
+    path = os.path.join(os.path.dirname(__file__), "..", "cases", "workload", "beats.hex")
+    words = [int(t, 16) for t in open(path).read().splitlines() if t and not t.startswith("//")]
+    W, H = 160, 120
+    pixels = [(w >> (8 * i)) & 0xFF for w in words[:W * H // 4] for i in range(4)]
+    img = [pixels[y * W:(y + 1) * W] for y in range(H)]
+    lab = qx_model.label(qx_model.classify(img, W, H, 20), W, H)
+    roots = list(lab.parent) + list(range(len(lab.parent), 2048))
+    return "workload frame", lab.pairs, roots, 0, 100
+
+
 def frame_lines(name, pairs, roots, gap, ready):
     out = [line(FRAME, (ready << 16) | gap)]
     out += [line(ROOT, r) for r in roots]
@@ -168,7 +180,7 @@ def main():
     rng = random.Random(int(sys.argv[2]) if len(sys.argv) > 2 else 1)
     lines = []
     cases = [case_random_small, case_long_runs, case_alternating, case_four_per_pixel,
-             case_same_slot, case_probe_limit, case_point_limit, case_distinct]
+             case_same_slot, case_probe_limit, case_point_limit, case_distinct, case_workload]
     for case in cases:
         lines += frame_lines(*case(rng))
 
