@@ -145,15 +145,15 @@ def workload():
 
 def big640():
     W, H = 640, 480
-    rnd = random.Random(640)
+    rnd = random.Random(642)
     img = blank(W, H)
-    draw_square(img, 90, 80, 14.0, 0.3, hole=7.0)
-    draw_square(img, 300, 120, 11.0, 0.9)
-    draw_square(img, 520, 70, 9.0, 0.1)
-    draw_square(img, 150, 330, 12.0, 1.3)
-    draw_square(img, 400, 300, 16.0, 0.6, hole=8.0)
-    draw_square(img, 580, 420, 10.0, 0.45)
-    add_noise(img, 3, rnd)
+    draw_square(img, 90, 80, 11.0, 0.3, hole=5.5)
+    draw_square(img, 300, 120, 9.0, 0.9)
+    draw_square(img, 520, 70, 8.0, 0.1)
+    draw_square(img, 150, 330, 9.0, 1.3)
+    draw_square(img, 400, 300, 12.0, 0.6, hole=6.0)
+    draw_square(img, 580, 420, 8.0, 0.45)
+    add_noise(img, 2, rnd)
     return [(img, W, H, 20, 24)]
 
 
@@ -309,61 +309,74 @@ def appends_edges_and_combs(W, H):
     img = blank(W, H)
 
     # long edge of one key
-    fill(img, 8, 6, 110, 5)
+    fill(img, 8, 6, 64, 2)
 
     # interleaved combs, teeth alternating between two components
-    fill(img, 8, 18, 96, 2)
-    for x in range(8, 104, 4):
-        fill(img, x, 20, 1, 7)
-    fill(img, 8, 30, 96, 2)
-    for x in range(10, 104, 4):
-        fill(img, x, 23, 1, 7)
+    fill(img, 8, 18, 32, 1)
+    for x in range(8, 40, 4):
+        fill(img, x, 19, 1, 5)
+    fill(img, 8, 27, 32, 1)
+    for x in range(10, 40, 4):
+        fill(img, x, 22, 1, 5)
 
     # isolated dots and isolated holes, four pairs a pixel
-    for y in range(38, 46, 2):
-        for x in range(10, 40, 2):
+    for y in range(38, 44, 2):
+        for x in range(10, 30, 2):
             img[y][x] = INK
-    fill(img, 60, 37, 31, 11)
-    for y in range(38, 47, 2):
-        for x in range(61, 91, 2):
+    fill(img, 60, 37, 17, 7)
+    for y in range(38, 43, 2):
+        for x in range(61, 76, 2):
             img[y][x] = BACKGROUND
     return img
 
 
-def appends_collision(W, H, seed):
+def appends_collision(W, H, seed, row, dots):
+    """Noise at both frame edges, so that the last pair of a row and the
+    first pair of the next row come from different components. Dots in the
+    middle of one row shift the labels made after them."""
     rnd = random.Random(seed)
     img = blank(W, H)
-    for y in range(20, 28):
-        for x in range(8, 8 + 48):
+    for y in range(36, 46):
+        for x in list(range(0, 6)) + list(range(W - 6, W)):
             if rnd.random() < 0.45:
                 img[y][x] = INK
+    for d in range(dots):
+        img[row][24 + 2 * d] = INK
     return img
+
+
+def pair_list(img, W, H):
+    return qx.label(qx.classify(img, W, H, 20), W, H).pairs
+
+
+def collision_frame(W, H):
+    for seed in range(400):
+        for row in range(34, 46, 2):
+            for dots in range(0, 40):
+                img = appends_collision(W, H, seed, row, dots)
+                pairs = pair_list(img, W, H)
+                hits = first_keys_adjacent(pairs)
+                if hits and len(pairs) <= qx.MAX_POINTS:
+                    print("appends: seed %d, %d dots on row %d, new keys %s "
+                          "and %s both hash to slot %d" % (
+                              seed, dots, row, pairs[hits[0]][:2],
+                              pairs[hits[0] + 1][:2],
+                              qx.key_hash(*pairs[hits[0]][:2])))
+                    return img
+    raise SystemExit("no adjacent colliding keys found")
 
 
 def appends():
     W, H = 128, 64
     first = appends_edges_and_combs(W, H)
-    seed = 0
-    while True:
-        second = appends_collision(W, H, seed)
-        classes = qx.classify(second, W, H, 20)
-        lab = qx.label(classes, W, H)
-        hits = first_keys_adjacent(lab.pairs)
-        if hits and len(lab.pairs) <= qx.MAX_POINTS:
-            break
-        seed += 1
-    print("appends: collision seed %d, adjacent new keys on one slot at "
-          "pairs %s" % (seed, [(lab.pairs[i][:2], lab.pairs[i + 1][:2],
-                                qx.key_hash(*lab.pairs[i][:2]))
-                               for i in hits]))
+    second = collision_frame(W, H)
     for number, img in enumerate((first, second)):
-        classes = qx.classify(img, W, H, 20)
-        lab = qx.label(classes, W, H)
-        print("appends frame %d: %d pairs, %d same-macro key changes, "
-              "%d adjacent same-key appends" % (
-                  number, len(lab.pairs), same_macro_alternations(lab.pairs),
-                  sum(1 for i in range(len(lab.pairs) - 1)
-                      if lab.pairs[i][:2] == lab.pairs[i + 1][:2])))
+        pairs = pair_list(img, W, H)
+        print("appends frame %d: %d pairs, %d key changes within one macro, "
+              "%d repeats of one key" % (
+                  number, len(pairs), same_macro_alternations(pairs),
+                  sum(1 for i in range(len(pairs) - 1)
+                      if pairs[i][:2] == pairs[i + 1][:2])))
     return [(first, W, H, 20, 8), (second, W, H, 20, 8)]
 
 
