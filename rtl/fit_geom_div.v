@@ -17,44 +17,56 @@ module fit_geom_div (
   wire [57:0] num_mag = num_neg ? (58'd0 - num) : num;
   wire [37:0] den_mag = den_neg ? (38'd0 - den) : den;
 
-  reg  [58:0] rem;
-  reg  [58:0] divisor;
-  reg  [21:0] quot;
+  reg  [37:0] rem;
+  reg  [21:0] shift;          // low dividend bits, then quotient bits
+  reg  [37:0] divisor;
   reg         negative;
+  reg         overflow;
   reg  [4:0]  step;
   reg         finish;
 
   // RESTORING STEP
-  // Step 0 compares against the divisor shifted by 21, so its quotient bit
-  // flags a magnitude of 2^21 or more.
-  wire [59:0] trial = {1'b0, rem} - {1'b0, divisor};
-  wire        fits = ~trial[59];
+  // Step 0 only compares the top 36 dividend bits with the divisor, which
+  // flags a quotient of 2^22 or more without shifting.
+  wire        check = (step == 5'd0);
+  wire [38:0] rem_next = check ? {1'b0, rem} : {rem, shift[21]};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [39:0] trial = {1'b0, rem_next} - {2'b00, divisor};
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        fits = ~trial[39];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rem <= 59'd0;
-      divisor <= 59'd0;
-      quot <= 22'd0;
+      rem <= 38'd0;
+      shift <= 22'd0;
+      divisor <= 38'd0;
       negative <= 1'b0;
+      overflow <= 1'b0;
       step <= 5'd0;
       busy <= 1'b0;
       finish <= 1'b0;
     end else if (go) begin
-      rem <= {1'b0, num_mag};
-      divisor <= {den_mag, 21'd0};
-      quot <= 22'd0;
+      rem <= {2'b00, num_mag[57:22]};
+      shift <= num_mag[21:0];
+      divisor <= den_mag;
       negative <= num_neg ^ den_neg;
+      overflow <= 1'b0;
       step <= 5'd0;
       busy <= 1'b1;
       finish <= 1'b0;
     end else if (busy & ~finish) begin
-      if (fits) begin
-        rem <= trial[58:0];
-      end
-      quot <= {quot[20:0], fits};
-      divisor <= {1'b0, divisor[58:1]};
       step <= step + 5'd1;
-      if (step == 5'd21) begin
+      if (check) begin
+        overflow <= fits;
+      end else begin
+        if (fits) begin
+          rem <= trial[37:0];
+        end else begin
+          rem <= rem_next[37:0];
+        end
+        shift <= {shift[20:0], fits};
+      end
+      if (step == 5'd22) begin
         finish <= 1'b1;
       end
     end else if (finish) begin
@@ -65,10 +77,10 @@ module fit_geom_div (
 
   // FLOOR AND RANGE
   wire        rem_nonzero = |rem;
-  wire [22:0] mag_up = {1'b0, quot} + {22'd0, rem_nonzero};
+  wire [22:0] mag_up = {1'b0, shift} + {22'd0, rem_nonzero};
   wire [21:0] neg_q = 22'd0 - mag_up[21:0];
-  wire        pos_ok = (quot[21:20] == 2'b00);
-  wire        neg_ok = (mag_up <= 23'h100000);
+  wire        pos_ok = ~overflow & (shift[21:20] == 2'b00);
+  wire        neg_ok = ~overflow & (mag_up <= 23'h100000);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,7 +94,7 @@ module fit_geom_div (
           q <= neg_q;
           in_range <= neg_ok;
         end else begin
-          q <= quot;
+          q <= shift;
           in_range <= pos_ok;
         end
       end

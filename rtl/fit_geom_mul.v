@@ -11,21 +11,23 @@ module fit_geom_mul (
 );
 
   // OPERANDS
-  reg signed [21:0] a_q;
-  reg        [39:0] b_q;
-  reg               sub_q;
-  reg        [2:0]  chunk_count;
-  reg               issuing;
+  // A subtraction negates a and adds the old r chunk by chunk, so that no
+  // separate 58-bit subtractor is needed.
+  reg  [21:0] a_q;
+  reg  [39:0] b_q;
+  reg         sub_q;
+  reg  [2:0]  chunk_count;
+  reg         issuing;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_q <= 22'sd0;
+      a_q <= 22'd0;
       b_q <= 40'd0;
       sub_q <= 1'b0;
       chunk_count <= 3'd0;
       issuing <= 1'b0;
     end else if (go) begin
-      a_q <= a;
+      a_q <= sub ? (22'd0 - a) : a;
       b_q <= b;
       sub_q <= sub;
       chunk_count <= 3'd0;
@@ -42,67 +44,62 @@ module fit_geom_mul (
   // PARTIAL PRODUCT
   // The top chunk carries the sign of b, the lower four are unsigned.
   wire               top_chunk = (chunk_count == 3'd4);
+  wire signed [21:0] a_s = a_q;
   wire signed [8:0]  chunk_s = {top_chunk & b_q[7], b_q[7:0]};
-  wire signed [30:0] pp_full = a_q * chunk_s;
+  wire signed [30:0] pp_full = a_s * chunk_s;
 
-  reg signed [30:0] pp;
-  reg               pp_valid;
-  reg               pp_last;
+  reg  [25:0] r_chunk;
+
+  always @(*) begin
+    case (chunk_count)
+      3'd0: r_chunk = {18'd0, r[7:0]};
+      3'd1: r_chunk = {18'd0, r[15:8]};
+      3'd2: r_chunk = {18'd0, r[23:16]};
+      3'd3: r_chunk = {18'd0, r[31:24]};
+      default: r_chunk = r[57:32];
+    endcase
+  end
+
+  reg  [30:0] pp;
+  reg  [25:0] addend;
+  reg         pp_valid;
+  reg         pp_last;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pp <= 31'sd0;
+      pp <= 31'd0;
+      addend <= 26'd0;
       pp_valid <= 1'b0;
       pp_last <= 1'b0;
     end else begin
       pp <= pp_full;
+      addend <= sub_q ? r_chunk : 26'd0;
       pp_valid <= issuing;
       pp_last <= issuing & top_chunk;
     end
   end
 
   // SHIFT AND ADD
-  reg signed [23:0] hi;
-  reg        [31:0] lo;
-  reg        [57:0] product;
-  reg               product_valid;
+  reg  [23:0] hi;
+  reg  [31:0] lo;
 
-  wire signed [31:0] hi_ext = {{8{hi[23]}}, hi};
-  wire signed [31:0] pp_ext = {pp[30], pp};
-  wire signed [31:0] sum = hi_ext + pp_ext;
+  wire [31:0] sum = {{8{hi[23]}}, hi} + {pp[30], pp} + {{6{addend[25]}}, addend};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hi <= 24'sd0;
+      hi <= 24'd0;
       lo <= 32'd0;
-      product <= 58'd0;
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= pp_valid & pp_last;
-      if (pp_valid) begin
-        if (pp_last) begin
-          product <= {sum[25:0], lo};
-          hi <= 24'sd0;
-        end else begin
-          hi <= sum[31:8];
-          lo <= {sum[7:0], lo[31:8]};
-        end
-      end
-    end
-  end
-
-  // ACCUMULATE
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       r <= 58'd0;
       done <= 1'b0;
     end else begin
-      done <= product_valid;
-      if (product_valid) begin
-        if (sub_q) begin
-          r <= r - product;
+      done <= pp_valid & pp_last;
+      if (pp_valid) begin
+        if (pp_last) begin
+          r <= {sum[25:0], lo};
+          hi <= 24'd0;
         end else begin
-          r <= product;
+          hi <= sum[31:8];
+          lo <= {sum[7:0], lo[31:8]};
         end
       end
     end
