@@ -11,19 +11,21 @@ module fit_geom_div (
   output reg         in_range
 );
 
-  // MAGNITUDES
-  wire        num_neg = num[57];
-  wire        den_neg = den[37];
-  wire [57:0] num_mag = num_neg ? (58'd0 - num) : num;
-  wire [37:0] den_mag = den_neg ? (38'd0 - den) : den;
-
   reg  [37:0] rem;
   reg  [21:0] shift;          // low dividend bits, then quotient bits
   reg  [37:0] divisor;
   reg         negative;
   reg         overflow;
+  reg         load;           // operands taken raw, magnitudes next cycle
   reg  [4:0]  step;
   reg         finish;
+
+  // MAGNITUDES
+  wire [57:0] num_raw = {rem[35:0], shift};
+  wire        num_neg = rem[35];
+  wire        den_neg = divisor[37];
+  wire [57:0] num_mag = num_neg ? (58'd0 - num_raw) : num_raw;
+  wire [37:0] den_mag = den_neg ? (38'd0 - divisor) : divisor;
 
   // RESTORING STEP
   // Step 0 only compares the top 36 dividend bits with the divisor, which
@@ -42,18 +44,25 @@ module fit_geom_div (
       divisor <= 38'd0;
       negative <= 1'b0;
       overflow <= 1'b0;
+      load <= 1'b0;
       step <= 5'd0;
       busy <= 1'b0;
       finish <= 1'b0;
     end else if (go) begin
+      rem <= {2'b00, num[57:22]};
+      shift <= num[21:0];
+      divisor <= den;
+      overflow <= 1'b0;
+      load <= 1'b1;
+      step <= 5'd0;
+      busy <= 1'b1;
+      finish <= 1'b0;
+    end else if (load) begin
       rem <= {2'b00, num_mag[57:22]};
       shift <= num_mag[21:0];
       divisor <= den_mag;
       negative <= num_neg ^ den_neg;
-      overflow <= 1'b0;
-      step <= 5'd0;
-      busy <= 1'b1;
-      finish <= 1'b0;
+      load <= 1'b0;
     end else if (busy & ~finish) begin
       step <= step + 5'd1;
       if (check) begin
