@@ -18,7 +18,7 @@ module fit_merge_stream (
   output wire        head_valid
 );
 
-  localparam DEPTH = 8;
+  localparam DEPTH = 6;
 
   // FETCHER
   reg  [1:0]  fetch_state;          // 0 finished, 1 fetching, 2 next run, 3 load run
