@@ -487,6 +487,10 @@ module fit_geom (
 
   // Segment means run on the divider beside the multiplies of their own
   // segment. The corner quotients use it once the line fits are over.
+  wire        div_busy;
+  wire        div_done;
+  wire [21:0] div_q;
+  wire        div_in_range;
   wire        line_phase = (state >= ST_F_NSXX) & (state <= ST_F_PUSH);
   wire        div_start_px = (state == ST_F_NSXX) & ~op_wait & (div_state == 2'd0);
   wire        div_start_py = (div_state == 2'd1) & div_done;
@@ -496,10 +500,6 @@ module fit_geom (
   wire [25:0] sum16 = (div_state == 2'd0) ? {sel_sx, 4'd0} : {sel_sy[20], sel_sy, 4'd0};
   wire [57:0] div_num = line_phase ? {{32{sum16[25]}}, sum16} : mul_r;
   wire [37:0] div_den = line_phase ? {27'd0, sel_n} : den;
-  wire        div_busy;
-  wire        div_done;
-  wire [21:0] div_q;
-  wire        div_in_range;
 
   fit_geom_div u_div (
     .clk     (clk),
