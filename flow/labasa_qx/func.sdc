@@ -1,0 +1,88 @@
+# CLOCKS
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+
+# The SoC divides clk_cfg from clk_core and delivers both in phase, so
+# transfers between the two domains are timed register to register.
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.04 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 1.2 [current_design]
+set_max_fanout 8 [current_design]
+
+# MODE
+# Functional mode: scan shift off and the reset synchronizers in use.
+set_case_analysis 0 [get_ports scan_mode]
+# The flow leaves scan_en free so that shift paths get hold repair in the
+# same run, and sign-off holds it at 0.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set cfg_clock [at_mean_arrival clk_cfg]
+
+# PIXEL STREAM
+set pixel_inputs [get_ports {s_pix_tvalid s_pix_tdata[*] s_pix_tlast s_pix_tuser}]
+set_input_delay {*}$core_clock -max 3.3 $pixel_inputs
+set_input_delay {*}$core_clock -min 0.0 $pixel_inputs
+set_output_delay {*}$core_clock -max 3.3 [get_ports s_pix_tready]
+set_output_delay {*}$core_clock -min 0.0 [get_ports s_pix_tready]
+
+# QUAD STREAM
+set_input_delay {*}$core_clock -max 4.2 [get_ports m_quad_tready]
+set_input_delay {*}$core_clock -min 0.0 [get_ports m_quad_tready]
+set quad_outputs [get_ports {m_quad_tvalid m_quad_tdata[*] m_quad_tlast m_quad_tuser}]
+set_output_delay {*}$core_clock -max 4.2 $quad_outputs
+set_output_delay {*}$core_clock -min 0.0 $quad_outputs
+
+# AXI4-LITE AND INTERRUPT
+set register_inputs [get_ports {
+  s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+  s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready
+}]
+set register_outputs [get_ports {
+  s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+  s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid irq
+}]
+set_input_delay {*}$cfg_clock -max 7.5 $register_inputs
+set_input_delay {*}$cfg_clock -min 0.0 $register_inputs
+set_output_delay {*}$cfg_clock -max 7.5 $register_outputs
+set_output_delay {*}$cfg_clock -min 0.0 $register_outputs
+
+# RESETS
+# Both resets assert asynchronously and reach only their synchronizers here.
+# The bound keeps the wire from the west edge to the first stages short, and
+# release is timed inside each domain after the synchronizer.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# No hold check on an asynchronous assertion.
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# SCAN
+# Chain data moves only in shift mode, which has its own constraints. The
+# ports get the shift budget against clk_core so that check_setup sees every
+# port constrained, and are then cut from functional timing.
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$core_clock -max 8.0 $scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+set_output_delay {*}$core_clock -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# Scan chain data is meaningless in functional mode.
+set_false_path -from [get_ports {scan_in[*]}]
+# The chain ends carry no functional data and are observed only in shift mode.
+set_false_path -to [get_ports {scan_out[*]}]
