@@ -111,7 +111,13 @@ module labasa_qx_tb;
   reg [31:0] config_mem [0:7];
   reg [31:0] beat_mem [0:MAX_BEATS-1];
   reg [65:0] expect_mem [0:MAX_EXPECT-1];
-  reg [31:0] count_mem [0:NUM_COUNTS*8-1];
+  localparam integer MAX_FRAMES = 16;
+  reg [31:0] count_mem [0:NUM_COUNTS*MAX_FRAMES-1];
+  reg [31:0] frames_mem [0:4*MAX_FRAMES-1];
+  integer frame_base [0:MAX_FRAMES];
+  reg [31:0] programmed [0:3];
+  reg programmed_valid;
+  integer frame_now;
 
   string test_name;
   string case_dir;
@@ -392,6 +398,7 @@ module labasa_qx_tb;
     begin
       rst_core_n = 1'b0;
       rst_cfg_n = 1'b0;
+      programmed_valid = 1'b0;
       s_pix_tvalid = 1'b0;
       s_pix_tdata = 32'h0;
       s_pix_tlast = 1'b0;
@@ -420,12 +427,20 @@ module labasa_qx_tb;
     string path;
     begin
       case_dir = {"tests/cases/", name};
+      for (int k = 0; k < 8; k = k + 1)
+        config_mem[k] = 32'hxxxxxxxx;
       path = {case_dir, "/config.hex"};
       $readmemh(path, config_mem);
+      if ($isunknown(config_mem[0]) || $isunknown(config_mem[4])) begin
+        $display("BENCH FAIL case %s missing or unreadable", name);
+        $finish;
+      end
       path = {case_dir, "/beats.hex"};
       $readmemh(path, beat_mem);
       path = {case_dir, "/counts.hex"};
       $readmemh(path, count_mem);
+      path = {case_dir, "/frames.hex"};
+      $readmemh(path, frames_mem);
       for (int k = 0; k < MAX_EXPECT; k = k + 1)
         expect_mem[k] = 66'h3_ffff_ffff_ffff_ffff;
       path = {case_dir, "/expect.hex"};
@@ -436,8 +451,35 @@ module labasa_qx_tb;
       frame_width = config_mem[0];
       frame_height = config_mem[1];
       frame_total = config_mem[4];
+      if (frame_total > MAX_FRAMES) begin
+        $display("BENCH FAIL case %s has %0d frames, the bench holds %0d", name, frame_total, MAX_FRAMES);
+        $finish;
+      end
+      frame_base[0] = 0;
+      for (int k = 0; k < frame_total; k = k + 1)
+        frame_base[k + 1] = frame_base[k] + frames_mem[4 * k] / 4 * frames_mem[4 * k + 1];
       beat_next = 0;
       expect_next = 0;
+      frame_now = 0;
+    end
+  endtask
+
+  // program a frame's size, threshold and fit limit where they differ from what the block holds
+  task automatic setup_frame(input integer frame);
+    begin
+      frame_now = frame;
+      beat_next = frame_base[frame];
+      frame_width = frames_mem[4 * frame];
+      frame_height = frames_mem[4 * frame + 1];
+      if (!programmed_valid || programmed[0] != frames_mem[4 * frame] || programmed[1] != frames_mem[4 * frame + 1])
+        axil_write(REG_FRAME_SIZE, {7'd0, frames_mem[4 * frame + 1][8:0], 6'd0, frames_mem[4 * frame][9:0]}, 4'hF);
+      if (!programmed_valid || programmed[2] != frames_mem[4 * frame + 2])
+        axil_write(REG_THRESHOLD, frames_mem[4 * frame + 2], 4'hF);
+      if (!programmed_valid || programmed[3] != frames_mem[4 * frame + 3])
+        axil_write(REG_FIT, frames_mem[4 * frame + 3], 4'hF);
+      for (int k = 0; k < 4; k = k + 1)
+        programmed[k] = frames_mem[4 * frame + k];
+      programmed_valid = 1'b1;
     end
   endtask
 
@@ -446,6 +488,9 @@ module labasa_qx_tb;
       axil_write(REG_FRAME_SIZE, {7'd0, config_mem[1][8:0], 6'd0, config_mem[0][9:0]}, 4'hF);
       axil_write(REG_THRESHOLD, config_mem[2], 4'hF);
       axil_write(REG_FIT, config_mem[3], 4'hF);
+      for (int k = 0; k < 4; k = k + 1)
+        programmed[k] = config_mem[k];
+      programmed_valid = 1'b1;
       axil_write(REG_IRQ_ENABLE, 32'h3, 4'hF);
       axil_write(REG_CTRL, 32'h1, 4'hF);
     end
@@ -457,6 +502,7 @@ module labasa_qx_tb;
     begin
       check_enable = 1'b1;
       for (frame = 0; frame < frame_total; frame = frame + 1) begin
+        setup_frame(frame);
         send_frame;
         wait_eof(eof_seen + 1);
         check_counts(frame);
@@ -483,6 +529,7 @@ module labasa_qx_tb;
     integer target;
     begin
       target = eof_seen + 1;
+      setup_frame(frame);
       send_frame;
       wait_eof(target);
       check_counts(frame);
@@ -514,6 +561,7 @@ module labasa_qx_tb;
       repeat (phase) @(posedge clk_core);
       #(period_ns / 4.0);
       rst_cfg_n = 1'b0;
+      programmed_valid = 1'b0;
       s_axil_awvalid <= 1'b0;
       s_axil_wvalid <= 1'b0;
       s_axil_arvalid <= 1'b0;
@@ -528,6 +576,7 @@ module labasa_qx_tb;
     integer frame;
     reg [31:0] data;
     begin
+      setup_frame(0);
       fork
         begin
           send_frame;
@@ -555,6 +604,7 @@ module labasa_qx_tb;
     reg [31:0] data;
     integer target;
     begin
+      setup_frame(0);
       target = eof_seen + 1;
       fork
         begin
@@ -579,14 +629,10 @@ module labasa_qx_tb;
         end
       join
       wait_eof(target);
-      check_counts(beat_next == 0 ? 0 : frame_index_of_beat(beat_next) - 1);
+      check_counts(frame_now);
       configure;
     end
   endtask
-
-  function automatic integer frame_index_of_beat(input integer beat);
-    frame_index_of_beat = beat / (frame_width / 4 * frame_height);
-  endfunction
 
   // a write-one-to-clear that meets the frame_done event in both clk_core phases
   task automatic clear_meets_event(input integer offset);
@@ -595,7 +641,7 @@ module labasa_qx_tb;
     begin
       hold_eof = 1'b1;
       check_enable = 1'b0;
-      beat_next = 0;
+      setup_frame(0);
       send_frame;
       while (!(m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b1))
         @(posedge clk_core);
@@ -636,6 +682,7 @@ module labasa_qx_tb;
       rewind_case;
       check_enable = 1'b0;
       base = quad_beats;
+      setup_frame(0);
       fork
         begin
           send_frame;
@@ -643,6 +690,7 @@ module labasa_qx_tb;
         begin
           while (quad_beats - base < beat)
             @(posedge clk_core);
+          $display("NOTE clk_core reset after %0d quad beats", quad_beats - base);
           pulse_core_reset(beat % 2);
         end
       join
@@ -729,6 +777,7 @@ module labasa_qx_tb;
       axil_write(REG_CTRL, 32'h1, 4'hF);
       for (frame = 0; frame < frame_total; frame = frame + 1) begin
         target = eof_seen + 1;
+        setup_frame(frame);
         send_bad_frame(frame % 3);
         wait_eof(target);
         check_counts(frame);
@@ -792,6 +841,8 @@ module labasa_qx_tb;
     m_quad_tready = 1'b1;
     abort_send = 1'b0;
     hold_eof = 1'b0;
+    programmed_valid = 1'b0;
+    frame_now = 0;
     quad_beats = 0;
     out_hold_left = 0;
     eof_cycle = 0;
