@@ -17,6 +17,7 @@ module fit_geom_div (
   reg         negative;
   reg         overflow;
   reg         load;           // operands taken raw, magnitudes next cycle
+  reg         check;          // compare only, for the overflow flag
   reg  [4:0]  step;
   reg         finish;
 
@@ -30,7 +31,6 @@ module fit_geom_div (
   // RESTORING STEP
   // Step 0 only compares the top 36 dividend bits with the divisor, which
   // flags a quotient of 2^22 or more without shifting.
-  wire        check = (step == 5'd0);
   wire [38:0] rem_next = check ? {1'b0, rem} : {rem, shift[21]};
   /* verilator lint_off UNUSEDSIGNAL */
   wire [39:0] trial = {1'b0, rem_next} - {2'b00, divisor};
@@ -45,6 +45,7 @@ module fit_geom_div (
       negative <= 1'b0;
       overflow <= 1'b0;
       load <= 1'b0;
+      check <= 1'b0;
       step <= 5'd0;
       busy <= 1'b0;
       finish <= 1'b0;
@@ -63,8 +64,10 @@ module fit_geom_div (
       divisor <= den_mag;
       negative <= num_neg ^ den_neg;
       load <= 1'b0;
+      check <= 1'b1;
     end else if (busy & ~finish) begin
       step <= step + 5'd1;
+      check <= 1'b0;
       if (check) begin
         overflow <= fits;
       end else begin

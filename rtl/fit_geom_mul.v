@@ -17,6 +17,7 @@ module fit_geom_mul (
   reg  [39:0] b_q;
   reg         sub_q;
   reg  [2:0]  chunk_count;
+  reg         top_chunk;      // the chunk that carries the sign of b
   reg         issuing;
 
   always @(posedge clk or negedge rst_n) begin
@@ -25,17 +26,20 @@ module fit_geom_mul (
       b_q <= 40'd0;
       sub_q <= 1'b0;
       chunk_count <= 3'd0;
+      top_chunk <= 1'b0;
       issuing <= 1'b0;
     end else if (go) begin
       a_q <= sub ? (22'd0 - a) : a;
       b_q <= b;
       sub_q <= sub;
       chunk_count <= 3'd0;
+      top_chunk <= 1'b0;
       issuing <= 1'b1;
     end else if (issuing) begin
       b_q <= {8'd0, b_q[39:8]};
       chunk_count <= chunk_count + 3'd1;
-      if (chunk_count == 3'd4) begin
+      top_chunk <= (chunk_count == 3'd3);
+      if (top_chunk) begin
         issuing <= 1'b0;
       end
     end
@@ -43,7 +47,6 @@ module fit_geom_mul (
 
   // PARTIAL PRODUCT
   // The top chunk carries the sign of b, the lower four are unsigned.
-  wire               top_chunk = (chunk_count == 3'd4);
   wire signed [21:0] a_s = a_q;
   wire signed [8:0]  chunk_s = {top_chunk & b_q[7], b_q[7:0]};
   wire signed [30:0] pp_full = a_s * chunk_s;
