@@ -17,6 +17,7 @@ POINT = 0x02
 CLUSTER = 0x03
 RECORD = 0x04
 FRAME_END = 0x05
+QUAD = 0x06
 SCRIPT_END = 0x0F
 
 SMALL = 0
@@ -132,6 +133,13 @@ def frame_lines(rng, frame):
         if kind == FITTED:
             for rec in qx_model.sorted_records(points, cx, cy):
                 out.append(line(RECORD, rec))
+            corners, _ = qx_model.fit(points, 640, 480)
+            for index in range(4):
+                pair = 0
+                if corners is not None:
+                    x, y = corners[index]
+                    pair = qx_model.s16(x) | (qx_model.s16(y) << 16)
+                out.append(line(QUAD, ((corners is not None) << 40) | (index << 32) | pair))
     out.append(line(FRAME_END, 0))
     return out
 

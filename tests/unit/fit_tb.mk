@@ -10,7 +10,7 @@ FIT_RTL := rtl/fit.v rtl/fit_gather.v rtl/fit_divider.v rtl/fit_angle.v rtl/fit_
 SOURCES := tests/unit/fit_tb.v tests/unit/fit_geom_standin.v $(FIT_RTL) rtl/sram_1p_512x64.v \
            $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: fit lint synth
+.PHONY: fit fit_geom lint synth
 
 fit:
 	mkdir -p $(BUILD)
@@ -22,6 +22,16 @@ fit:
 	  tail -2 $(BUILD)/fit_$$run.log | head -1; \
 	  grep -q "^PASS" $(BUILD)/fit_$$run.log || exit 1; \
 	done
+
+# the same clusters through the real geometry engine, quads checked against the model
+fit_geom:
+	mkdir -p $(BUILD)
+	python3 tests/unit/fit_cases.py $(BUILD)/script_$(SEED).hex $(SEED) $(FRAMES)
+	iverilog -g2012 -DFUNCTIONAL -Pfit_tb.REAL_GEOM=1 -o $(BUILD)/fit_geom_tb.vvp \
+	  $(filter-out tests/unit/fit_geom_standin.v,$(SOURCES)) $(wildcard rtl/fit_geom*.v)
+	vvp -n $(BUILD)/fit_geom_tb.vvp +script=$(BUILD)/script_$(SEED).hex +seed=$(SEED) > $(BUILD)/fit_geom.log
+	tail -2 $(BUILD)/fit_geom.log | head -1
+	grep -q "^PASS" $(BUILD)/fit_geom.log
 
 lint:
 	for run in $(RUNS); do \

@@ -3,6 +3,7 @@
 module fit_tb;
 
   parameter RUN = 8;
+  parameter REAL_GEOM = 0;         // 1 checks quads against the model with the real geometry engine
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -14,6 +15,7 @@ module fit_tb;
   localparam [7:0] OP_CLUSTER = 8'h03;
   localparam [7:0] OP_RECORD = 8'h04;
   localparam [7:0] OP_FRAME_END = 8'h05;
+  localparam [7:0] OP_QUAD = 8'h06;
   localparam [7:0] OP_END = 8'h0F;
 
   reg [63:0] script [0:131071];
@@ -101,6 +103,8 @@ module fit_tb;
   reg  [1:0]  cl_kind  [0:63];
   reg  [10:0] cl_cx    [0:63];
   reg  [9:0]  cl_cy    [0:63];
+  reg         cl_accept [0:63];
+  reg  [127:0] cl_quad  [0:63];
   integer     cl_base  [0:63];
   reg  [31:0] expect_rec [0:4095];
   integer     fitted_seen;
@@ -140,17 +144,27 @@ module fit_tb;
       end
     end
     if (rst_n && dut.u_geom.done && geom_cluster >= 0) begin
-      for (j = 0; j < cl_count[geom_cluster]; j = j + 1) begin
-        if (dut.u_geom.got[j] !== expect_rec[cl_base[geom_cluster] + j]) begin
-          if (errors < 20)
-            $display("ERROR cluster %0d n %0d record %0d: %08x, expected %08x", geom_cluster,
-                     cl_count[geom_cluster], j, dut.u_geom.got[j], expect_rec[cl_base[geom_cluster] + j]);
-          errors = errors + 1;
-        end
-      end
       fitted_seen = fitted_seen + 1;
     end
   end
+
+  // sorted records as the stand-in read them
+  generate
+    if (!REAL_GEOM) begin : gen_records
+      always @(posedge clk) begin
+        if (rst_n && dut.u_geom.done && geom_cluster >= 0) begin
+          for (j = 0; j < cl_count[geom_cluster]; j = j + 1) begin
+            if (dut.u_geom.got[j] !== expect_rec[cl_base[geom_cluster] + j]) begin
+              if (errors < 20)
+                $display("ERROR cluster %0d n %0d record %0d: %08x, expected %08x", geom_cluster,
+                         cl_count[geom_cluster], j, dut.u_geom.got[j], expect_rec[cl_base[geom_cluster] + j]);
+              errors = errors + 1;
+            end
+          end
+        end
+      end
+    end
+  endgenerate
 
   // quads in cluster order
   integer quad_cluster;
@@ -159,14 +173,14 @@ module fit_tb;
   always @(posedge clk) begin
     if (rst_n && quad_valid && quad_ready) begin
       quad_cluster = next_fitted(quad_pointer);
-      while (quad_cluster >= 0 && cl_count[quad_cluster][1:0] == 2'd3)
+      while (quad_cluster >= 0 && !cl_accept[quad_cluster])
         quad_cluster = next_fitted(quad_cluster + 1);
       if (quad_cluster < 0) begin
         $display("ERROR unexpected quad");
         errors = errors + 1;
       end else begin
         quad_pointer = quad_cluster + 1;
-        quad_expect = {5'd0, cl_count[quad_cluster][10:0], 5'd0, cl_cx[quad_cluster], 6'd0, cl_cy[quad_cluster],
+        quad_expect = REAL_GEOM ? cl_quad[quad_cluster] : {5'd0, cl_count[quad_cluster][10:0], 5'd0, cl_cx[quad_cluster], 6'd0, cl_cy[quad_cluster],
                        6'd0, 10'd640, 7'd0, 9'd480, 48'h5a5a_0f0f_c3c3};
         if (quad_corners !== quad_expect) begin
           $display("ERROR quad of cluster %0d: %032x, expected %032x", quad_cluster, quad_corners, quad_expect);
@@ -230,15 +244,17 @@ module fit_tb;
           cl_cx[clusters] = word[36:26];
           cl_cy[clusters] = word[46:37];
           cl_base[clusters] = records;
+          cl_accept[clusters] = word[13:12] != 2'd3;
+          cl_quad[clusters] = 128'd0;
           if (word[25:24] == 2'd0)
             expect_small = expect_small + 1;
           else if (word[25:24] == 2'd1)
             expect_big = expect_big + 1;
-          else if (word[13:12] == 2'd3)
-            expect_reject = expect_reject + 1;
-          else
-            expect_quads = expect_quads + 1;
           clusters = clusters + 1;
+        end else if (word[63:56] == OP_QUAD) begin
+          if (REAL_GEOM)
+            cl_accept[clusters-1] = word[40];
+          cl_quad[clusters-1][word[33:32] * 32 +: 32] = word[31:0];
         end else if (word[63:56] == OP_RECORD) begin
           expect_rec[records] = word[31:0];
           records = records + 1;
@@ -246,6 +262,12 @@ module fit_tb;
         pc = pc + 1;
       end
       pc = pc + 1;
+      for (c = 0; c < clusters; c = c + 1) begin
+        if (cl_kind[c] == 2'd2 && cl_accept[c])
+          expect_quads = expect_quads + 1;
+        else if (cl_kind[c] == 2'd2)
+          expect_reject = expect_reject + 1;
+      end
 
       geom_pointer = 0;
       quad_pointer = 0;
