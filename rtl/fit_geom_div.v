@@ -32,10 +32,17 @@ module fit_geom_div (
   // Step 0 only compares the top 36 dividend bits with the divisor, which
   // flags a quotient of 2^22 or more without shifting.
   wire [38:0] rem_next = check ? {1'b0, rem} : {rem, shift[21]};
+  // The 39-bit compare is split in two halves with a carry select, since
+  // a single ripple subtract does not fit the cycle at the slow corner.
+  wire [19:0] low_diff = {1'b0, rem_next[18:0]} - {1'b0, divisor[18:0]};
+  wire        low_borrow = low_diff[19];
+  wire [20:0] high_diff0 = {1'b0, rem_next[38:19]} - {2'b00, divisor[37:19]};
+  wire [20:0] high_diff1 = {1'b0, rem_next[38:19]} + {2'b11, ~divisor[37:19]};
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [39:0] trial = {1'b0, rem_next} - {2'b00, divisor};
+  wire [20:0] high_diff = low_borrow ? high_diff1 : high_diff0;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire        fits = ~trial[39];
+  wire        fits = ~high_diff[20];
+  wire [37:0] trial = {high_diff[18:0], low_diff[18:0]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +79,7 @@ module fit_geom_div (
         overflow <= fits;
       end else begin
         if (fits) begin
-          rem <= trial[37:0];
+          rem <= trial;
         end else begin
           rem <= rem_next[37:0];
         end
