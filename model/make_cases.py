@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Generate the test cases in tests/cases from the reference model."""
-
 import math
 import os
 import random

@@ -1,5 +1,3 @@
-"""Bit-exact reference model of the LABASA-QX quad extractor."""
-
 SKIP = 0
 BLACK = 1
 WHITE = 2
