@@ -12,26 +12,24 @@ module fit_geom_div (
 );
 
   reg  [37:0] rem;
-  reg  [21:0] shift;          // low dividend bits, then quotient bits
+  reg  [22:0] shift;          // low dividend bits, then quotient bits
   reg  [37:0] divisor;
   reg         negative;
-  reg         overflow;
   reg         load;           // operands taken raw, magnitudes next cycle
-  reg         check;          // compare only, for the overflow flag
   reg  [4:0]  step;
   reg         finish;
 
   // MAGNITUDES
-  wire [57:0] num_raw = {rem[35:0], shift};
-  wire        num_neg = rem[35];
+  wire [57:0] num_raw = {rem[34:0], shift};
+  wire        num_neg = rem[34];
   wire        den_neg = divisor[37];
   wire [57:0] num_mag = num_neg ? (58'd0 - num_raw) : num_raw;
   wire [37:0] den_mag = den_neg ? (38'd0 - divisor) : divisor;
 
   // RESTORING STEP
-  // Step 0 only compares the top 36 dividend bits with the divisor, which
-  // flags a quotient of 2^22 or more without shifting.
-  wire [38:0] rem_next = check ? {1'b0, rem} : {rem, shift[21]};
+  // The quotient is taken to 23 bits, so that its top bit flags a
+  // magnitude of 2^22 or more.
+  wire [38:0] rem_next = {rem, shift[22]};
   // The 39-bit compare is split in two halves with a carry select, since
   // a single ripple subtract does not fit the cycle at the slow corner.
   wire [19:0] low_diff = {1'b0, rem_next[18:0]} - {1'b0, divisor[18:0]};
@@ -47,44 +45,35 @@ module fit_geom_div (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rem <= 38'd0;
-      shift <= 22'd0;
+      shift <= 23'd0;
       divisor <= 38'd0;
       negative <= 1'b0;
-      overflow <= 1'b0;
       load <= 1'b0;
-      check <= 1'b0;
       step <= 5'd0;
       busy <= 1'b0;
       finish <= 1'b0;
     end else if (go) begin
-      rem <= {2'b00, num[57:22]};
-      shift <= num[21:0];
+      rem <= {3'b000, num[57:23]};
+      shift <= num[22:0];
       divisor <= den;
-      overflow <= 1'b0;
       load <= 1'b1;
       step <= 5'd0;
       busy <= 1'b1;
       finish <= 1'b0;
     end else if (load) begin
-      rem <= {2'b00, num_mag[57:22]};
-      shift <= num_mag[21:0];
+      rem <= {3'b000, num_mag[57:23]};
+      shift <= num_mag[22:0];
       divisor <= den_mag;
       negative <= num_neg ^ den_neg;
       load <= 1'b0;
-      check <= 1'b1;
     end else if (busy & ~finish) begin
       step <= step + 5'd1;
-      check <= 1'b0;
-      if (check) begin
-        overflow <= fits;
+      if (fits) begin
+        rem <= trial;
       end else begin
-        if (fits) begin
-          rem <= trial;
-        end else begin
-          rem <= rem_next[37:0];
-        end
-        shift <= {shift[20:0], fits};
+        rem <= rem_next[37:0];
       end
+      shift <= {shift[21:0], fits};
       if (step == 5'd22) begin
         finish <= 1'b1;
       end
@@ -96,10 +85,10 @@ module fit_geom_div (
 
   // FLOOR AND RANGE
   wire        rem_nonzero = |rem;
-  wire [22:0] mag_up = {1'b0, shift} + {22'd0, rem_nonzero};
+  wire [22:0] mag_up = {1'b0, shift[21:0]} + {22'd0, rem_nonzero};
   wire [21:0] neg_q = 22'd0 - mag_up[21:0];
-  wire        pos_ok = ~overflow & (shift[21:20] == 2'b00);
-  wire        neg_ok = ~overflow & (mag_up <= 23'h100000);
+  wire        pos_ok = (shift[22:20] == 3'b000);
+  wire        neg_ok = ~shift[22] & (mag_up <= 23'h100000);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,7 +102,7 @@ module fit_geom_div (
           q <= neg_q;
           in_range <= neg_ok;
         end else begin
-          q <= shift;
+          q <= shift[21:0];
           in_range <= pos_ok;
         end
       end
