@@ -209,8 +209,10 @@ Moments.
    but not including, ``k_{m+1}`` (``k_4 = k_0``), going up with wrap. Over a
    segment, ``N`` counts points and ``Sx, Sy, Sxx, Sxy, Syy`` sum ``dx``,
    ``dy``, ``dx^2``, ``dx dy`` and ``dy^2``. The fit is rejected when any
-   segment has ``N < 4``. The hardware streams the sorted points once and
-   keeps prefix sums only at candidate corners.
+   segment has ``N < 4``. The hardware finds ``c1`` and ``c3`` in one pass,
+   then streams the sorted points once more, one segment at a time, pausing
+   after each segment for its line fit. It holds one set of sums, never a
+   sum for every point.
 
 Line fit.
    For each segment:
@@ -397,9 +399,10 @@ Pipeline rules
 - Merges are processed one at a time by the find engine, and each merge
   writes its link before the next merge reads a parent. A root can therefore
   never go stale during a find, and no table of links in flight is needed.
-  The write of a link and the next read of the same parent can fall in one
-  cycle on the two ports of a bank, so the find engine forwards the written
-  value. Merges wait in a queue of 16, and a full queue stalls the labeler.
+  The next merge starts one cycle after the link write, so its reads never
+  meet that write on the two ports of a bank. Flattening reads label ``i``
+  while label ``i-1`` is written, and forwards that value. Merges wait in a
+  queue of 16, and a full queue stalls the labeler.
 - Appends are pipelined. The cluster table macros are single-port, so each
   has an arbiter that gives writes priority. An append to a slot whose write
   is still in flight takes its state from that write, whatever its key.
@@ -655,19 +658,16 @@ remaining 39,536 cycles of the 60,000, stalls included. The budget, for
      - two 23-bit divisions
    * - angle key and presort
      - 210
-     - one point a cycle, pipelined division
+     - two points a cycle, pipelined division
    * - merge passes
      - 1,050
      - ceil(log2(200 / 8)) = 5 passes of one point a cycle
-   * - farthest point (c0, c2)
-     - 420
-     - two passes
-   * - error and moments (c1, c3)
-     - 210
-     - one pass, prefix sums kept at candidate corners
-   * - line fits and corners
+   * - corner search (c0, c2, then c1 and c3)
+     - 630
+     - three passes
+   * - moments, line fits and corners
      - 1,200
-     - shared multiplier and divider
+     - one pass a segment at a time, shared multiplier and divider
    * - total
      - 3,750
      - 
