@@ -243,14 +243,10 @@ module labasa_qx #(
   wire        fit_ps0_wen;
   wire        fit_ps0_ren;
   wire [8:0]  fit_ps0_addr;
-  wire [63:0] fit_ps0_din;
-  wire [63:0] fit_ps0_bm;
   wire        fit_ps1_men;
   wire        fit_ps1_wen;
   wire        fit_ps1_ren;
   wire [8:0]  fit_ps1_addr;
-  wire [63:0] fit_ps1_din;
-  wire [63:0] fit_ps1_bm;
   wire        tile_rd_en;
   wire [8:0]  tile_rd_addr;
   wire [15:0] tile_rd_q;
@@ -340,19 +336,20 @@ module labasa_qx #(
   assign lb1_bm = bnd_owns_lb ? bnd_lb1_bm : fe_lb1_bm;
 
   // POINT STORE OWNERSHIP
+  // The fit never writes, so write data and mask come from the boundary unit alone.
   assign ps0_men = fit_phase ? fit_ps0_men : bnd_ps0_men;
   assign ps0_wen = fit_phase ? fit_ps0_wen : bnd_ps0_wen;
   assign ps0_ren = fit_phase ? fit_ps0_ren : bnd_ps0_ren;
   assign ps0_addr = fit_phase ? fit_ps0_addr : bnd_ps0_addr;
-  assign ps0_din = fit_phase ? fit_ps0_din : bnd_ps0_din;
-  assign ps0_bm = fit_phase ? fit_ps0_bm : bnd_ps0_bm;
+  assign ps0_din = bnd_ps0_din;
+  assign ps0_bm = bnd_ps0_bm;
 
   assign ps1_men = fit_phase ? fit_ps1_men : bnd_ps1_men;
   assign ps1_wen = fit_phase ? fit_ps1_wen : bnd_ps1_wen;
   assign ps1_ren = fit_phase ? fit_ps1_ren : bnd_ps1_ren;
   assign ps1_addr = fit_phase ? fit_ps1_addr : bnd_ps1_addr;
-  assign ps1_din = fit_phase ? fit_ps1_din : bnd_ps1_din;
-  assign ps1_bm = fit_phase ? fit_ps1_bm : bnd_ps1_bm;
+  assign ps1_din = bnd_ps1_din;
+  assign ps1_bm = bnd_ps1_bm;
 
   // SINGLE-PORT MEMORIES
   sram_1p_512x64 u_lb0 (
@@ -735,15 +732,19 @@ module labasa_qx #(
     .ps0_wen       (fit_ps0_wen),
     .ps0_ren       (fit_ps0_ren),
     .ps0_addr      (fit_ps0_addr),
-    .ps0_din       (fit_ps0_din),
-    .ps0_bm        (fit_ps0_bm),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .ps0_din       (),
+    .ps0_bm        (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .ps0_q         (ps0_q),
     .ps1_men       (fit_ps1_men),
     .ps1_wen       (fit_ps1_wen),
     .ps1_ren       (fit_ps1_ren),
     .ps1_addr      (fit_ps1_addr),
-    .ps1_din       (fit_ps1_din),
-    .ps1_bm        (fit_ps1_bm),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .ps1_din       (),
+    .ps1_bm        (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .ps1_q         (ps1_q),
     .sp0_men       (sp0_men),
     .sp0_wen       (sp0_wen),
