@@ -74,15 +74,17 @@ set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # SCAN
-# Chain data moves only in shift mode, which has its own constraints. The
-# ports get the shift budget against clk_core so that check_setup sees every
-# port constrained, and are then cut from functional timing.
+# Chain inputs keep half a cycle here so that the first flop of each chain
+# stays constrained, although the tester drives them only in shift mode.
 set scan_inputs [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$core_clock -max 8.0 $scan_inputs
+set_input_delay {*}$core_clock -max 4.0 $scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $scan_inputs
 set_output_delay {*}$core_clock -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
-# Scan chain data is meaningless in functional mode.
-set_false_path -from [get_ports {scan_in[*]}]
 # The chain ends carry no functional data and are observed only in shift mode.
 set_false_path -to [get_ports {scan_out[*]}]
+if {[info exists ::scan_enable_free]} {
+  # The tester settles scan_en over several scan clock cycles before a
+  # capture, so in the flow only its hold is timed and repaired.
+  set_false_path -setup -from [get_ports scan_en]
+}

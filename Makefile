@@ -1,0 +1,39 @@
+DESIGN := labasa_qx
+FLOW := flow/$(DESIGN)
+BUILD := build/$(DESIGN)
+OPENROAD := openroad -no_init -exit
+RTL := $(wildcard rtl/*.v)
+
+.PHONY: synth floorplan place picture check-floorplan early clean-flow
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place.summary.rpt
+
+$(BUILD)/1_synth.v: $(RTL) $(FLOW)/synth.tcl $(FLOW)/abc.script $(FLOW)/setup.tcl
+	@mkdir -p $(BUILD)
+	yosys -c $(FLOW)/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
+	@cat $(BUILD)/reports/synth_counts.rpt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/func.sdc flow/lib/openroad.tcl
+	$(OPENROAD) $(FLOW)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
+	@grep -E "^Core|^Row|utilization" $(BUILD)/floorplan.log
+
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(FLOW)/place.tcl flow/lib/scan.tcl
+	$(OPENROAD) $(FLOW)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
+
+$(BUILD)/reports/3_place.summary.rpt: $(BUILD)/3_place.odb $(FLOW)/report_place.tcl
+	$(OPENROAD) $(FLOW)/report_place.tcl > $(BUILD)/report_place.log 2>&1 || (tail -20 $(BUILD)/report_place.log; false)
+	@cat $@
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
+
+clean-flow:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/reports
+
+picture: $(BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture.tcl > $(BUILD)/picture.log 2>&1
