@@ -1,0 +1,42 @@
+include = "signoff/labasa_qx.limits.toml"
+design = "design.json"
+
+related_clocks = [["clk_core", "clk_cfg"]]
+
+[files]
+synth = "build/labasa_qx/1_synth.v"
+odb = "build/labasa_qx/6_final.odb"
+gds = "build/labasa_qx/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/labasa_qx/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/labasa_qx/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the eight chains are stitched after global placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "each domain's reset asserts asynchronously and is released through its own two-stage synchronizer"
