@@ -1,8 +1,5 @@
-DESIGN := labasa_qx
-FLOW := flow/$(DESIGN)
-BUILD := build/$(DESIGN)
+include flow/labasa_qx/config.mk
 OPENROAD := openroad -no_init -exit
-RTL := $(wildcard rtl/*.v)
 
 .PHONY: synth floorplan place picture check-floorplan early clean-flow
 
@@ -15,7 +12,7 @@ $(BUILD)/1_synth.v: $(RTL) $(FLOW)/synth.tcl $(FLOW)/abc.script $(FLOW)/setup.tc
 	yosys -c $(FLOW)/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
 	@cat $(BUILD)/reports/synth_counts.rpt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/func.sdc flow/lib/openroad.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(SDC) flow/lib/openroad.tcl
 	$(OPENROAD) $(FLOW)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 	@grep -E "^Core|^Row|utilization" $(BUILD)/floorplan.log
 
