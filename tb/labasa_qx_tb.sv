@@ -112,6 +112,7 @@ module labasa_qx_tb;
   reg [31:0] beat_mem [0:MAX_BEATS-1];
   reg [65:0] expect_mem [0:MAX_EXPECT-1];
   localparam integer MAX_FRAMES = 16;
+  localparam integer INPUT_SLACK = 8;
   reg [31:0] count_mem [0:NUM_COUNTS*MAX_FRAMES-1];
   reg [31:0] frames_mem [0:4*MAX_FRAMES-1];
   integer frame_base [0:MAX_FRAMES];
@@ -145,6 +146,19 @@ module labasa_qx_tb;
   reg abort_send;
   reg hold_eof;
   reg [15:0] flag_patch [0:63];
+
+  longint cfg_cycle;
+  longint ar_cfg_cycle;
+  longint aw_cfg_cycle;
+  longint w_cfg_cycle;
+  longint b_cfg_cycle;
+  integer in_gaps;
+  longint in_first_cycle;
+  longint in_last_cycle;
+  longint in_stall_cycles;
+  integer hold_after;
+  reg [65:0] quad_held;
+  reg quad_pending;
 
   // WATCHDOG
   longint watchdog_limit;
@@ -205,11 +219,66 @@ module labasa_qx_tb;
   always @(posedge clk_core) begin
     if (s_pix_tvalid === 1'b1 && s_pix_tready === 1'b1) begin
       beats_accepted <= beats_accepted + 1;
+      in_last_cycle <= cycle;
+      if (frame_open && cycle - in_last_cycle > 4) begin
+        in_gaps = in_gaps + 1;
+        if (in_gaps <= 5)
+          $display("NOTE input gap of %0d cycles before beat %0d of the frame, cycle %0d", cycle - in_last_cycle,
+                   beat_next - frame_base[frame_now], cycle);
+      end
       if (s_pix_tuser === 1'b1 && !frame_open) begin
         frame_first_cycle <= cycle;
+        in_first_cycle <= cycle;
+        in_stall_cycles <= 0;
+        in_gaps = 0;
         frame_open <= 1'b1;
       end
+    end else if (s_pix_tvalid === 1'b1 && frame_open)
+      in_stall_cycles <= in_stall_cycles + 1;
+  end
+
+  // PORT RULES
+  // a quad beat holds until accepted, and no port accepts while its domain's reset is asserted
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1)
+      quad_pending <= 1'b0;
+    else begin
+      if (quad_pending && (m_quad_tvalid !== 1'b1 || {m_quad_tuser, m_quad_tlast, m_quad_tdata} !== quad_held)) begin
+        $display("ERROR quad beat %b %b %h changed to %b %b %b %h before it was accepted", quad_held[65], quad_held[64],
+                 quad_held[63:0], m_quad_tvalid, m_quad_tuser, m_quad_tlast, m_quad_tdata);
+        errors = errors + 1;
+      end
+      quad_pending <= m_quad_tvalid === 1'b1 && m_quad_tready !== 1'b1;
+      quad_held <= {m_quad_tuser, m_quad_tlast, m_quad_tdata};
+      if ($isunknown({s_pix_tready, m_quad_tvalid})) begin
+        $display("ERROR s_pix_tready or m_quad_tvalid unknown");
+        errors = errors + 1;
+      end
     end
+  end
+
+  // sampled between edges, since the bench may assert a reset on an edge
+  always @(negedge clk_core) begin
+    if (rst_core_n === 1'b0 && s_pix_tready !== 1'b0) begin
+      $display("ERROR s_pix_tready is %b during the clk_core reset, cycle %0d", s_pix_tready, cycle);
+      errors = errors + 1;
+    end
+  end
+
+  always @(posedge clk_cfg) begin
+    cfg_cycle <= cfg_cycle + 1;
+    if (rst_cfg_n !== 1'b1 && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
+      $display("ERROR AXI4-Lite bvalid, rvalid %b during the clk_cfg reset", {s_axil_bvalid, s_axil_rvalid});
+      errors = errors + 1;
+    end
+    if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1)
+      b_cfg_cycle <= cfg_cycle;
+    if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1)
+      ar_cfg_cycle <= cfg_cycle;
+    if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1)
+      aw_cfg_cycle <= cfg_cycle;
+    if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1)
+      w_cfg_cycle <= cfg_cycle;
   end
 
   always @(posedge clk_core) begin
@@ -225,7 +294,9 @@ module labasa_qx_tb;
   // quad stream back-pressure; hold_eof parks an end-of-frame beat
   integer out_hold_left;
   always @(posedge clk_core) begin
-    if (hold_eof && m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b1)
+    if (hold_after >= 0 && quad_beats + (m_quad_tvalid === 1'b1 && m_quad_tready === 1'b1 && m_quad_tuser === 1'b0) >= hold_after)
+      m_quad_tready <= 1'b0;
+    else if (hold_eof && m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b1)
       m_quad_tready <= 1'b0;
     else if (hold_eof)
       m_quad_tready <= 1'b1;
@@ -315,6 +386,34 @@ module labasa_qx_tb;
           errors = errors + 1;
         end
       end
+      @(posedge clk_cfg);
+      s_axil_rready <= 1'b0;
+    end
+  endtask
+
+  // a read that is already valid at the next clk_cfg edge
+  task automatic axil_read_now(input [11:0] addr, output [31:0] data);
+    integer guard;
+    begin
+      s_axil_araddr = addr;
+      s_axil_arvalid = 1'b1;
+      s_axil_rready = 1'b1;
+      guard = 0;
+      do begin
+        @(posedge clk_cfg);
+        guard = guard + 1;
+      end while (!(s_axil_arready === 1'b1) && guard < 100);
+      s_axil_arvalid <= 1'b0;
+      while (!(s_axil_rvalid === 1'b1) && guard < 200) begin
+        @(posedge clk_cfg);
+        guard = guard + 1;
+      end
+      if (guard >= 200) begin
+        $display("ERROR AXI4-Lite read of %h not answered", addr);
+        errors = errors + 1;
+        data = 32'hxxxxxxxx;
+      end else
+        data = s_axil_rdata;
       @(posedge clk_cfg);
       s_axil_rready <= 1'b0;
     end
@@ -614,7 +713,7 @@ module labasa_qx_tb;
           repeat (delay) @(posedge clk_core);
           pulse_cfg_reset(phase);
           // an access in the first clk_cfg cycle after the reset ends
-          axil_read(REG_ID, data);
+          axil_read_now(REG_ID, data);
           if (data !== 32'h51584C41) begin
             $display("ERROR ID reads %h right after a clk_cfg reset", data);
             errors = errors + 1;
@@ -699,6 +798,93 @@ module labasa_qx_tb;
     end
   endtask
 
+  // both resets asserted together at a random point of a frame, each for its shortest pulse
+  task automatic both_resets_in_frame(input integer delay);
+    reg [31:0] data;
+    begin
+      setup_frame(0);
+      fork
+        begin
+          send_frame;
+        end
+        begin
+          repeat (delay) @(posedge clk_core);
+          #(period_ns / 4.0);
+          rst_core_n = 1'b0;
+          rst_cfg_n = 1'b0;
+          programmed_valid = 1'b0;
+          abort_send = 1'b1;
+          s_pix_tvalid = 1'b0;
+          s_axil_awvalid = 1'b0;
+          s_axil_wvalid = 1'b0;
+          s_axil_arvalid = 1'b0;
+          repeat (4) @(posedge clk_core);
+          expect_abort = 1'b1;
+          #(period_ns / 4.0);
+          rst_core_n = 1'b1;
+          abort_send = 1'b0;
+          @(posedge clk_cfg);
+          @(posedge clk_cfg);
+          #(period_ns / 4.0);
+          rst_cfg_n = 1'b1;
+        end
+      join
+      // the first clk_cfg cycle after the reset: read the frame count
+      axil_read_now(REG_FRAME_COUNT, data);
+      if (data !== 32'd0) begin
+        $display("ERROR FRAME_COUNT reads %0d right after both resets", data);
+        errors = errors + 1;
+      end
+      expect_reg(REG_CTRL, 32'h0, "CTRL after both resets");
+      expect_reg(REG_DROPPED_BEATS, 32'h0, "DROPPED_BEATS after both resets");
+      rewind_case;
+      configure;
+      run_case;
+      expect_reg(REG_FRAME_COUNT, frame_total, "FRAME_COUNT after both resets");
+    end
+  endtask
+
+  // clk_core reset while a quad beat is held by m_quad_tready low: beat 0 or 1 of a quad, or the end-of-frame beat
+  task automatic reset_with_beat_held(input integer beat, input integer phase);
+    integer base;
+    integer target;
+    begin
+      rewind_case;
+      check_enable = 1'b0;
+      setup_frame(0);
+      base = quad_beats;
+      target = eof_seen + 1;
+      // the end-of-frame beat is held once every quad of the frame has gone
+      if (beat < 2)
+        hold_after = base + beat;
+      else
+        hold_after = base + 2 * count_mem[0];
+      fork
+        begin
+          send_frame;
+        end
+        begin
+          if (beat < 2)
+            while (!(m_quad_tvalid === 1'b1 && m_quad_tready === 1'b0 && quad_beats == base + beat))
+              @(posedge clk_core);
+          else
+            while (!(m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b1 && m_quad_tready === 1'b0))
+              @(posedge clk_core);
+          $display("NOTE clk_core reset with beat %0d held, %0d quad beats after the frame start, cycle %0d", beat, quad_beats - base, cycle);
+          repeat (20) @(posedge clk_core);
+          if (m_quad_tlast !== (beat == 0 ? 1'b0 : 1'b1) || m_quad_tuser !== (beat == 2)) begin
+            $display("ERROR held beat %0d has tlast %b tuser %b", beat, m_quad_tlast, m_quad_tuser);
+            errors = errors + 1;
+          end
+          pulse_core_reset(phase);
+          hold_after = -1;
+        end
+      join
+      check_enable = 1'b1;
+      run_frame(0);
+    end
+  endtask
+
   // register behaviour seen from the AXI4-Lite port
   task automatic register_checks;
     reg [31:0] data;
@@ -723,39 +909,72 @@ module labasa_qx_tb;
       expect_reg(REG_THRESHOLD, 32'h33, "THRESHOLD byte write");
       axil_write(REG_THRESHOLD, 32'hFFFF_FF44, 4'h2);
       expect_reg(REG_THRESHOLD, 32'h33, "THRESHOLD write to an unused byte");
-      // read and write of one register accepted in one cycle
+      // read and write of one register in one cycle, then the read one cycle later
+      axil_meet(REG_FIT, 32'd24, 32'd77, 0);
+      expect_reg(REG_FIT, 32'd77, "FIT after the write");
+      axil_meet(REG_FIT, 32'd77, 32'd55, 1);
+      expect_reg(REG_FIT, 32'd55, "FIT after the second write");
+      axil_meet(REG_THRESHOLD, 32'h33, 32'h5A, 0);
+      axil_meet(REG_IRQ_ENABLE, 32'h0, 32'h2, 0);
+      if (irq !== 1'b0) begin
+        $display("ERROR irq high with IRQ_STATUS clear");
+        errors = errors + 1;
+      end
+    end
+  endtask
+
+  // a write and a read of one register, the read issued lag clk_cfg cycles after the write
+  task automatic axil_meet(input [11:0] addr, input [31:0] old_value, input [31:0] new_value, input integer lag);
+    reg [31:0] data;
+    longint write_done;
+    begin
       @(posedge clk_cfg);
-      s_axil_awaddr <= REG_FIT;
+      s_axil_awaddr <= addr;
       s_axil_awvalid <= 1'b1;
-      s_axil_wdata <= 32'd77;
+      s_axil_wdata <= new_value;
       s_axil_wstrb <= 4'hF;
       s_axil_wvalid <= 1'b1;
       s_axil_bready <= 1'b1;
-      s_axil_araddr <= REG_FIT;
-      s_axil_arvalid <= 1'b1;
+      s_axil_araddr <= addr;
       s_axil_rready <= 1'b1;
+      if (lag == 0)
+        s_axil_arvalid <= 1'b1;
       fork
         begin
-          do @(posedge clk_cfg); while (s_axil_awready !== 1'b1);
-          s_axil_awvalid <= 1'b0;
-          s_axil_wvalid <= 1'b0;
+          do begin
+            @(posedge clk_cfg);
+            if (s_axil_awready === 1'b1)
+              s_axil_awvalid <= 1'b0;
+            if (s_axil_wready === 1'b1)
+              s_axil_wvalid <= 1'b0;
+            #0;
+          end while (s_axil_awvalid || s_axil_wvalid);
         end
         begin
+          if (lag > 0) begin
+            repeat (lag) @(posedge clk_cfg);
+            s_axil_arvalid <= 1'b1;
+          end
           do @(posedge clk_cfg); while (s_axil_arready !== 1'b1);
           s_axil_arvalid <= 1'b0;
           while (s_axil_rvalid !== 1'b1) @(posedge clk_cfg);
-          if (aw_cycle == cycle || s_axil_rdata === 32'd24) begin
-            if (s_axil_rdata !== 32'd24) begin
-              $display("ERROR read met a write of FIT and returned %0d, expected the old 24", s_axil_rdata);
-              errors = errors + 1;
-            end
-          end
+          data = s_axil_rdata;
         end
       join
       repeat (4) @(posedge clk_cfg);
       s_axil_bready <= 1'b0;
       s_axil_rready <= 1'b0;
-      expect_reg(REG_FIT, 32'd77, "FIT after the write");
+      write_done = aw_cfg_cycle > w_cfg_cycle ? aw_cfg_cycle : w_cfg_cycle;
+      $display("NOTE register %h: write complete in clk_cfg cycle %0d, read accepted in %0d, read %h",
+               addr, write_done, ar_cfg_cycle, data);
+      if (ar_cfg_cycle <= write_done && data !== old_value) begin
+        $display("ERROR read of %h with a write in the same cycle returned %h, expected the old %h", addr, data, old_value);
+        errors = errors + 1;
+      end
+      if (ar_cfg_cycle > b_cfg_cycle && data !== new_value) begin
+        $display("ERROR read of %h after a write returned %h, expected %h", addr, data, new_value);
+        errors = errors + 1;
+      end
     end
   endtask
 
@@ -843,6 +1062,15 @@ module labasa_qx_tb;
     hold_eof = 1'b0;
     programmed_valid = 1'b0;
     frame_now = 0;
+    hold_after = -1;
+    quad_pending = 1'b0;
+    cfg_cycle = 0;
+    ar_cfg_cycle = 0;
+    aw_cfg_cycle = 0;
+    w_cfg_cycle = 0;
+    b_cfg_cycle = 0;
+    in_gaps = 0;
+    in_stall_cycles = 0;
     quad_beats = 0;
     out_hold_left = 0;
     eof_cycle = 0;
@@ -862,6 +1090,7 @@ module labasa_qx_tb;
         configure;
         run_case;
         $display("FIGURE frame_cycles %0d", last_frame_cycles);
+        $display("FIGURE input_cycles %0d", in_last_cycle - in_first_cycle + 4);
         if (last_frame_cycles > 60000) begin
           $display("ERROR frame_cycles %0d over 60000", last_frame_cycles);
           errors = errors + 1;
@@ -873,6 +1102,17 @@ module labasa_qx_tb;
         configure;
         run_case;
         $display("FIGURE big640_cycles %0d", last_frame_cycles);
+        // One pixel a cycle: the beats span W * H cycles. The labeler issues one
+        // pair a cycle, so a pixel with more than one pair holds the input for a
+        // cycle a pair at most, and nothing else may stall it.
+        $display("FIGURE big640_input_cycles %0d", in_last_cycle - in_first_cycle + 4);
+        $display("NOTE big640 input: %0d cycles over W * H with %0d points, %0d cycles with s_pix_tvalid high and s_pix_tready low",
+                 in_last_cycle - in_first_cycle + 4 - frame_width * frame_height, count_mem[3], in_stall_cycles);
+        if (in_last_cycle - in_first_cycle + 4 > frame_width * frame_height + count_mem[3] + INPUT_SLACK) begin
+          $display("ERROR big640 input took %0d cycles for %0d pixels and %0d points", in_last_cycle - in_first_cycle + 4,
+                   frame_width * frame_height, count_mem[3]);
+          errors = errors + 1;
+        end
       end
       "random": begin
         in_gap_pct = 30;
@@ -908,6 +1148,8 @@ module labasa_qx_tb;
         cfg_reset_in_frame(90, 1);
         for (int offset = -12; offset <= 12; offset = offset + 3)
           clear_meets_event(offset);
+        both_resets_in_frame(20 + $urandom % 200);
+        both_resets_in_frame(21);
         // both resets together from a random point
         repeat ($urandom % 300) @(posedge clk_core);
         apply_reset;
@@ -923,6 +1165,11 @@ module labasa_qx_tb;
         reset_at_quad_beat(2);
         reset_at_quad_beat(3);
         reset_at_quad_beat(16);
+        reset_with_beat_held(0, 0);
+        reset_with_beat_held(1, 1);
+        reset_with_beat_held(2, 0);
+        reset_with_beat_held(0, 1);
+        reset_with_beat_held(1, 0);
       end
       "axil": begin
         register_checks;
