@@ -1,6 +1,6 @@
 // AprilTag quad extractor top level with the memories, clock gates and reset synchronizers.
 module labasa_qx #(
-  parameter PRESORT_RUN = 8
+  parameter PRESORT_RUN = 4
 ) (
   input  wire        clk_core,
   input  wire        clk_cfg,
