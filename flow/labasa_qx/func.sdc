@@ -5,8 +5,23 @@ create_clock -name clk_core -period 8.333 [get_ports clk_core]
 # transfers between the two domains are timed register to register.
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 [get_ports clk_cfg]
 
+# The ECO revision is held to the industrial grade's 60 ps of hold uncertainty.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"} {
+  set hold_uncertainty 0.06
+  set max_slew 0.8
+} else {
+  set hold_uncertainty 0.04
+  set max_slew 1.2
+}
 set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+
+# The SoC holds the two clock pins within 50 ps of each other (interface,
+# "Clocks at the pins"), so paths between the domains carry that skew too.
+set_clock_uncertainty -setup [expr {0.25 + 0.05}] -from clk_core -to clk_cfg
+set_clock_uncertainty -setup [expr {0.25 + 0.05}] -from clk_cfg -to clk_core
+set_clock_uncertainty -hold [expr {$hold_uncertainty + 0.05}] -from clk_core -to clk_cfg
+set_clock_uncertainty -hold [expr {$hold_uncertainty + 0.05}] -from clk_cfg -to clk_core
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -21,7 +36,7 @@ set_timing_derate -late 1.05 -net_delay
 # ELECTRICAL
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
-set_max_transition 1.2 [current_design]
+set_max_transition $max_slew [current_design]
 set_max_fanout 8 [current_design]
 
 # MODE
