@@ -909,6 +909,18 @@ module labasa_qx_tb;
       expect_reg(REG_THRESHOLD, 32'h33, "THRESHOLD byte write");
       axil_write(REG_THRESHOLD, 32'hFFFF_FF44, 4'h2);
       expect_reg(REG_THRESHOLD, 32'h33, "THRESHOLD write to an unused byte");
+      // byte writes keep the bytes not strobed, height bit 8 included
+      axil_write(REG_FRAME_SIZE, 32'h01E0_0280, 4'hF);
+      axil_write(REG_FRAME_SIZE, 32'hFFA0_FFFF, 4'h4);
+      expect_reg(REG_FRAME_SIZE, 32'h01A0_0280, "FRAME_SIZE after a write of byte 2");
+      axil_write(REG_FRAME_SIZE, 32'h0000_FFFF, 4'h8);
+      expect_reg(REG_FRAME_SIZE, 32'h00A0_0280, "FRAME_SIZE after a write of byte 3");
+      // write data ahead of its address, and the address ahead of its data
+      axil_write_split(REG_FIT, 32'd31, 3);
+      expect_reg(REG_FIT, 32'd31, "FIT after a write with the data first");
+      axil_write_split(REG_FIT, 32'd24, -3);
+      expect_reg(REG_FIT, 32'd24, "FIT after a write with the address first");
+      axil_write(REG_FRAME_SIZE, 32'h0078_00A0, 4'hF);
       // read and write of one register in one cycle, then the read one cycle later
       axil_meet(REG_FIT, 32'd24, 32'd77, 0);
       expect_reg(REG_FIT, 32'd77, "FIT after the write");
@@ -920,6 +932,49 @@ module labasa_qx_tb;
         $display("ERROR irq high with IRQ_STATUS clear");
         errors = errors + 1;
       end
+    end
+  endtask
+
+  // a write whose data leads its address by lead clk_cfg cycles, or trails it when lead is negative
+  task automatic axil_write_split(input [11:0] addr, input [31:0] data, input integer lead);
+    integer guard;
+    reg done;
+    begin
+      @(posedge clk_cfg);
+      s_axil_awaddr <= addr;
+      s_axil_wdata <= data;
+      s_axil_wstrb <= 4'hF;
+      s_axil_bready <= 1'b1;
+      if (lead > 0)
+        s_axil_wvalid <= 1'b1;
+      else
+        s_axil_awvalid <= 1'b1;
+      guard = 0;
+      done = 1'b0;
+      while (!done && guard < 100) begin
+        @(posedge clk_cfg);
+        guard = guard + 1;
+        if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1)
+          s_axil_awvalid <= 1'b0;
+        if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1)
+          s_axil_wvalid <= 1'b0;
+        if (s_axil_bvalid === 1'b1)
+          done = 1'b1;
+        if (guard == (lead > 0 ? lead : -lead)) begin
+          if (lead > 0)
+            s_axil_awvalid <= 1'b1;
+          else
+            s_axil_wvalid <= 1'b1;
+        end
+      end
+      if (!done) begin
+        $display("ERROR AXI4-Lite write response to %h missing with the data %0d cycles ahead", addr, lead);
+        errors = errors + 1;
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+      end
+      @(posedge clk_cfg);
+      s_axil_bready <= 1'b0;
     end
   endtask
 
