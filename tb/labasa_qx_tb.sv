@@ -1060,6 +1060,11 @@ module labasa_qx_tb;
           $display("ERROR frame_error not set after a malformed frame");
           errors = errors + 1;
         end
+        axil_read(REG_STATUS, data);
+        if (data[17] !== 1'b1 || data[0] !== 1'b0) begin
+          $display("ERROR STATUS reads %h after a malformed frame, expected framing_error in bit 17 and busy clear", data);
+          errors = errors + 1;
+        end
         axil_write(REG_IRQ_STATUS, 32'h3, 4'hF);
       end
     end
@@ -1102,6 +1107,8 @@ module labasa_qx_tb;
   endtask
 
   // MAIN
+  reg [31:0] frame_cycles_read;
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -1146,6 +1153,13 @@ module labasa_qx_tb;
         run_case;
         $display("FIGURE frame_cycles %0d", last_frame_cycles);
         $display("FIGURE input_cycles %0d", in_last_cycle - in_first_cycle + 4);
+        axil_read(REG_FRAME_CYCLES, frame_cycles_read);
+        $display("NOTE FRAME_CYCLES reads %0d, the bench counts %0d", frame_cycles_read, last_frame_cycles);
+        if (frame_cycles_read + 2 < last_frame_cycles || frame_cycles_read > last_frame_cycles + 2) begin
+          $display("ERROR FRAME_CYCLES reads %0d, the bench counts %0d", frame_cycles_read, last_frame_cycles);
+          errors = errors + 1;
+        end
+        expect_reg(REG_STATUS, 32'h0, "STATUS after a clean frame");
         if (last_frame_cycles > 60000) begin
           $display("ERROR frame_cycles %0d over 60000", last_frame_cycles);
           errors = errors + 1;
