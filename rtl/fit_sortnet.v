@@ -28,6 +28,9 @@ module fit_sortnet #(
   // Partner of a position in one layer, or the position itself when it
   // passes through. Layer numbering follows the (p, k) loops of the
   // classic formulation, p = 1, 2, 4 ... and k = p, p/2 ... 1.
+  // Partner of a position in one layer of Batcher's odd-even merge sort. The
+  // arithmetic stays non-negative, since front ends disagree on negative
+  // integers in constant functions.
   function integer partner_of;
     input integer layer;
     input integer position;
@@ -46,9 +49,11 @@ module fit_sortnet #(
             low = position;
             if (low >= first && ((low - first) % (2 * k)) < k && low + k < RUN && (low / (2 * p)) == ((low + k) / (2 * p)))
               partner_of = low + k;
-            low = position - k;
-            if (low >= first && ((low - first) % (2 * k)) < k && low + k < RUN && (low / (2 * p)) == ((low + k) / (2 * p)))
-              partner_of = low;
+            if (position >= k + first) begin
+              low = position - k;
+              if (((low - first) % (2 * k)) < k && (low / (2 * p)) == ((low + k) / (2 * p)))
+                partner_of = low;
+            end
           end
           index = index + 1;
         end

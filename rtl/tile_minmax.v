@@ -115,7 +115,6 @@ module tile_minmax (
     if (!rst_n) begin
       segment_min <= 8'd0;
       segment_max <= 8'd0;
-      pixel_words <= 128'd0;
     end else if (take1) begin
       if (segment_start || pixel1 < segment_min) begin
         segment_min <= pixel1;
@@ -123,9 +122,22 @@ module tile_minmax (
       if (segment_start || pixel1 > segment_max) begin
         segment_max <= pixel1;
       end
-      pixel_words[phase1*8 +: 8] <= pixel1;
     end
   end
+
+  // one register byte a pixel column, written by a fixed select
+  genvar byte_index;
+  generate
+    for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1) begin : gen_pixel_byte
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pixel_words[byte_index*8 +: 8] <= 8'd0;
+        end else if (take1 && phase1 == byte_index) begin
+          pixel_words[byte_index*8 +: 8] <= pixel1;
+        end
+      end
+    end
+  endgenerate
 
   // ACCUMULATOR MERGE
   // The field is taken from q one step before the tile's last pixel, so the

@@ -40,12 +40,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "each domain's reset asserts asynchronously and is released through its own two-stage synchronizer"
-
-# MUTANTS
-[[mutants.keep]]
-module = "tile_minmax"
-reason = "Yosys writes the variable byte write into pixel_words as a part-select that starts below bit 0, which Verilator reads as zero, so the unit as Yosys reads it keeps only byte 0 of each pixel word"
-
-[[mutants.keep]]
-module = "fit_sortnet"
-reason = "read_slang evaluates the partner_of constant function differently from Verilator (partner -1 instead of 1 for position 0 of layer 0), so the network as Yosys reads it does not sort"
