@@ -602,7 +602,20 @@ module labasa_qx_tb;
       check_enable = 1'b1;
       for (frame = 0; frame < frame_total; frame = frame + 1) begin
         setup_frame(frame);
-        send_frame;
+        if (scramble_in_frame) begin
+          // configuration written during the frame applies only from the next frame
+          fork
+            send_frame;
+            begin
+              repeat (100) @(posedge clk_core);
+              axil_write(REG_THRESHOLD, 32'hFF, 4'hF);
+              axil_write(REG_FIT, 32'h1, 4'hF);
+              axil_write(REG_FRAME_SIZE, 32'h01E0_0280, 4'hF);
+              programmed_valid = 1'b0;
+            end
+          join
+        end else
+          send_frame;
         wait_eof(eof_seen + 1);
         check_counts(frame);
       end
@@ -1108,6 +1121,7 @@ module labasa_qx_tb;
 
   // MAIN
   reg [31:0] frame_cycles_read;
+  reg scramble_in_frame;
 
   initial begin
     errors = 0;
@@ -1123,6 +1137,7 @@ module labasa_qx_tb;
     abort_send = 1'b0;
     hold_eof = 1'b0;
     programmed_valid = 1'b0;
+    scramble_in_frame = 1'b0;
     frame_now = 0;
     hold_after = -1;
     quad_pending = 1'b0;
@@ -1186,6 +1201,7 @@ module labasa_qx_tb;
       "random": begin
         in_gap_pct = 30;
         out_stall_pct = 40;
+        scramble_in_frame = 1'b1;
         load_case("random");
         configure;
         run_case;
