@@ -15,7 +15,9 @@ foreach lib [corner_libs slow] {
 # RTL
 read_verilog -defer {*}$rtl_files
 hierarchy -check -top $design
-synth -top $design -flatten -noabc
+# Adders and counters take a Kogge-Stone carry tree in place of the ripple
+# chain, which gave 60 gate levels on a 32-bit increment.
+synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 
 # REGISTER NAMES
 # Split buses first so that each flop is named after its own bit.
