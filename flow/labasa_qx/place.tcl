@@ -21,6 +21,11 @@ repair_tie_fanout -separation 2 {*}[join $tie_lo /]
 estimate_parasitics -placement
 repair_design -max_wire_length 800
 
+# SETUP REPAIR
+# The margin of 0.1 ns covers part of the clock tree's skew to come. TNS
+# repair stops at the worst 20% of violating endpoints to bound the run time.
+repair_timing -setup -setup_margin 0.1 -repair_tns 20 -max_passes 10
+
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -41,7 +41,8 @@ proc write_stage {name} {
 proc report_setup {stage} {
   global report_dir
   set file $report_dir/$stage.timing.rpt
-  report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} > $file
+  report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $file
+  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/$stage.endpoints.rpt
   report_tns -digits 3 >> $file
   report_wns -digits 3 >> $file
   report_worst_slack -max -digits 3 >> $file
