@@ -1,7 +1,10 @@
 include flow/labasa_qx/config.mk
 OPENROAD := openroad -no_init -exit
 
-.PHONY: synth floorplan place picture check-floorplan early clean-flow
+.PHONY: test synth floorplan place picture check-floorplan early clean-flow
+
+test:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
