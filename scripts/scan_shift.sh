@@ -63,7 +63,7 @@ yosys -q -l "$work/models.log" -p "
 
 # BUILD
 rm -rf "$work/obj"
-verilator --binary --timing -j 2 --Mdir "$work/obj" --top-module scan_shift_tb \
+verilator --binary --timing -j 2 --x-initial unique --Mdir "$work/obj" --top-module scan_shift_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   "$root/scripts/scan_shift_tb.v" "$work/netlist.v" "$work/cells.v" "$work/macros.v" \
   "$root/tb/models/sg13g2_slgcp_1.v" > "$work/build.log" 2>&1 \
