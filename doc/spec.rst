@@ -692,5 +692,36 @@ a cycle a 640 x 480 frame takes 307,200 cycles of input, a third of the
 Floorplan
 ---------
 
-To be filled from the first synthesis (core size from 52% utilization and a
-strip 4.5 times as long as it is tall).
+The core is sized from the synthesized netlist, with scan flops swapped in,
+so that standard cells and macros fill 52% of it in a strip 4.5 times as
+long as it is tall:
+
+.. code-block:: text
+
+   core area   = (macro area + cell area) / 0.52
+   core height = sqrt(core area / 4.5),  core width = 4.5 * core height
+
+both rounded up to the site grid. The floorplan script prints the figures
+it used. At ``PRESORT_RUN = 4`` (run ``p4``, see ``runs/``) the macros take
+1.794 mm2 and the cells 0.946 mm2, so the core is 5.27 mm2, 4,869 x 1,085 um.
+That is larger than the plan's 4,550 x 1,010 um, because the logic came out
+at about 54,000 synthesized cells and 67,000 placed cells against the plan's
+estimate of 32,000 placed cells. The size table of the plan is corrected by
+these figures; ``PRESORT_RUN`` was set to 4, the smallest allowed value,
+since 8 gave 72,000 placed cells.
+
+- North row, pins facing south: ``u_lb0``, ``u_tile``, ``u_par0``,
+  ``u_par1``, ``u_ct0``, ending 864 um short of the east block.
+- South row, mirrored so that the pins face north: ``u_lb1``,
+  ``u_labrow``, ``u_par2``, ``u_par3``, ``u_ct1``, ending 510 um short of
+  the east block.
+- East block: ``u_ps0`` and ``u_ps1`` turned to face each other across a
+  130 um channel, then ``u_sp0`` and ``u_sp1`` the same way.
+- Macros in a row stand 17.5 um apart under placement blockages.
+- Pin windows as in ``doc/integration.rst``.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1
+straps across the strip (the block's supply pins), and Metal5 straps over
+the upright macros, crossing their Metal4 supply pins. The turned macros'
+supply pins run along the strip, so the TopMetal1 straps, at a 25.2 um
+pitch, cross every one of them and join them by stacked vias.
