@@ -14,6 +14,7 @@ fail() {
 }
 
 [ -f "$database" ] || fail "no database $database"
+database=$(realpath "$database")
 [ -f "$report" ] || fail "no chain report $report"
 mkdir -p "$work" || fail "cannot create $work"
 
@@ -38,8 +39,17 @@ done
 echo "chains: ${lengths[*]}"
 
 # NETLIST
+# An instance that shares its name with a net is illegal Verilog, and
+# insert_buffer can leave such pairs: the copy written here renames them.
 cat > "$work/write_netlist.tcl" <<TCL
 read_db $database
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+  set name [\$inst getName]
+  if {[\$block findNet \$name] ne "NULL"} {
+    \$inst rename \${name}_cell
+  }
+}
 write_verilog $work/netlist.v
 TCL
 openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
