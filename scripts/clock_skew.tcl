@@ -74,7 +74,7 @@ proc load_design {corner database} {
 }
 
 # CLOCK SOURCES
-# A sink's branch is traced back through buffers and inverters to a port,
+# A sink's branch is traced back through single-input cells to a port,
 # passing through at most one clock gate on the way.
 proc trace_branch {iterm} {
   set gate ""
@@ -105,11 +105,20 @@ proc trace_branch {iterm} {
       }
       set gate [$inst getName]
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
+      continue
+    }
+
+    # Buffers, inverters and delay cells pass the clock on
+    set inputs {}
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        lappend inputs $candidate
+      }
+    }
+    if {[llength $inputs] != 1} {
       return [list other $gate]
     }
+    set net [[lindex $inputs 0] getNet]
   }
   return [list other $gate]
 }
