@@ -47,6 +47,7 @@ module frame_ctrl (
   // end-of-frame beat
   output reg         eof_valid,
   input  wire        eof_ready,
+  input  wire        eof_taken,          // the end-of-frame beat was accepted at the port
   output reg  [63:0] eof_data,
 
   // status read by the register file
@@ -64,6 +65,7 @@ module frame_ctrl (
   localparam [2:0] F_RUN   = 3'd2;
   localparam [2:0] F_SUM   = 3'd3;
   localparam [2:0] F_EOF   = 3'd4;
+  localparam [2:0] F_SENT  = 3'd5;   // the beat waits at the port
 
   reg  [2:0]  state;
   reg         framing_flag;
@@ -101,7 +103,7 @@ module frame_ctrl (
       skipped_sum <= 16'd0;
     end else begin
       frame_start <= sof;
-      frame_done <= eof_accept;
+      frame_done <= eof_taken;
       fitted_sum <= quads + rejected;
       skipped_sum <= small_skipped + big_skipped;
 
@@ -134,8 +136,13 @@ module frame_ctrl (
         end
         F_EOF: begin
           if (eof_accept) begin
-            state <= F_IDLE;
+            state <= F_SENT;
             eof_valid <= 1'b0;
+          end
+        end
+        F_SENT: begin
+          if (eof_taken) begin
+            state <= F_IDLE;
           end
         end
         default: begin
@@ -178,7 +185,7 @@ module frame_ctrl (
     end else begin
       if (sof) begin
         busy <= 1'b1;
-      end else if (eof_accept) begin
+      end else if (eof_taken) begin
         busy <= 1'b0;
       end
 
@@ -189,7 +196,7 @@ module frame_ctrl (
         cycle_run <= cycle_run + 32'd1;
       end
 
-      if (eof_accept) begin
+      if (eof_taken) begin
         frame_cycles <= cycle_run;
         frame_count <= frame_count + 32'd1;
         last_flags <= eof_data[21:16];
@@ -218,12 +225,12 @@ module frame_ctrl (
     end else begin
       clr_done_prev <= clr_frame_done;
       clr_error_prev <= clr_frame_error;
-      if (eof_accept) begin
+      if (eof_taken) begin
         irq_status[0] <= 1'b1;
       end else if (clr_frame_done && !clr_done_prev) begin
         irq_status[0] <= 1'b0;
       end
-      if (eof_accept && (eof_data[21:17] != 5'd0)) begin
+      if (eof_taken && (eof_data[21:17] != 5'd0)) begin
         irq_status[1] <= 1'b1;
       end else if (clr_frame_error && !clr_error_prev) begin
         irq_status[1] <= 1'b0;

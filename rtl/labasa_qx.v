@@ -74,6 +74,7 @@ module labasa_qx #(
   wire        frame_active;
   wire        eof_valid;
   wire        eof_ready;
+  wire        eof_taken;
   wire [63:0] eof_data;
   wire        busy;
   wire [5:0]  last_flags;
@@ -784,7 +785,8 @@ module labasa_qx #(
     .m_quad_tready (m_quad_tready),
     .m_quad_tdata  (m_quad_tdata),
     .m_quad_tlast  (m_quad_tlast),
-    .m_quad_tuser  (m_quad_tuser)
+    .m_quad_tuser  (m_quad_tuser),
+    .eof_taken     (eof_taken)
   );
 
   // FRAME CONTROL
@@ -820,6 +822,7 @@ module labasa_qx #(
     .frame_active     (frame_active),
     .eof_valid        (eof_valid),
     .eof_ready        (eof_ready),
+    .eof_taken        (eof_taken),
     .eof_data         (eof_data),
     .busy             (busy),
     .last_flags       (last_flags),

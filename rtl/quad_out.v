@@ -18,7 +18,8 @@ module quad_out (
   input  wire         m_quad_tready,
   output reg  [63:0]  m_quad_tdata,
   output reg          m_quad_tlast,
-  output reg          m_quad_tuser
+  output reg          m_quad_tuser,
+  output reg          eof_taken          // the frame's end-of-frame beat left the port
 );
 
   localparam [63:0] ABORT_BEAT = 64'h0000_0000_0001_0000;
@@ -26,6 +27,7 @@ module quad_out (
   reg         abort_pending;       // aborted end-of-frame beat still to send
   reg         second_valid;
   reg  [63:0] second_data;         // corners 2 and 3 of the quad on the port
+  reg         eof_on_port;         // the port holds a frame's end-of-frame beat
 
   wire        quad_accept = quad_valid & quad_ready;
   wire        eof_accept = eof_valid & eof_ready;
@@ -70,6 +72,22 @@ module quad_out (
         second_valid <= 1'b0;
       end else begin
         m_quad_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // END OF FRAME TAKEN
+  // The aborted beat after a reset is not a frame's end, so it is not flagged.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eof_on_port <= 1'b0;
+      eof_taken <= 1'b0;
+    end else begin
+      eof_taken <= eof_on_port & beat_taken;
+      if (eof_accept) begin
+        eof_on_port <= 1'b1;
+      end else if (beat_taken) begin
+        eof_on_port <= 1'b0;
       end
     end
   end

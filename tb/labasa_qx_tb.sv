@@ -19,7 +19,8 @@ module labasa_qx_tb;
 
   // QUAD STREAM
   wire        m_quad_tvalid;
-  reg         m_quad_tready;
+  wire        m_quad_tready;
+  reg         quad_ready_base;
   wire [63:0] m_quad_tdata;
   wire        m_quad_tlast;
   wire        m_quad_tuser;
@@ -291,27 +292,26 @@ module labasa_qx_tb;
       aw_cycle <= cycle;
   end
 
-  // quad stream back-pressure; hold_eof parks an end-of-frame beat
+  // quad stream back-pressure; hold_eof parks an end-of-frame beat in the cycle it appears
   integer out_hold_left;
+  assign m_quad_tready = quad_ready_base & ~(hold_eof & m_quad_tvalid & m_quad_tuser);
   always @(posedge clk_core) begin
     if (hold_after >= 0 && quad_beats + (m_quad_tvalid === 1'b1 && m_quad_tready === 1'b1 && m_quad_tuser === 1'b0) >= hold_after)
-      m_quad_tready <= 1'b0;
-    else if (hold_eof && m_quad_tvalid === 1'b1 && m_quad_tuser === 1'b1)
-      m_quad_tready <= 1'b0;
+      quad_ready_base <= 1'b0;
     else if (hold_eof)
-      m_quad_tready <= 1'b1;
+      quad_ready_base <= 1'b1;
     else if (out_stall_pct == 0)
-      m_quad_tready <= 1'b1;
+      quad_ready_base <= 1'b1;
     else if (out_stall_pct > 100) begin
       if (out_hold_left > 0) begin
         out_hold_left <= out_hold_left - 1;
-        m_quad_tready <= 1'b0;
+        quad_ready_base <= 1'b0;
       end else begin
         out_hold_left <= out_stall_pct;
-        m_quad_tready <= 1'b1;
+        quad_ready_base <= 1'b1;
       end
     end else
-      m_quad_tready <= (($urandom % 100) >= out_stall_pct);
+      quad_ready_base <= (($urandom % 100) >= out_stall_pct);
   end
 
   // AXI4-LITE TASKS
@@ -1133,7 +1133,7 @@ module labasa_qx_tb;
     in_gap_pct = 0;
     out_stall_pct = 0;
     watchdog_limit = 64'd2000000;
-    m_quad_tready = 1'b1;
+    quad_ready_base = 1'b1;
     abort_send = 1'b0;
     hold_eof = 1'b0;
     programmed_valid = 1'b0;
