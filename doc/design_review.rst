@@ -28,7 +28,11 @@ First review
        trails the input by ``8W - 16`` pixels, which makes the slot
        overwrite safe (spec, "Tile memory slot schedule"). ``W`` is at
        least 32.
-     - bench run ``big640`` (640 x 480 against the model, no input stall)
+     - bench run ``big640``: 640 x 480 against the model. The tile
+       schedule never stalls the input; the input takes 307,989 cycles for
+       307,200 pixels, and every extra cycle comes from the labeler, which
+       sends one boundary pair a cycle (bound checked: ``W*H`` plus one
+       cycle a point plus 8)
    * - R2
      - Overlapping merges ``(9,7)`` and ``(9,4)`` both read ``parent[9]`` as
        a root, and the second link overwrites the first.
