@@ -1,4 +1,3 @@
-# Usage: CHECK_DB=DATABASE.odb [CHECK_SPEF_SLOW=F.spef CHECK_SPEF_FAST=F.spef] openroad -no_init -exit scripts/clock_skew.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set sram_early_min 0.3
 set sram_early_max 0.6

@@ -1,4 +1,3 @@
-# Usage: CHECK_DB=DATABASE.odb openroad -no_init -exit scripts/hold_area.tcl
 set limit 10.0
 
 proc fail {message} {

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Usage: scripts/scan_shift.sh [DATABASE.odb] [SCAN_CHAINS.rpt]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

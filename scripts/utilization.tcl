@@ -1,4 +1,3 @@
-# Usage: CHECK_DB=DATABASE.odb openroad -no_init -exit scripts/utilization.tcl
 set root [file normalize [file join [file dirname [info script]] ..]]
 set database $root/build/labasa_qx/2_floorplan.odb
 if {[info exists ::env(CHECK_DB)]} {
