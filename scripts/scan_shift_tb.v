@@ -23,6 +23,7 @@ module scan_shift_tb;
   integer first_error;
   integer delay;
   integer found;
+  integer value;
   integer mismatch;
   integer failures;
 
@@ -71,14 +72,15 @@ module scan_shift_tb;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       length[chain] = 0;
     end
-    found = $value$plusargs("length0=%d", length[0]);
-    found = $value$plusargs("length1=%d", length[1]);
-    found = $value$plusargs("length2=%d", length[2]);
-    found = $value$plusargs("length3=%d", length[3]);
-    found = $value$plusargs("length4=%d", length[4]);
-    found = $value$plusargs("length5=%d", length[5]);
-    found = $value$plusargs("length6=%d", length[6]);
-    found = $value$plusargs("length7=%d", length[7]);
+    value = 0;
+    if ($value$plusargs("length0=%d", value)) length[0] = value;
+    if ($value$plusargs("length1=%d", value)) length[1] = value;
+    if ($value$plusargs("length2=%d", value)) length[2] = value;
+    if ($value$plusargs("length3=%d", value)) length[3] = value;
+    if ($value$plusargs("length4=%d", value)) length[4] = value;
+    if ($value$plusargs("length5=%d", value)) length[5] = value;
+    if ($value$plusargs("length6=%d", value)) length[6] = value;
+    if ($value$plusargs("length7=%d", value)) length[7] = value;
     longest = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if (length[chain] < 1 || length[chain] + PATTERN > MAX_CYCLES) begin
