@@ -4,9 +4,10 @@ source $root/flow/lib/openroad.tcl
 read_views
 read_db $build_dir/3_place.odb
 
-# Cells, macros and pins with the grid's upper layers only
+# Cells, macros and pins only
+# The TopMetal1 straps (25.2 um pitch) and the nets' flight lines hide the cells.
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible true
+gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
 set die [[ord::get_db_block] getDieArea]

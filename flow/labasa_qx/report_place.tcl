@@ -11,6 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set buffers 0
+set ties 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -19,16 +21,23 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      incr buffers
+    } elseif {[string match sg13g2_tie* [$master getName]]} {
+      incr ties
+    }
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-set summary [format "placed_cells %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\ncore_area_um2 %.0f\nutilization_pct %.2f" \
-  $cells $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+set summary [format "placed_cells %d\nplaced_buffers %d\nplaced_ties %d\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\ncore_area_um2 %.0f\nutilization_pct %.2f" \
+  $cells $buffers $ties $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # TIMING
 report_setup 3_place
 append summary [format "\nwns_slow_ns %.3f\ntns_slow_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+# Hold before the tree is built, with ideal clocks
+append summary [format "\nhold_wns_ns %.3f\nhold_tns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 report_check_types -max_slew -max_fanout -max_capacitance -violators > $report_dir/3_place.electrical.rpt
 check_setup -verbose > $report_dir/3_place.check_setup.rpt
 
