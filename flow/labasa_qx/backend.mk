@@ -1,0 +1,49 @@
+# STAGES
+STAGE_DIR ?= $(BUILD)
+THREADS ?= 6
+BACKEND := STAGE_DIR=$(STAGE_DIR) THREADS=$(THREADS) $(OPENROAD)
+FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+.PHONY: cts route finish gds views lef lib netlist sdc signoff
+
+cts: $(STAGE_DIR)/4_cts.odb
+route: $(STAGE_DIR)/5_route.odb
+finish: $(STAGE_DIR)/6_final.odb
+gds: $(STAGE_DIR)/6_final.gds
+
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW)/clock.tcl
+	$(BACKEND) $(FLOW)/clock.tcl > $(STAGE_DIR)/cts.log 2>&1 || (tail -20 $(STAGE_DIR)/cts.log; false)
+	@cat $(STAGE_DIR)/reports/clock_arrivals.rpt $(STAGE_DIR)/reports/4_cts.slack.rpt
+
+$(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/4_cts.odb $(FLOW)/route.tcl
+	$(BACKEND) $(FLOW)/route.tcl > $(STAGE_DIR)/route.log 2>&1 || (tail -20 $(STAGE_DIR)/route.log; false)
+	@grep -E "^global route|global route overflow|^detailed route|Number of violations" $(STAGE_DIR)/route.log
+
+$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_route.odb $(FLOW)/finish.tcl
+	$(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/finish.log 2>&1 || (tail -20 $(STAGE_DIR)/finish.log; false)
+	@cat $(STAGE_DIR)/reports/6_final.slack.rpt
+
+# The DEF is streamed from its own folder, though the script gives LEF paths whole.
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
+	klayout -b -r $(FLOW)/gds.py -rd def_file=$(STAGE_DIR)/6_final.def -rd gds_file=$@ > $(STAGE_DIR)/gds.log 2>&1 || (tail -20 $(STAGE_DIR)/gds.log; false)
+	@tail -1 $(STAGE_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output.
+VIEW_CORNERS := slow fast
+views: lef lib netlist sdc
+lef: $(STAGE_DIR)/$(DESIGN).lef
+lib: $(foreach corner,$(VIEW_CORNERS),$(STAGE_DIR)/$(DESIGN)_$(corner).lib)
+netlist: $(STAGE_DIR)/6_final.v
+sdc: $(STAGE_DIR)/6_final.sdc
+
+$(STAGE_DIR)/$(DESIGN).lef: $(STAGE_DIR)/6_final.odb $(FLOW)/finish.tcl
+	VIEW=lef $(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/view_lef.log 2>&1 || (tail -20 $(STAGE_DIR)/view_lef.log; false)
+
+$(STAGE_DIR)/$(DESIGN)_%.lib: $(STAGE_DIR)/6_final.odb $(FLOW)/finish.tcl
+	VIEW=$* $(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/view_$*.log 2>&1 || (tail -20 $(STAGE_DIR)/view_$*.log; false)
+
+# SIGN-OFF
+signoff:
+	signoff run signoff/$(DESIGN).toml

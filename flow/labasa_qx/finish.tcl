@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/openroad.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set build_dir [file normalize $::env(STAGE_DIR)]
+  set report_dir $build_dir/reports
+  file mkdir $report_dir
+}
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+# HAND-OFF VIEWS
+# One corner a session. The views are written without the SDC's driving
+# cell, which would otherwise count into every arc at the top.
+if {[info exists ::env(VIEW)]} {
+  set view $::env(VIEW)
+  if {$view eq "lef"} {
+    read_db $build_dir/6_final.odb
+    write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+    exit
+  }
+  foreach lib [corner_libs $view] {
+    read_liberty $lib
+  }
+  read_db $build_dir/6_final.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_drive 0 [all_inputs]
+  set_parasitics_model
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
+  exit
+}
+
+load_stage $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# FINAL VIEWS
+# Written before extraction, and sign-off extracts on its own.
+write_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/6_final_pg.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
+
+# CHECKS
+check_placement -verbose
+check_antennas -report_file $report_dir/6_final.antenna.rpt
+set block [ord::get_db_block]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
+}
+puts "unplaced instances: $unplaced"
+
+# TIMING
+# Our own look at the routed block, with the platform's extraction rules.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_setup 6_final
+set file [open $report_dir/6_final.slack.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $file [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+close $file
+puts [exec cat $report_dir/6_final.slack.rpt]
+report_check_types -max_slew -max_fanout -max_capacitance -violators > $report_dir/6_final.electrical.rpt
+report_clock_skew -digits 3 > $report_dir/6_final.skew.rpt

@@ -1,0 +1,91 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/openroad.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set build_dir [file normalize $::env(STAGE_DIR)]
+  set report_dir $build_dir/reports
+  file mkdir $report_dir
+}
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+
+load_stage $build_dir/4_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+proc report_slack {stage} {
+  global report_dir
+  set file [open $report_dir/$stage.slack.rpt w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  close $file
+  puts "$stage: [exec cat $report_dir/$stage.slack.rpt]"
+}
+
+# GLOBAL ROUTE
+# Metal2 is kept sparse because the detailed router slows most there.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_macro_extension 2
+set grt_start [clock seconds]
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/5_1_grt.congestion.rpt
+puts "global route: [expr {[clock seconds] - $grt_start}] s"
+write_stage 5_1_grt
+
+# A congested route is judged here, not after hours of detailed routing.
+set overflow 0
+set congested 0
+if {[file exists $report_dir/5_1_grt.congestion.rpt]} {
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [exec cat $report_dir/5_1_grt.congestion.rpt]] {
+    incr overflow $amount
+    incr congested
+  }
+}
+puts "global route overflow: $overflow in $congested gcells"
+if {$overflow > 0} {
+  error "global route overflows ($overflow in $congested gcells), see $report_dir/5_1_grt.congestion.rpt"
+}
+
+estimate_parasitics -global_routing
+report_setup 5_1_grt
+report_slack 5_1_grt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $report_dir/5_1_grt.antenna.rpt
+detailed_placement
+check_placement -verbose
+
+# FILL
+# Plain fill only, because decap cells break M1.b on this kit.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+set drt_start [clock seconds]
+detailed_route \
+  -bottom_routing_layer Metal2 \
+  -top_routing_layer Metal5 \
+  -output_drc $report_dir/5_route.drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+puts "detailed route: [expr {[clock seconds] - $drt_start}] s"
+check_antennas -report_file $report_dir/5_route.antenna.rpt
+global_connect
+
+# The database and DEF are written before any extraction, which drops the
+# router's patches.
+write_stage 5_route
+write_def $build_dir/5_route.def
