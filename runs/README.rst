@@ -1,0 +1,62 @@
+Runs
+====
+
+Each run that decided something about the layout has a record here, named by
+its id. The figures are at the slow corner from the placement reports, with
+ideal clocks. Hold is before the clock tree, so it only shows where hold
+buffers will go. Overflow is from an early global route on Metal2 to Metal5,
+and area is standard cell area with utilization over the core (cells and
+macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `r01 <r01.rst>`_
+     - 2026-12-22
+     - 2c65cd8
+     - placement
+     - -1.662
+     - -18.872
+     - not checked
+     - 0
+     - not run
+     - 1,173,037 (54.17%)
+     - 71,981
+   * - `r02 <r02.rst>`_
+     - 2026-12-22
+     - 1bc0982
+     - placement
+     - +0.049
+     - 0
+     - -0.414
+     - 0
+     - not run
+     - 1,061,043 (54.05%)
+     - 67,180
+   * - `r03 <r03.rst>`_
+     - 2026-12-22
+     - b262aa8
+     - placement
+     - +0.043
+     - 0
+     - -0.493
+     - 0
+     - not run
+     - 1,040,821 (54.02%)
+     - 57,646
+
+r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
+r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a
+later run of the same flow. r03 sizes the core. Its placed layout is in
+``r03_place.png``.
