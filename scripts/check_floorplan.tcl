@@ -116,6 +116,54 @@ foreach inst $macros {
 }
 verdict [expr {[llength $macros] == 14 && [llength $wrong] == 0}] "[llength $macros] macros legal [lrange $wrong 0 2]"
 
+# Every supply pin shape of every macro under a via stack from Metal4
+set bucket 20000 ;# database units a column of vias
+array set stacks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal4"} continue
+      set column [expr {[$box xMin] / $bucket}]
+      lappend stacks([$net getName],$column) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set shapes 0
+set bare {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [[$iterm getNet] getName]
+    foreach item [$iterm getGeometries] {
+      lassign $item layer geometry
+      if {[$layer getName] ne "Metal4"} continue
+      incr shapes
+      set found 0
+      for {set column [expr {[$geometry xMin] / $bucket - 1}]} {$column <= [$geometry xMax] / $bucket && !$found} {incr column} {
+        if {![info exists stacks($net,$column)]} continue
+        foreach cut $stacks($net,$column) {
+          lassign $cut x0 y0 x1 y1
+          if {$x0 < [$geometry xMax] && $x1 > [$geometry xMin] && $y0 < [$geometry yMax] && $y1 > [$geometry yMin]} {
+            set found 1
+            break
+          }
+        }
+      }
+      if {!$found} {
+        lappend bare "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+verdict [expr {$shapes > 0 && [llength $bare] == 0}] \
+  "[expr {$shapes - [llength $bare]}] of $shapes macro supply pin shapes under a via stack [lrange [lsort -unique $bare] 0 3]"
+
 # Keep-outs between neighbours and no cell inside a macro's halo
 set blockages [llength [$block getBlockages]]
 verdict [expr {$blockages >= 9}] "$blockages placement blockages between neighbouring macros"
