@@ -258,9 +258,10 @@ module labasa_qx_tb;
     end
   end
 
-  // sampled between edges, since the bench may assert a reset on an edge
+  // sampled between edges, since the bench may assert a reset on an edge; not
+  // at time zero, where a netlist's random start has not met the reset yet
   always @(negedge clk_core) begin
-    if (rst_core_n === 1'b0 && s_pix_tready !== 1'b0) begin
+    if ($realtime > 0.0 && rst_core_n === 1'b0 && s_pix_tready !== 1'b0) begin
       $display("ERROR s_pix_tready is %b during the clk_core reset, cycle %0d", s_pix_tready, cycle);
       errors = errors + 1;
     end
@@ -268,7 +269,7 @@ module labasa_qx_tb;
 
   always @(posedge clk_cfg) begin
     cfg_cycle <= cfg_cycle + 1;
-    if (rst_cfg_n !== 1'b1 && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
+    if ($realtime > 0.0 && rst_cfg_n !== 1'b1 && {s_axil_bvalid, s_axil_rvalid} !== 2'b00) begin
       $display("ERROR AXI4-Lite bvalid, rvalid %b during the clk_cfg reset", {s_axil_bvalid, s_axil_rvalid});
       errors = errors + 1;
     end
