@@ -30,18 +30,18 @@ proc report_slack {stage} {
 }
 
 # GLOBAL ROUTE
-# Metal2 is kept sparse because the detailed router slows most there.
+# Metal2 is kept sparse because the detailed router slows most there. The
+# macros get no extension, because in the east block it took the channels
+# between the rotated SRAMs and sent the nets over the macros.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_macro_extension 2
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 set grt_start [clock seconds]
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_1_grt.congestion.rpt
 puts "global route: [expr {[clock seconds] - $grt_start}] s"
-write_stage 5_1_grt
 
 # A congested route is judged here, not after hours of detailed routing.
 set overflow 0
@@ -53,13 +53,31 @@ if {[file exists $report_dir/5_1_grt.congestion.rpt]} {
   }
 }
 puts "global route overflow: $overflow in $congested gcells"
-if {$overflow > 0} {
+# A trial run may leave a small overflow to the detailed router.
+set overflow_limit 0
+if {[info exists ::env(OVERFLOW_LIMIT)]} {
+  set overflow_limit $::env(OVERFLOW_LIMIT)
+}
+if {$overflow > $overflow_limit} {
   error "global route overflows ($overflow in $congested gcells), see $report_dir/5_1_grt.congestion.rpt"
 }
 
 estimate_parasitics -global_routing
 report_setup 5_1_grt
 report_slack 5_1_grt
+
+# REPAIR ON ROUTED WIRES
+# Routed clock wires move the SRAM and register arrivals, so hold is
+# repaired again on global-route parasitics. Setup is only reported here,
+# since it reads worse at global route than after extraction.
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
+estimate_parasitics -global_routing
+report_slack 5_1_grt_repair
+write_stage 5_1_grt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
