@@ -1,10 +1,14 @@
 include flow/labasa_qx/config.mk
 OPENROAD := openroad -no_init -exit
 
-.PHONY: test synth floorplan place picture check-floorplan early clean-flow
+.PHONY: test xcheck synth floorplan place picture check-floorplan early clean-flow
 
+# The test command: the sign-off front checks, with coverage and mutants.
 test:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
+
+xcheck:
+	scripts/x_check.sh
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -37,3 +41,6 @@ clean-flow:
 
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture.tcl > $(BUILD)/picture.log 2>&1
+
+include flow/labasa_qx/checks.mk
+-include flow/labasa_qx/backend.mk

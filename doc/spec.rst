@@ -702,18 +702,21 @@ long as it is tall:
    core height = sqrt(core area / 4.5),  core width = 4.5 * core height
 
 both rounded up to the site grid. The floorplan script prints the figures
-it used. At ``PRESORT_RUN = 4`` (run ``p4``, see ``runs/``) the macros take
-1.794 mm2 and the cells 0.946 mm2, so the core is 5.27 mm2, 4,869 x 1,085 um.
-That is larger than the plan's 4,550 x 1,010 um, because the logic came out
-at about 54,000 synthesized cells and 67,000 placed cells against the plan's
-estimate of 32,000 placed cells. The size table of the plan is corrected by
-these figures; ``PRESORT_RUN`` was set to 4, the smallest allowed value,
-since 8 gave 72,000 placed cells.
+it used. At ``PRESORT_RUN = 4`` (run ``r03`` in ``runs/``) the macros take
+1.794 mm2 and the 44,383 cells left after ABC's buffers are removed take
+0.929 mm2, so the core is 5.24 mm2, 4,854 x 1,081 um. That is larger than
+the plan's 4,550 x 1,010 um, because the logic came out at about 44,500
+synthesized cells and 57,600 placed cells (9,984 buffers and 3,219 ties among
+them) against the plan's estimate of 32,000 placed cells. The plan's size is
+corrected by these figures. ``PRESORT_RUN`` is 4, the smallest allowed
+value, since 8 gave 72,000 placed cells (run ``r01``). The sorting network
+and merge datapath (about 12,000 cells at 4) and the geometry engine (about
+14,500 cells) are the main excess over the plan's 11,000 for the fit.
 
 - North row, pins facing south: ``u_lb0``, ``u_tile``, ``u_par0``,
-  ``u_par1``, ``u_ct0``, ending 864 um short of the east block.
+  ``u_par1``, ``u_ct0``, ending 849 um short of the east block.
 - South row, mirrored so that the pins face north: ``u_lb1``,
-  ``u_labrow``, ``u_par2``, ``u_par3``, ``u_ct1``, ending 510 um short of
+  ``u_labrow``, ``u_par2``, ``u_par3``, ``u_ct1``, ending 496 um short of
   the east block.
 - East block: ``u_ps0`` and ``u_ps1`` turned to face each other across a
   130 um channel, then ``u_sp0`` and ``u_sp1`` the same way.
