@@ -127,7 +127,10 @@ to the uncertainty of every path between the two clocks, in both directions,
 so the SoC's clock controller must hold the two pins to this skew.
 
 Resets are asynchronous. The shortest pulse is 4 cycles of the domain's own
-clock (32 ns on ``rst_core_n``, 67 ns on ``rst_cfg_n``).
+clock (32 ns on ``rst_core_n``, 67 ns on ``rst_cfg_n``). A domain leaves
+reset through a two-stage synchronizer, so ``s_pix_tready`` and the
+AXI4-Lite ready outputs stay low for at least the first two rising edges of
+their clock after the release.
 
 Pixel stream
 ------------

@@ -258,6 +258,34 @@ module labasa_qx_tb;
     end
   end
 
+  // each domain leaves reset through its two-stage synchronizer, so no
+  // transfer is taken in the first two edges after the reset is released
+  always @(posedge rst_core_n) begin
+    if ($realtime > 0.0) begin
+      repeat (2) begin
+        @(posedge clk_core);
+        #(period_ns / 8.0);
+        if (s_pix_tready !== 1'b0) begin
+          $display("ERROR s_pix_tready high within two clk_core edges of the reset's release");
+          errors = errors + 1;
+        end
+      end
+    end
+  end
+
+  always @(posedge rst_cfg_n) begin
+    if ($realtime > 0.0) begin
+      repeat (2) begin
+        @(posedge clk_cfg);
+        #(period_ns / 8.0);
+        if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b000) begin
+          $display("ERROR AXI4-Lite ready %b high within two clk_cfg edges of the reset's release at %0t", {s_axil_awready, s_axil_wready, s_axil_arready}, $realtime);
+          errors = errors + 1;
+        end
+      end
+    end
+  end
+
   // sampled between edges, since the bench may assert a reset on an edge; not
   // at time zero, where a netlist's random start has not met the reset yet
   always @(negedge clk_core) begin
@@ -517,6 +545,7 @@ module labasa_qx_tb;
       scan_in = 8'h0;
       expect_abort = 1'b1;
       repeat (8) @(posedge clk_cfg);
+      #(period_ns / 4.0);
       rst_core_n = 1'b1;
       rst_cfg_n = 1'b1;
       repeat (4) @(posedge clk_cfg);
