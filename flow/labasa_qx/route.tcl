@@ -70,8 +70,10 @@ report_slack 5_1_grt
 # Routed clock wires move the SRAM and register arrivals, so hold is
 # repaired again on global-route parasitics. Setup is only reported here,
 # since it reads worse at global route than after extraction.
+# repair_design is left out here: on incremental routes it made no progress
+# on 61,000 nets in ten minutes, and the tree stage leaves no slew or load
+# misses.
 global_route -start_incremental
-repair_design
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
