@@ -55,8 +55,21 @@ macros).
      - not run
      - 1,040,821 (54.02%)
      - 57,646
+   * - `r04 <r04.rst>`_
+     - 2026-12-22
+     - 1bd13e8
+     - global route
+     - -2.015 (after the tree +0.018)
+     - -92
+     - -1.157 (after the tree +0.007)
+     - 2,613
+     - not run
+     - 1,040,821 before the tree
+     - 57,689 before the tree
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a
 later run of the same flow. r03 sizes the core. Its placed layout is in
-``r03_place.png``.
+``r03_place.png``. r04 takes r03's flow, on an equal placement, through the
+clock tree to global route; its figures are from the back-end reports, with
+propagated clocks after the tree.
