@@ -152,3 +152,53 @@ Second review
        constraints add it to the uncertainty between the two clocks in both
        directions.
      - static timing in ``func`` at both corners
+
+Floorplan change after run r04
+------------------------------
+
+Run ``r04`` showed that the plan's turned east block can't be routed, so
+``u_ps0``, ``u_ps1``, ``u_sp0`` and ``u_sp1`` now stand upright in a column
+at the east end (spec, "Floorplan"). The change was reviewed against the
+requirements and the floorplan database of run ``r05``, with the channel
+areas, pin windows, routing capacity at the channel entrances, the paths
+between the two channels and the clock tree worked as cases. The channels
+hold about 33% of their area in cells, the quad window has 71 slots for 68
+pins, and a trial global route of the placement had no overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Turned macros have their Metal4 supply pins along the strip. The
+       via stacks from TopMetal1 fill Metal5, the only signal layer free
+       over a macro, and global routing overflows 2,613 gcells there.
+     - serious
+     - Every macro stands upright, so Metal5 straps cross its pins as in
+       the rows. The presort and spill banks form an east column, each
+       presort bank facing its spill bank across a channel of about
+       145 um.
+     - run ``r05`` global route; floorplan check (orientation, supply
+       pins under via stacks)
+   * - F2
+     - The SRAM clock pins of ``u_ps0`` and ``u_sp0`` in the north channel
+       lead the mean register arrival by only 0.22 ns at the slow corner,
+       and others by up to 0.93 ns, against the 0.3 to 0.6 ns of the plan.
+       The tree's padding buffers are all gone from the late branch.
+     - serious
+     - Open. The mean of the SRAM pins meets the window. A branch of its
+       own for the column is the fix.
+     - clock skew check (``make skew-check``)
+   * - F3
+     - The quad pins no longer lie below an east block, and the plan's
+       pin table places them at the south edge's east end.
+     - minor
+     - The quad window is on the south edge between the south row and the
+       east column. The specification and integration notes say so, and
+       the floorplan check holds the pins to that window.
+     - floorplan check (pin sides and windows)

@@ -11,8 +11,8 @@ Placement in the SoC
 - The block is a strip about 4.5 times as long as it is tall. The ISP lies
   to the north and the CPU cluster to the south.
 - The pixel stream enters at the west end of the north edge. The quad
-  stream leaves on the south edge below the east block of SRAMs, and the
-  AXI4-Lite port and ``irq`` at the west end of the south edge. Clocks,
+  stream leaves on the south edge just west of the east column of SRAMs,
+  and the AXI4-Lite port and ``irq`` at the west end of the south edge. Clocks,
   resets and scan ports are on the west edge.
 - Signals use Metal1 to Metal5. Supplies are the TopMetal1 straps that run
   across the strip; the SoC joins them from TopMetal2. TopMetal2 is free

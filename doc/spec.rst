@@ -714,17 +714,26 @@ and merge datapath (about 12,000 cells at 4) and the geometry engine (about
 14,500 cells) are the main excess over the plan's 11,000 for the fit.
 
 - North row, pins facing south: ``u_lb0``, ``u_tile``, ``u_par0``,
-  ``u_par1``, ``u_ct0``, ending 849 um short of the east block.
+  ``u_par1``, ``u_ct0``.
 - South row, mirrored so that the pins face north: ``u_lb1``,
-  ``u_labrow``, ``u_par2``, ``u_par3``, ``u_ct1``, ending 496 um short of
-  the east block.
-- East block: ``u_ps0`` and ``u_ps1`` turned to face each other across a
-  130 um channel, then ``u_sp0`` and ``u_sp1`` the same way.
+  ``u_labrow``, ``u_par2``, ``u_par3``, ``u_ct1``.
+- East column, flush with the east edge from x = 4,085 um: ``u_ps0``
+  (pins facing south) over ``u_sp0`` (pins facing north) across a 145 um
+  channel, then ``u_sp1`` and ``u_ps1`` the same way across a 149 um
+  channel, with the two spill banks back to back. The fit unit sits in
+  these channels and in the band west of the column.
 - Macros in a row stand 17.5 um apart under placement blockages.
 - Pin windows as in ``doc/integration.rst``.
 
+The plan's east block turned ``u_ps0``, ``u_ps1``, ``u_sp0`` and ``u_sp1``
+to face each other across 130 um channels. Run ``r04`` showed that it
+can't be routed: the turned macros' supply pins run along the strip, and
+the via stacks that join them to TopMetal1 fill Metal5, which is the only
+signal layer free over a macro. The upright column keeps every macro's
+supply pins across the strip, under the same Metal5 straps as the rows
+(design review F1).
+
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1
-straps across the strip (the block's supply pins), and Metal5 straps over
-the upright macros, crossing their Metal4 supply pins. The turned macros'
-supply pins run along the strip, so the TopMetal1 straps, at a 25.2 um
-pitch, cross every one of them and join them by stacked vias.
+straps across the strip at a 25.2 um pitch (the block's supply pins), and
+Metal5 straps over every macro, crossing its Metal4 supply pins and joined
+to TopMetal1.

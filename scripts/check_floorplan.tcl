@@ -82,11 +82,11 @@ read_views
 read_db $placed_db
 set block [ord::get_db_block]
 
-# Macro orientation: pins on the macro's bottom edge face the channel
+# Macro orientation: pins on the macro's bottom edge face a channel
 set expected {
   u_lb0 R0 u_tile R0 u_par0 R0 u_par1 R0 u_ct0 R0
   u_lb1 MX u_labrow MX u_par2 MX u_par3 MX u_ct1 MX
-  u_ps0 R90 u_ps1 R270 u_sp0 R90 u_sp1 R270
+  u_ps0 R0 u_sp0 MX u_sp1 R0 u_ps1 MX
 }
 foreach {name orientation} $expected {
   set inst [macro_named $name]
@@ -183,12 +183,13 @@ verdict [expr {$intruders == 0}] "$intruders cells inside placement blockages"
 # Pin sides and windows
 set north_start [[[macro_named u_lb0] getBBox] xMin]
 set south_start [[[macro_named u_lb1] getBBox] xMin]
-set east_start [[[macro_named u_ps0] getBBox] xMin]
+set south_end [[[macro_named u_ct1] getBBox] xMax]
+set east_start [[[macro_named u_ps1] getBBox] xMin]
 foreach {pattern edge rule} {
   s_pix_* top {$x < $north_start}
   s_axil_* bottom {$x < $south_start}
   irq bottom {$x < $south_start}
-  m_quad_* bottom {$x >= $east_start}
+  m_quad_* bottom {$x > $south_end && $x < $east_start}
   clk_* left 1
   rst_* left 1
   scan_* left 1

@@ -132,26 +132,28 @@ foreach {name value} [list core_x0 [$core xMin] core_y0 [$core yMin] core_x1 [$c
   set $name [expr {$value / double($dbu)}]
 }
 
-# East block: two facing pairs, flush with the north and east edges of the core
-set east_pairs {{u_ps0 u_ps1} {u_sp0 u_sp1}}
-lassign [macro_size [find_macro u_sp1] R90] block_width block_height
-set east_width [expr {4 * $block_width + 2 * $pair_channel + $macro_spacing}]
-set east_x0 [snap [expr {$core_x1 - $east_width}] $site_width]
-set x $east_x0
-set blocked_gaps {}
-foreach pair $east_pairs {
-  lassign $pair west east
-  # Pins on the macro's bottom edge face east after R90 and west after R270
-  put_macro [find_macro $west] $x [expr {$core_y1 - $block_height}] R90
-  set x [expr {$x + $block_width + $pair_channel}]
-  put_macro [find_macro $east] $x [expr {$core_y1 - $block_height}] R270
-  set x [expr {$x + $block_width}]
-  if {$pair ne [lindex $east_pairs end]} {
-    lappend blocked_gaps [list $x [expr {$core_y1 - $block_height}] [expr {$x + $macro_spacing}] $core_y1]
-    set x [expr {$x + $macro_spacing}]
-  }
+# East column: the presort and spill banks stacked upright and flush with the
+# east edge. Each presort bank faces its spill bank across a channel that
+# holds the fit unit, and the two spill banks stand back to back.
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
-set row_limit [expr {$east_x0 - $row_to_block}]
+lassign [macro_size [find_macro u_ps0] R0] column_width macro_height
+set channel_height [expr {($core_y1 - $core_y0 - 4 * $macro_height - $macro_spacing) / 2.0}]
+set east_x0 [snap [expr {$core_x1 - $column_width}] $site_width]
+set y_ps1 $core_y0
+set y_sp1 [expr {$core_y0 + [snap [expr {$macro_height + $channel_height}] $row_height]}]
+set y_sp0 [expr {$core_y0 + [snap_up [expr {$y_sp1 - $core_y0 + $macro_height + $macro_spacing}] $row_height]}]
+put_macro [find_macro u_ps1] $east_x0 $y_ps1 MX
+put_macro [find_macro u_sp1] $east_x0 $y_sp1 R0
+put_macro [find_macro u_sp0] $east_x0 $y_sp0 MX
+set y_ps0 [lindex [put_macro [find_macro u_ps0] $east_x0 [expr {$core_y1 - $macro_height}] R0] 1]
+set blocked_gaps [list [list $east_x0 [expr {$y_sp1 + $macro_height}] $core_x1 $y_sp0]]
+puts [format "East column: from %.1f um, channels %.1f and %.1f um, spill banks %.1f um apart" $east_x0 \
+  [expr {$y_sp1 - $macro_height - $core_y0}] [expr {$y_ps0 - $y_sp0 - $macro_height}] \
+  [expr {$y_sp0 - $y_sp1 - $macro_height}]]
+set quad_window [expr {[llength $quad_pins] * $pin_pitch + 2 * $pin_window_margin}]
+set row_limit [expr {$east_x0 - $row_to_block - $quad_window}]
 
 # North row faces south (R0) and south row faces north (MX), each from its pin window eastward
 set rows [list \
@@ -172,10 +174,10 @@ foreach {row orientation window names} $rows {
     }
   }
   set row_end($row) $x
-  puts [format "Row %s: %s from %.1f to %.1f um, %.1f um left before the east block" \
+  puts [format "Row %s: %s from %.1f to %.1f um, %.1f um left before the quad window and east column" \
     $row $names [expr {$core_x0 + $window}] $x [expr {$row_limit - $x}]]
   if {$x > $row_limit} {
-    error "row $row overruns the east block by [expr {$x - $row_limit}] um"
+    error "row $row overruns the quad window by [expr {$x - $row_limit}] um"
   }
 }
 
@@ -196,14 +198,14 @@ cut_rows -halo_width_x $macro_spacing -halo_width_y $macro_halo
 
 # PINS
 # Pixel stream in the north row's window, AXI4-Lite and interrupt in the
-# south row's window, quads in the band below the east block, and clocks,
-# resets and scan on the west edge.
+# south row's window, quads on the south edge between the south row and the
+# east column, and clocks, resets and scan on the west edge.
 set pixel_region [format "top:%.2f-%.2f" [expr {$core_x0 + $pin_window_margin}] \
   [expr {$core_x0 + $north_window - $pin_window_margin}]]
 set register_region [format "bottom:%.2f-%.2f" [expr {$core_x0 + $pin_window_margin}] \
   [expr {$core_x0 + $south_window - $pin_window_margin}]]
-set quad_region [format "bottom:%.2f-%.2f" [expr {$east_x0 + $pin_window_margin}] \
-  [expr {$core_x1 - $pin_window_margin}]]
+set quad_region [format "bottom:%.2f-%.2f" [expr {$row_limit + $pin_window_margin}] \
+  [expr {$row_limit + $quad_window - $pin_window_margin}]]
 set west_region [format "left:%.2f-%.2f" [expr {$core_y0 + $pin_window_margin}] \
   [expr {$core_y1 - $pin_window_margin}]]
 set_io_pin_constraint -pin_names $pixel_pins -region $pixel_region

@@ -13,38 +13,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # along the strip are kept to the macro rows, because a Metal5 stripe parallel
 # to the rails leaves them unconnected beneath it (PDN-0179) and the channel
 # needs Metal5 for signals.
-# The pitch of 25.2 um puts a strap of each net across every supply pin of a
-# rotated macro, whose shortest (VDD! in the periphery) spans 38.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 25.2 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# SRAM GRIDS
-# Upright macros: Metal5 stripes cross the Metal4 supply pins and join TopMetal1.
-set upright {}
-set rotated {}
+# SRAM GRID
+# Metal5 stripes cross the macros' Metal4 supply pins and join TopMetal1.
+set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  if {[$inst getOrient] in {R90 R270}} {
-    lappend rotated [$inst getName]
-  } else {
-    lappend upright [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
   }
 }
-
-define_pdn_grid -name sram_upright -macro -instances $upright -halo 2.0 -grid_over_boundary
-add_pdn_stripe -grid sram_upright -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
-add_pdn_connect -grid sram_upright -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_upright -layers {Metal5 TopMetal1}
-
-# Rotated macros have their Metal4 pins along the strip. The core grid's
-# TopMetal1 straps run on across them and their grid only adds the stacked
-# vias. A macro grid with straps of its own cuts the core's TopMetal1 around
-# the macro and leaves it an island (PSM-0069), and Metal5 straps there lie
-# along the pins and block the stacks to pins of the other net.
-define_pdn_grid -name sram_rotated -macro -instances $rotated -halo 2.0 -grid_over_boundary
-add_pdn_connect -grid sram_rotated -layers {Metal4 TopMetal1}
+define_pdn_grid -name sram -macro -instances $macros -halo 2.0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # pdngen writes the report only when vias fail
 file delete $report_dir/pdn_failed_vias.rpt

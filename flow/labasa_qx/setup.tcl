@@ -19,6 +19,7 @@ set macro_masters {
 # SRAM Liberty files are named for -55 C at the fast corner
 array set corner_suffix {
   slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
@@ -48,8 +49,7 @@ set target_utilization 0.52
 set aspect_ratio 4.5
 set macro_spacing 17.5 ;# between neighbours in a row
 set macro_halo 5.0
-set pair_channel 130.0 ;# between rotated macros that face each other
-set row_to_block 40.0 ;# rows end this far from the east block
+set row_to_block 40.0 ;# rows end this far from the east column
 set pin_pitch 1.0
 set pin_window_margin 20.0
 
