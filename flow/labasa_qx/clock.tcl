@@ -248,25 +248,82 @@ foreach pin $sram_clock_pins {
 puts "SRAM lead: $removed delay buffers removed"
 report_clock_arrivals "SRAM lead set"
 
-# CLK_CFG DELAY
-# clk_cfg has few registers, so its tree is shorter than clk_core's. Delay
-# cells at its root bring its mean within 150 ps of clk_core's.
-set cfg_net [[$block findBTerm clk_cfg] getNet]
-set cfg_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
-set cfg_x [expr {([$cfg_box xMax] + 20 * $dbu) / double($dbu)}]
-set cfg_y [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / $dbu}]
-for {set step 0} {$step < 12} {incr step} {
-  set late_by [expr {$mean_arrival(clk_core,slow) - $mean_arrival(clk_cfg,slow)}]
-  if {$late_by < 0.05} break
-  set cell [expr {$late_by > 1.0 ? "sg13g2_dlygate4sd3_1" : ($late_by > 0.4 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
-  set loads {}
-  foreach iterm [$cfg_net getITerms] { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-  insert_buffer -buffer_cell $cell -net [$cfg_net getName] -load_pins [get_pins $loads] -location [list $cfg_x $cfg_y] \
-    -buffer_name clk_cfg_delay -net_name clk_cfg_delay
-  rename_inserted [lindex $loads 0] clk_cfg_delay_$step clk_cfg_delay_$step
-  estimate_parasitics -placement
-  report_clock_arrivals "clk_cfg delay $step ($cell, late by [format %.3f $late_by])"
+# CLK_CFG TRUNK
+# clk_cfg has few registers, so its own tree is far shorter than clk_core's.
+# A trunk of sg13g2_buf_8, each driving 1,000 um of wire, makes up the
+# difference at the registers where the two domains meet. Wire-heavy stages
+# scale between corners as the clk_core tree does (0.65 fast over slow,
+# against 0.37 for short hops and 0.56 for the tree), so one trunk serves
+# both corners. Stages go in while they bring the worse corner closer.
+proc crossing_core_mean {corner} {
+  set registers [dict create]
+  foreach {from to side} {clk_core clk_cfg start clk_cfg clk_core end} {
+    foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+      -group_path_count 100000 -endpoint_path_count 4 -path_delay max] {
+      set pin [expr {$side eq "start" ? [[[$end path] start_path] pin] : [$end pin]}]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+          dict set registers "[$inst getName]/[[$iterm getMTerm] getName]" 1
+        }
+      }
+    }
+  }
+  set values {}
+  foreach name [dict keys $registers] {
+    set time [pin_arrival $name clk_core $corner]
+    if {$time ne ""} { lappend values $time }
+  }
+  return [lindex [stats $values] 3]
 }
+
+proc trunk_error {} {
+  set worst 0.0
+  foreach corner {slow fast} {
+    set ::trunk_late($corner) [expr {[crossing_core_mean $corner] - $::mean_arrival(clk_cfg,$corner)}]
+    set worst [tcl::mathfunc::max $worst [expr {abs($::trunk_late($corner))}]]
+  }
+  return $worst
+}
+
+# Each stage goes in at the tree side of the trunk, alternately 1,000 um
+# east of the port and back beside it.
+set cfg_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
+set cfg_x [expr {[$cfg_box xMax] / double($dbu) + 20.0}]
+set cfg_y [expr {([$cfg_box yMin] + [$cfg_box yMax]) / 2.0 / $dbu}]
+set trunk_hop 1000.0
+set tail_net [[$block findBTerm clk_cfg] getNet]
+set error [trunk_error]
+puts [format "clk_cfg trunk: early by %.3f slow, %.3f fast at the crossings" $::trunk_late(slow) $::trunk_late(fast)]
+for {set step 0} {$step < 24} {incr step} {
+  set loads {}
+  foreach iterm [$tail_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  set x [expr {$cfg_x + ($step % 2 ? 0.0 : $trunk_hop)}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] -location [list $x $cfg_y] \
+    -buffer_name clk_cfg_trunk -net_name clk_cfg_trunk
+  rename_inserted [lindex $loads 0] clk_cfg_trunk_$step clk_cfg_trunk_$step
+  set stage [$block findInst clk_cfg_trunk_$step]
+  if {$stage eq "NULL" || [[$stage getMaster] getName] ne "sg13g2_buf_8"} {
+    error "clk_cfg trunk stage $step is not in place"
+  }
+  set tail_net [[$stage findITerm X] getNet]
+  estimate_parasitics -placement
+  report_clock_arrivals "clk_cfg trunk $step"
+  set next [trunk_error]
+  puts [format "clk_cfg trunk %d: early by %.3f slow, %.3f fast at the crossings" $step $::trunk_late(slow) $::trunk_late(fast)]
+  if {$next >= $error} {
+    remove_buffers clk_cfg_trunk_$step
+    estimate_parasitics -placement
+    report_clock_arrivals "clk_cfg trunk $step removed"
+    break
+  }
+  set error $next
+}
+set file [open $report_dir/clock_arrivals.rpt a]
+puts $file [format "clk_cfg trunk: %d stages, worst corner %.3f ns from the clk_core crossing registers" $step $error]
+close $file
 
 detailed_placement
 estimate_parasitics -placement
