@@ -75,12 +75,22 @@ module fit_geom_div (
   end
 
   // FLOOR AND RANGE
-  wire [38:0] rem_fixed = rem + {1'b0, divisor};
-  wire        rem_nonzero = rem_neg ? (|rem_fixed) : (|rem);
-  wire [22:0] mag_up = {1'b0, shift[21:0]} + {22'd0, rem_nonzero};
-  wire [21:0] neg_q = 22'd0 - mag_up[21:0];
+  // A negative remainder stays nonzero after the fix-up unless it equals
+  // -divisor. That is tested without a carry chain, because A + B is zero
+  // modulo 2^39 exactly when A ^ B equals (A | B) shifted left by one. The
+  // magnitude is then rounded up by that bit, with its negation and the
+  // range test formed beside the test rather than after an incrementer.
+  wire [38:0] fix_term = {1'b0, divisor};
+  wire [38:0] fix_carry = {rem[37:0] | fix_term[37:0], 1'b0};
+  wire        fix_zero = ((rem ^ fix_term) == fix_carry);
+  wire        rem_nonzero = rem_neg ? ~fix_zero : (|rem);
+  wire [21:0] mag = shift[21:0];
+  wire [21:0] mag_negated = 22'd0 - mag;
+  wire [21:0] neg_q = rem_nonzero ? ~mag : mag_negated;
+  wire        mag_small = (mag[21:20] == 2'b00);
+  wire        mag_limit = (mag[21:20] == 2'b01) & (mag[19:0] == 20'd0);
   wire        pos_ok = (shift[22:20] == 3'b000);
-  wire        neg_ok = ~shift[22] & (mag_up <= 23'h100000);
+  wire        neg_ok = ~shift[22] & (mag_small | (mag_limit & ~rem_nonzero));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
