@@ -1,7 +1,7 @@
 include flow/labasa_qx/config.mk
 OPENROAD := openroad -no_init -exit
 
-.PHONY: test xcheck synth floorplan place picture check-floorplan early clean-flow
+.PHONY: test xcheck synth floorplan place picture picture-final check-floorplan early clean-flow
 
 # The test command: the sign-off front checks, with coverage and mutants.
 test:
@@ -42,5 +42,8 @@ clean-flow:
 picture: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture.tcl > $(BUILD)/picture.log 2>&1
 
+picture-final: $(BUILD)/6_final.odb
+	PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture.tcl > $(BUILD)/picture_final.log 2>&1
+
 include flow/labasa_qx/checks.mk
--include flow/labasa_qx/backend.mk
+include flow/labasa_qx/backend.mk

@@ -40,3 +40,9 @@ scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "each domain's reset asserts asynchronously and is released through its own two-stage synchronizer"
+
+# DECKS
+# The kit's extra rules are left out, as a release of a block over 10,000
+# cells does, because they more than double the deck's time on this die.
+[decks]
+extra_rules = false

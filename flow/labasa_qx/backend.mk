@@ -1,6 +1,6 @@
 # STAGES
 STAGE_DIR ?= $(BUILD)
-THREADS ?= 6
+THREADS ?= 8
 BACKEND := STAGE_DIR=$(STAGE_DIR) THREADS=$(THREADS) $(OPENROAD)
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
@@ -31,19 +31,30 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, because with both
 # corners loaded the fast view takes the slow clock-to-output.
-VIEW_CORNERS := slow fast
-views: lef lib netlist sdc
+VIEW_CORNERS := slow typ fast
+views: gds lef lib netlist spef sdc
 lef: $(STAGE_DIR)/$(DESIGN).lef
 lib: $(foreach corner,$(VIEW_CORNERS),$(STAGE_DIR)/$(DESIGN)_$(corner).lib)
 netlist: $(STAGE_DIR)/6_final.v
+spef: $(foreach corner,$(VIEW_CORNERS),$(STAGE_DIR)/$(DESIGN)_$(corner).spef)
 sdc: $(STAGE_DIR)/6_final.sdc
 
 $(STAGE_DIR)/$(DESIGN).lef: $(STAGE_DIR)/6_final.odb $(FLOW)/finish.tcl
 	VIEW=lef $(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/view_lef.log 2>&1 || (tail -20 $(STAGE_DIR)/view_lef.log; false)
 
-$(STAGE_DIR)/$(DESIGN)_%.lib: $(STAGE_DIR)/6_final.odb $(FLOW)/finish.tcl
+$(STAGE_DIR)/$(DESIGN)_%.lib $(STAGE_DIR)/$(DESIGN)_%.spef &: $(STAGE_DIR)/6_final.odb $(FLOW)/finish.tcl
 	VIEW=$* $(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/view_$*.log 2>&1 || (tail -20 $(STAGE_DIR)/view_$*.log; false)
 
 # SIGN-OFF
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# The whole sign-off run, then the project's own checks on the final
+# database with sign-off's parasitics. Both run whatever the other gives.
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+FINAL_CHECKS := CHECK_FLOORPLAN_DB=$(STAGE_DIR)/6_final.odb CHECK_SCAN_DB=$(STAGE_DIR)/6_final.odb \
+  CHECK_SCAN_CHAINS=$(STAGE_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(STAGE_DIR)/6_final.odb \
+  CHECK_SPEF_SLOW=$(STAGE_DIR)/$(DESIGN)_slow.spef CHECK_SPEF_FAST=$(STAGE_DIR)/$(DESIGN)_fast.spef
+
+signoff: gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) checks xcheck $(FINAL_CHECKS) || status=1; \
+	exit $$status

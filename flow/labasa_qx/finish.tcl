@@ -30,6 +30,7 @@ if {[info exists ::env(VIEW)]} {
   set_drive 0 [all_inputs]
   set_parasitics_model
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/${design}_$view.spef
   write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
   exit
 }

@@ -30,14 +30,13 @@ proc report_slack {stage} {
 }
 
 # GLOBAL ROUTE
-# Metal2 is kept sparse because the detailed router slows most there. The
-# macros get no extension, because in the east block it took the channels
-# between the rotated SRAMs and sent the nets over the macros.
+# Metal2 is kept sparse because the detailed router slows most there, and
+# the upper layers keep some room for the detailed router's detours.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 set grt_start [clock seconds]
 global_route -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $report_dir/5_1_grt.congestion.rpt
@@ -67,17 +66,28 @@ report_setup 5_1_grt
 report_slack 5_1_grt
 
 # REPAIR ON ROUTED WIRES
-# Routed clock wires move the SRAM and register arrivals, so hold is
-# repaired again on global-route parasitics. Setup is only reported here,
-# since it reads worse at global route than after extraction.
+# Routed wires cost the fit datapath about 0.8 ns of setup against the
+# placement estimate (run r05), so setup is repaired here with a small
+# margin. Routed clock wires move the SRAM and register arrivals, so hold
+# is repaired again too. A second round catches the hold misses that the
+# rerouted nets of the first one leave.
 # repair_design is left out here: on incremental routes it made no progress
 # on 61,000 nets in ten minutes, and the tree stage leaves no slew or load
 # misses.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8
+repair_timing -hold -hold_margin 0.02 -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
+estimate_parasitics -global_routing
+report_slack 5_1_grt_repair
+
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
 estimate_parasitics -global_routing
+report_setup 5_1_grt_repair
 report_slack 5_1_grt_repair
 write_stage 5_1_grt
 
@@ -96,8 +106,6 @@ check_placement -verbose
 # DETAILED ROUTE
 set drt_start [clock seconds]
 detailed_route \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer Metal5 \
   -output_drc $report_dir/5_route.drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
