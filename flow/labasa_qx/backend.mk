@@ -17,7 +17,7 @@ $(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW)/clock.tcl
 
 $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/4_cts.odb $(FLOW)/route.tcl
 	$(BACKEND) $(FLOW)/route.tcl > $(STAGE_DIR)/route.log 2>&1 || (tail -20 $(STAGE_DIR)/route.log; false)
-	@grep -E "^global route|global route overflow|^detailed route|Number of violations" $(STAGE_DIR)/route.log
+	@grep -E "^global route|^detailed route|Number of violations" $(STAGE_DIR)/route.log
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_route.odb $(FLOW)/finish.tcl
 	$(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/finish.log 2>&1 || (tail -20 $(STAGE_DIR)/finish.log; false)

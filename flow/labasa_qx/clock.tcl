@@ -43,7 +43,9 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# insert_buffer numbers its names, and the later steps find them by name
+# insert_buffer numbers its names, and the later steps find them by name.
+# A net never takes its driver's name, because SPEF readers then take the
+# net's nodes for the instance's pins and drop its parasitics.
 proc rename_inserted {load_pin net_name inst_name} {
   set block [ord::get_db_block]
   lassign [split $load_pin /] inst_of_load term_of_load
@@ -74,7 +76,7 @@ foreach inst [$block getInsts] {
     set name clk_[lindex [split [$inst getName] .] 0]_$index
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins [get_pins $pins] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
-    rename_inserted [lindex $pins 0] $name $name
+    rename_inserted [lindex $pins 0] ${name}_net $name
     incr index
   }
 }
@@ -303,7 +305,7 @@ for {set step 0} {$step < 24} {incr step} {
   set x [expr {$cfg_x + ($step % 2 ? 0.0 : $trunk_hop)}]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] -location [list $x $cfg_y] \
     -buffer_name clk_cfg_trunk -net_name clk_cfg_trunk
-  rename_inserted [lindex $loads 0] clk_cfg_trunk_$step clk_cfg_trunk_$step
+  rename_inserted [lindex $loads 0] clk_cfg_trunk_${step}_net clk_cfg_trunk_$step
   set stage [$block findInst clk_cfg_trunk_$step]
   if {$stage eq "NULL" || [[$stage getMaster] getName] ne "sg13g2_buf_8"} {
     error "clk_cfg trunk stage $step is not in place"

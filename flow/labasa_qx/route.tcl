@@ -37,58 +37,59 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-set grt_start [clock seconds]
-global_route -congestion_iterations 50 -allow_congestion -verbose \
-  -congestion_report_file $report_dir/5_1_grt.congestion.rpt
-puts "global route: [expr {[clock seconds] - $grt_start}] s"
 
-# A congested route is judged here, not after hours of detailed routing.
-set overflow 0
-set congested 0
-if {[file exists $report_dir/5_1_grt.congestion.rpt]} {
-  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [exec cat $report_dir/5_1_grt.congestion.rpt]] {
-    incr overflow $amount
-    incr congested
-  }
-}
-puts "global route overflow: $overflow in $congested gcells"
+# A congested route is judged here, not after the detailed router has run.
 # A trial run may leave a small overflow to the detailed router.
 set overflow_limit 0
 if {[info exists ::env(OVERFLOW_LIMIT)]} {
   set overflow_limit $::env(OVERFLOW_LIMIT)
 }
-if {$overflow > $overflow_limit} {
-  error "global route overflows ($overflow in $congested gcells), see $report_dir/5_1_grt.congestion.rpt"
+proc route_globally {name} {
+  global report_dir overflow_limit
+  set start [clock seconds]
+  file delete $report_dir/$name.congestion.rpt
+  global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/$name.congestion.rpt
+  set overflow 0
+  set congested 0
+  if {[file exists $report_dir/$name.congestion.rpt]} {
+    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [exec cat $report_dir/$name.congestion.rpt]] {
+      incr overflow $amount
+      incr congested
+    }
+  }
+  puts "global route $name: [expr {[clock seconds] - $start}] s, overflow $overflow in $congested gcells"
+  if {$overflow > $overflow_limit} {
+    error "global route overflows ($overflow in $congested gcells), see $report_dir/$name.congestion.rpt"
+  }
+  estimate_parasitics -global_routing
 }
 
-estimate_parasitics -global_routing
+route_globally 5_1_grt
 report_setup 5_1_grt
 report_slack 5_1_grt
 
 # REPAIR ON ROUTED WIRES
-# Routed wires cost the fit datapath about 0.8 ns of setup against the
-# placement estimate (run r05), so setup is repaired here with a small
-# margin. Routed clock wires move the SRAM and register arrivals, so hold
-# is repaired again too. A second round catches the hold misses that the
-# rerouted nets of the first one leave.
-# repair_design is left out here: on incremental routes it made no progress
-# on 61,000 nets in ten minutes, and the tree stage leaves no slew or load
-# misses.
-global_route -start_incremental
+# Nets between the two channels of the east column detour round the spill
+# banks, up to three times their placement estimate, and routed wires cost
+# the fit datapath about 0.8 ns of setup (run r05). Slew, load and setup are
+# therefore repaired on global-route parasitics, and hold again after them.
+# Each round routes the whole block afresh, which takes half a minute, since
+# repair_design on incremental routes made no progress in ten minutes.
+repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
-estimate_parasitics -global_routing
+route_globally 5_1_grt_repair
 report_slack 5_1_grt_repair
 
-global_route -start_incremental
+# A second hold round catches misses that the rerouted nets leave
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_repair.congestion.rpt
-estimate_parasitics -global_routing
-report_setup 5_1_grt_repair
-report_slack 5_1_grt_repair
+route_globally 5_1_grt_final
+report_setup 5_1_grt_final
+report_slack 5_1_grt_final
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_1_grt_final.electrical.rpt
 write_stage 5_1_grt
 
 # ANTENNAS
