@@ -75,15 +75,17 @@ report_slack 5_1_grt
 # the fit datapath about 0.8 ns of setup (run r05). Slew, load and setup are
 # therefore repaired on global-route parasitics, and hold again after them.
 # Each round routes the whole block afresh, which takes half a minute, since
-# repair_design on incremental routes made no progress in ten minutes.
-repair_design
+# repair_design on incremental routes made no progress in ten minutes. The
+# margins of 20% cover sign-off's maximum RC, 12% over the nominal rules.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 8
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 detailed_placement
 route_globally 5_1_grt_repair
 report_slack 5_1_grt_repair
 
-# A second hold round catches misses that the rerouted nets leave
+# A second round catches misses that the rerouted nets leave
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 detailed_placement
 route_globally 5_1_grt_final
