@@ -95,25 +95,46 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/5_1_grt_f
 write_stage 5_1_grt
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_antennas -report_file $report_dir/5_1_grt.antenna.rpt
 detailed_placement
 check_placement -verbose
 
 # FILL
 # Plain fill only, because decap cells break M1.b on this kit.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-set drt_start [clock seconds]
-detailed_route \
-  -output_drc $report_dir/5_route.drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-puts "detailed route: [expr {[clock seconds] - $drt_start}] s"
-check_antennas -report_file $report_dir/5_route.antenna.rpt
+proc route_in_detail {} {
+  global report_dir
+  set start [clock seconds]
+  detailed_route \
+    -output_drc $report_dir/5_route.drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  puts "detailed route: [expr {[clock seconds] - $start}] s"
+}
+route_in_detail
+
+# ANTENNAS ON ROUTED WIRES
+# Detailed routes leave the guides, and r05 ended with 37 nets over the
+# antenna ratio. Diodes go in where the fill is taken out, and the changed
+# nets are routed again, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $report_dir/5_route.antenna.rpt]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  route_in_detail
+}
 global_connect
 
 # The database and DEF are written before any extraction, which drops the
