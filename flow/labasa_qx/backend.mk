@@ -4,10 +4,11 @@ THREADS ?= 8
 BACKEND := STAGE_DIR=$(STAGE_DIR) THREADS=$(THREADS) $(OPENROAD)
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-.PHONY: cts route finish gds views lef lib netlist sdc signoff
+.PHONY: cts route eco finish gds views lef lib netlist sdc signoff
 
 cts: $(STAGE_DIR)/4_cts.odb
 route: $(STAGE_DIR)/5_route.odb
+eco: $(STAGE_DIR)/5_2_eco.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 
@@ -19,7 +20,12 @@ $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/4_cts.odb $(FLOW)/route.tcl
 	$(BACKEND) $(FLOW)/route.tcl > $(STAGE_DIR)/route.log 2>&1 || (tail -20 $(STAGE_DIR)/route.log; false)
 	@grep -E "^global route|^detailed route|Number of violations" $(STAGE_DIR)/route.log
 
-$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_route.odb $(FLOW)/finish.tcl
+# Closure ECO on the routed database with extracted parasitics
+$(STAGE_DIR)/5_2_eco.odb: $(STAGE_DIR)/5_route.odb $(FLOW)/eco.tcl
+	$(BACKEND) $(FLOW)/eco.tcl > $(STAGE_DIR)/eco.log 2>&1 || (tail -20 $(STAGE_DIR)/eco.log; false)
+	@cat $(STAGE_DIR)/reports/5_2_eco_before.slack.rpt $(STAGE_DIR)/reports/5_2_eco_after.slack.rpt
+
+$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_2_eco.odb $(FLOW)/finish.tcl
 	$(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/finish.log 2>&1 || (tail -20 $(STAGE_DIR)/finish.log; false)
 	@cat $(STAGE_DIR)/reports/6_final.slack.rpt
 

@@ -35,7 +35,7 @@ if {[info exists ::env(VIEW)]} {
   exit
 }
 
-load_stage $build_dir/5_route.odb
+load_stage $build_dir/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

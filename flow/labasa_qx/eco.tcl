@@ -1,0 +1,153 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/openroad.tcl
+if {[info exists ::env(STAGE_DIR)]} {
+  set build_dir [file normalize $::env(STAGE_DIR)]
+  set report_dir $build_dir/reports
+  file mkdir $report_dir
+}
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+set_thread_count $threads
+set start_db $build_dir/5_route.odb
+if {[info exists ::env(ECO_START)]} {
+  set start_db [file normalize $::env(ECO_START)]
+}
+set stage 5_2_eco
+if {[info exists ::env(ECO_STAGE)]} {
+  set stage $::env(ECO_STAGE)
+}
+
+load_stage $start_db
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc report_slack {name} {
+  global report_dir
+  set file [open $report_dir/$name.slack.rpt w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  close $file
+  puts "$name: [exec cat $report_dir/$name.slack.rpt]"
+}
+
+# PARASITICS
+# Extracted from the routed wires, with the kit's via resistances, and read
+# for both corners. The corners' RC spread of 12% is left to the margins.
+proc extract_routed {name} {
+  global report_dir build_dir
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+extract_routed ${stage}_before
+report_slack ${stage}_before
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_before.electrical.rpt
+
+# Cells as they stand, to find the nets that the edits touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# CLOCK PIN SLEW
+# A register hung on an upper tree net far from its driver gets a buffer of
+# its own beside it. The limit of 0.2 ns at the slow corner keeps the
+# typical corner under sign-off's 150 ps.
+set clock_fixes 0
+foreach pin [sta::all_registers -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.2} continue
+  lassign [$inst getLocation] x y
+  set name clk_fix_$clock_fixes
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+  puts [format "clock pin %s: slew %.3f ns, buffered" [get_full_name $pin] $slew]
+  incr clock_fixes
+}
+
+# PORT BUFFERS
+# Outputs whose register drives the port and other logic get a buffer of their own.
+buffer_ports -outputs -buffer_cell sg13g2_buf_4
+
+# REPAIRS
+# Buffers that hold ports or were placed for slew are kept.
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.03 -skip_buffer_removal -repair_tns 100 -max_passes 8
+repair_timing -hold -hold_margin 0.04 -allow_setup_violations -skip_buffer_removal
+detailed_placement
+check_placement -verbose
+
+# TOUCHED NETS
+# Every net on a new, moved or resized cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again, $clock_fixes clock pins buffered"
+global_route -end_incremental
+
+# ROUTE AND ANTENNAS
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+proc route_in_detail {} {
+  global report_dir stage
+  set start [clock seconds]
+  detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
+  puts "detailed route: [expr {[clock seconds] - $start}] s"
+}
+route_in_detail
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $report_dir/$stage.antenna.rpt]
+  puts "antenna round $round: $violations nets over the ratio"
+  if {$violations == 0} break
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  route_in_detail
+}
+global_connect
+write_stage $stage
+write_def $build_dir/$stage.def
+
+# RESULT
+extract_routed ${stage}_after
+report_slack ${stage}_after
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_after.electrical.rpt
