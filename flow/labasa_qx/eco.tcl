@@ -111,6 +111,17 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# Wires into SRAM pins come back from the database with off-grid jogs that
+# the detailed router can't read again (DRT-1010), so those nets are routed
+# again too.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
