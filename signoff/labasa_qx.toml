@@ -46,3 +46,19 @@ reason = "each domain's reset asserts asynchronously and is released through its
 # cells does, because they more than double the deck's time on this die.
 [decks]
 extra_rules = false
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register field lies in write data bits 17:11 or 31:25 (interface, register map)"

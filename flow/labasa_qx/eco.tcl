@@ -65,7 +65,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # CLOCK PIN SLEW
 # A register hung on an upper tree net far from its driver gets a buffer of
@@ -98,38 +97,39 @@ repair_timing -hold -hold_margin 0.04 -allow_setup_violations -skip_buffer_remov
 detailed_placement
 check_placement -verbose
 
-# TOUCHED NETS
-# Every net on a new, moved or resized cell loses its wires and is routed again.
-set touched [dict create]
+# ROUTES
+# An incremental detailed route on this block did not converge (580,000
+# violations after two passes), so every signal and clock net is routed
+# again on the repaired netlist, with the settings of the route stage.
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
-# Wires into SRAM pins come back from the database with off-grid jogs that
-# the detailed router can't read again (DRT-1010), so those nets are routed
-# again too.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets to route again, $clock_fixes clock pins buffered"
-global_route -end_incremental
+puts "ECO: $changed cells new, moved or resized, $clock_fixes clock pins buffered"
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+file delete $report_dir/$stage.congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+  -congestion_report_file $report_dir/$stage.congestion.rpt
+if {[file exists $report_dir/$stage.congestion.rpt] && [regexp {overflow:[1-9]} [exec cat $report_dir/$stage.congestion.rpt]]} {
+  error "global route overflows, see $report_dir/$stage.congestion.rpt"
+}
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+detailed_placement
 
 # ROUTE AND ANTENNAS
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
