@@ -23,7 +23,7 @@ $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/4_cts.odb $(FLOW)/route.tcl
 # Closure ECO on the routed database with extracted parasitics
 $(STAGE_DIR)/5_2_eco.odb: $(STAGE_DIR)/5_route.odb $(FLOW)/eco.tcl
 	$(BACKEND) $(FLOW)/eco.tcl > $(STAGE_DIR)/eco.log 2>&1 || (tail -20 $(STAGE_DIR)/eco.log; false)
-	@cat $(STAGE_DIR)/reports/5_2_eco_before.slack.rpt $(STAGE_DIR)/reports/5_2_eco_after.slack.rpt
+	@cat $(STAGE_DIR)/reports/5_2_eco_pass1.slack.rpt $(STAGE_DIR)/reports/5_2_eco_after.slack.rpt
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_2_eco.odb $(FLOW)/finish.tcl
 	$(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/finish.log 2>&1 || (tail -20 $(STAGE_DIR)/finish.log; false)
