@@ -737,3 +737,26 @@ Signals route on Metal1 to Metal5. The grid has Metal1 rails, TopMetal1
 straps across the strip at a 25.2 um pitch (the block's supply pins), and
 Metal5 straps over every macro, crossing its Metal4 supply pins and joined
 to TopMetal1.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3df61ee. Run ``r06`` took it through every
+stage to GDS and a whole sign-off run, and its figures set the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized standard-cell area
+     - 798,255 um2 (44,031 cells), 925,625 um2 with scan flops and
+       without ABC's buffers
+   * - macro area
+     - 1,793,877 um2 (14 SRAMs)
+   * - core at 52% and 4.5 to 1
+     - 4,851.36 x 1,081.08 um, 5,244,708 um2 (51.85%)
+   * - die, with 15.36 and 15.12 um margins
+     - 4,882.08 x 1,111.32 um, 5,425,553 um2
+
+Later RTL changes need a reason from a report, a review or a failing test.

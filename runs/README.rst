@@ -2,11 +2,12 @@ Runs
 ====
 
 Each run that decided something about the layout has a record here, named by
-its id. The figures are at the slow corner from the placement reports, with
-ideal clocks. Hold is before the clock tree, so it only shows where hold
-buffers will go. Overflow is from an early global route on Metal2 to Metal5,
-and area is standard cell area with utilization over the core (cells and
-macros).
+its id. For r01 to r03 the figures are at the slow corner from the placement
+reports, with ideal clocks, and hold is before the clock tree, so it only
+shows where hold buffers will go. From r05 on, WNS, TNS and hold are the
+worst of every mode and corner in the sign-off run, DRC is the kit deck's
+count, and overflow is from the flow's global route. Area is standard cell
+area with utilization over the core (cells and macros).
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +67,39 @@ macros).
      - not run
      - 1,040,821 before the tree
      - 57,689 before the tree
+   * - `r05 <r05.rst>`_
+     - 2026-12-23
+     - 1105001
+     - detailed route, GDS, sign-off in parts
+     - -0.597
+     - -2.43
+     - -0.704 (slow)
+     - 0
+     - 0
+     - 1,132,000 (55.8%)
+     - 57,278 placed
+   * - `r06 <r06.rst>`_
+     - 2026-12-23
+     - 2c0d077
+     - whole sign-off
+     - -0.013
+     - -0.013
+     - -0.123 (fast)
+     - 0
+     - 0
+     - 1,130,720 (55.8%)
+     - 59,747
+   * - `r07 <r07.rst>`_
+     - 2026-12-23
+     - a395ce3
+     - closure ECO, whole sign-off
+     - -0.221
+     - -0.221
+     - -0.056 (shift, fast)
+     - 0
+     - 0
+     - 1,133,962 (55.8%)
+     - 59,997
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a

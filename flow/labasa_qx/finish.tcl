@@ -28,8 +28,7 @@ if {[info exists ::env(VIEW)]} {
   read_constraints
   set_propagated_clock [all_clocks]
   set_drive 0 [all_inputs]
-  set_parasitics_model
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_spef $build_dir/5_2_eco_after.spef
   write_spef $build_dir/${design}_$view.spef
   write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/${design}_$view.lib
   exit
@@ -59,8 +58,11 @@ foreach inst [$block getInsts] {
 puts "unplaced instances: $unplaced"
 
 # TIMING
-# Our own look at the routed block, with the platform's extraction rules.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Our own look at the routed block, on the parasitics that the ECO stage
+# extracted from these same wires.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_2_eco_after.spef
+}
 report_setup 6_final
 set file [open $report_dir/6_final.slack.rpt w]
 foreach corner {slow fast} {

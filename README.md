@@ -9,37 +9,43 @@ AXI4-Lite. It is one flat block on IHP SG13G2 at 120 MHz with 14 SRAM
 macros. The ECO revision `labasa_qx_eco` tightens hold and transition
 limits for the industrial grade.
 
-![placed layout, run r03](runs/r03_place.png)
+![routed layout, run r07](runs/r07_route.png)
 
 Targets against measured results. Figures come from the run named, on the
-commit given; `runs/README.rst` has the run table and records.
+commit given; `runs/README.rst` has the run table and records. Run r07 is
+r06's routed database (RTL 3df61ee, flow 2c0d077) after the closure ECO of
+a395ce3, and its figures are from the whole `signoff run`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | bench `workload`, ba16e2c |
-| bench, 12 runs against the reference model | all pass | 12 of 12 | `make test`, ba16e2c |
-| line and branch coverage | 90% | 99.2% and 99.0% | `make test`, ba16e2c |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `make test`, ba16e2c |
-| starting utilization | 52% | 51.9% at floorplan | r03, b262aa8 |
-| setup at placement, slow corner, ideal clocks | WNS no worse than -0.42 ns | +0.043 ns, TNS 0 | r03, b262aa8 |
-| placed cells (plan) | about 32,000 | 57,646 | r03, b262aa8 |
-| scan chains | 8 | 8, shifted bit-exact | `make scan-check` on r03's placement |
-| setup and hold after the clock tree, both corners | met | setup +0.018 ns slow, hold -0.005 ns fast (estimate, placement parasitics) | r04, 1bd13e8 |
-| global route overflow | 0 | 2,613, over the turned SRAMs | r04, 1bd13e8 |
-| transition on core nets | 1.2 ns (ECO 0.8 ns) | not reached | |
-| hold buffers | under 10% of cell area | 1.2% after the tree | r04, 1bd13e8 |
-| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.43 to 0.58 ns (estimate) | r04, 1bd13e8 |
-| clk_cfg against clk_core, mean insertion | within 150 ps | +110 ps slow, -407 ps fast (estimate) | r04, 1bd13e8 |
-| static IR drop | 3% per rail | not analysed | |
-| DRC, LVS, whole sign-off | SIGNOFF PASS | not run | |
+| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | r07, a395ce3 |
+| bench, 12 runs against the reference model | all pass | 12 of 12, also on both netlists (gatesim) | r07, a395ce3 |
+| line and branch coverage | 90% | 99.2% and 99.0% | r07, a395ce3 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r07, a395ce3 |
+| starting utilization | 52% | 51.85% at floorplan | r06, 2c0d077 |
+| placed cells (plan) | about 32,000 | 59,997 after the ECO | r07, a395ce3 |
+| scan chains | 8 | 8, shifted bit-exact on the final database | `make scan-check`, r07 |
+| global route overflow | 0 | 0 | r06, 2c0d077 |
+| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | r07, a395ce3 |
+| setup, slow corner | met | -0.221 ns on 1 endpoint | r07, a395ce3 |
+| hold, every corner and mode | met | met in func; shift -0.056 ns on 5 ports | r07, a395ce3 |
+| transition | 1.2 ns and the SRAM pins' limits | 37 pins over at the slow corner | r07, a395ce3 |
+| clock pin slew, typical corner | 150 ps | 155.6 ps on 2 pins | r07, a395ce3 |
+| hold buffers | under 10% of cell area | 1.59% | `make hold-check`, r07 |
+| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.51 ns on average | `make skew-check`, r07 |
+| clk_cfg against clk_core at the crossings | within 150 ps | 469 ps slow, 226 ps fast early on average | `make skew-check`, r07 |
+| static IR drop | 3% per rail | 0.04% (fed at the TopMetal1 pins) | r07, a395ce3 |
+| power at the workload | | 72.5 mW | r07, a395ce3 |
+| whole sign-off | SIGNOFF PASS | OPEN: slack, electrical and clocks listed | r07, a395ce3 |
 
-The design is not signed off and has not been routed. The trial netlist is
-placed and meets setup at placement; the first clock tree meets timing, but
-global routing overflows over the four turned SRAMs of the east block, so no
-detailed route, GDS or whole sign-off run exists yet (`runs/r04.rst`). The
-RTL is not frozen. The logic is larger than planned: 44,555 synthesized and
-57,646 placed cells against about 32,000, with `PRESORT_RUN` at its lowest
-value of 4. Estimates rest on placement parasitics.
+The design is not signed off. It is routed to GDS at full size and passes
+DRC, LVS, equivalence, crossings, gate-level simulation, power and IR, but
+one setup path, 37 transition misses, two clock pins, shift-mode hold on
+five ports and the clk_cfg tree's match to clk_core stay open, each listed
+in `signoff/pending` with its figure and cause. The ECO revision
+`labasa_qx_eco` has not been run. The RTL is frozen at 3df61ee
+(`doc/spec.rst`, RTL freeze). The design is flat, so the timing that
+`signoff` reports is its flat timing.
 
 ## Use
 
@@ -52,7 +58,10 @@ which runs `signoff run signoff/labasa_qx.toml --only lock,design,bench,coverage
 project's scan shift, utilization, hold-buffer and clock-skew checks on the
 databases the flow has written.
 `make place` runs synthesis, floorplan and placement, and `make signoff`
-rebuilds every stage and runs the whole sign-off.
+rebuilds every stage to GDS, with the closure ECO and the hand-off views
+(GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist,
+SDC), then runs the whole sign-off and the project's checks on the final
+database. It takes about two hours on 8 threads.
 
 The project needs the installed tools OpenROAD, Yosys, Verilator, Icarus
 Verilog, KLayout and `signoff` (the project's sign-off command), and the
@@ -67,9 +76,18 @@ IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the timing that
 - The cluster hash puts keys whose labels differ by the same pattern into one
   slot. Busy frames can reach the probe limit of 8 and drop points, which are
   counted and flagged.
-- Two mutants of the draw survive: `beat_column` in `pixel_in` without a
-  reset (likely equivalent, the proof did not finish) and a corner index in
-  `fit_geom` reached only by a degenerate cluster that no case holds.
+- Mutants that survive the draw: `beat_column` in `pixel_in` without a
+  reset (likely equivalent, the proof did not finish) and an inverted bit of
+  `fit_geom`'s corner index. The latter inverts the bit in every cycle, and
+  each check falls an even number of cycles (94) after the write, so it is
+  equivalent by that argument and by simulation of all 12 runs; its proof
+  was undecided after 600 s.
+- The clk_cfg trunk was sized on placement estimates, so after routing
+  clk_cfg reaches the crossing registers 226 to 469 ps before clk_core.
+  Hold is met there, with hold buffers.
+- Signals between the east column's two channels detour round the spill
+  banks, about three times their placement estimate, and the scan chains
+  are stitched by distance across them.
 - The locked ECO limits carry the base hold uncertainty and no transition
   limit. `signoff/labasa_qx_eco.toml` tightens them to the industrial grade's
   60 ps and 0.8 ns, and the constraints follow with `REVISION=eco`.
