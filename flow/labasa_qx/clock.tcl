@@ -1,14 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
-if {[info exists ::env(STAGE_DIR)]} {
-  set build_dir [file normalize $::env(STAGE_DIR)]
-  set report_dir $build_dir/reports
-  file mkdir $report_dir
-}
-if {[info exists ::env(THREADS)]} {
-  set threads $::env(THREADS)
-}
-set_thread_count $threads
+source $root/flow/lib/stage.tcl
 
 load_stage $build_dir/3_place.odb
 set_dont_use $dont_use_cells
@@ -353,13 +345,7 @@ estimate_parasitics -placement
 # REPORTS
 report_clock_arrivals "after repair"
 report_setup 4_cts
-set file [open $report_dir/4_cts.slack.rpt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $file [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
+report_slack 4_cts
 set hold_count 0
 set hold_area 0.0
 foreach inst [$block getInsts] {
@@ -368,9 +354,9 @@ foreach inst [$block getInsts] {
   incr hold_count
   set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+set file [open $report_dir/4_cts.slack.rpt a]
 puts $file [format "hold buffers %d area %.0f um2" $hold_count $hold_area]
 close $file
-puts [exec cat $report_dir/4_cts.slack.rpt]
 report_check_types -max_slew -max_fanout -max_capacitance -violators > $report_dir/4_cts.electrical.rpt
 
 write_stage 4_cts

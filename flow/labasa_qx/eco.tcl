@@ -1,14 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
-if {[info exists ::env(STAGE_DIR)]} {
-  set build_dir [file normalize $::env(STAGE_DIR)]
-  set report_dir $build_dir/reports
-  file mkdir $report_dir
-}
-if {[info exists ::env(THREADS)]} {
-  set threads $::env(THREADS)
-}
-set_thread_count $threads
+source $root/flow/lib/stage.tcl
 set start_db $build_dir/5_route.odb
 if {[info exists ::env(ECO_START)]} {
   set start_db [file normalize $::env(ECO_START)]
@@ -25,19 +17,6 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc report_slack {name} {
-  global report_dir
-  set file [open $report_dir/$name.slack.rpt w]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $file [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  close $file
-  puts "$name: [exec cat $report_dir/$name.slack.rpt]"
-}
 
 # PARASITICS
 # Extracted from the routed wires, with the kit's via resistances, and read
@@ -62,12 +41,6 @@ if {[info exists ::env(ECO_PASSES)]} {
   set passes $::env(ECO_PASSES)
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-proc route_in_detail {} {
-  global report_dir stage
-  set start [clock seconds]
-  detailed_route -output_drc $report_dir/$stage.drc.rpt -droute_end_iter 64 -verbose 1
-  puts "detailed route: [expr {[clock seconds] - $start}] s"
-}
 for {set pass 1} {$pass <= $passes} {incr pass} {
   extract_routed ${stage}_pass${pass}
   report_slack ${stage}_pass${pass}
@@ -151,18 +124,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  route_in_detail
-  for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas -report_file $report_dir/$stage.antenna.rpt]
-    puts "antenna round $round: $violations nets over the ratio"
-    if {$violations == 0} break
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_placement
-    filler_placement $fill_cells
-    global_connect
-    route_in_detail
-  }
+  route_in_detail $stage $fill_cells
 }
 global_connect
 write_stage $stage

@@ -1,14 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
-if {[info exists ::env(STAGE_DIR)]} {
-  set build_dir [file normalize $::env(STAGE_DIR)]
-  set report_dir $build_dir/reports
-  file mkdir $report_dir
-}
-if {[info exists ::env(THREADS)]} {
-  set threads $::env(THREADS)
-}
-set_thread_count $threads
+source $root/flow/lib/stage.tcl
 
 # HAND-OFF VIEWS
 # One corner a session. The views are written without the SDC's driving
@@ -64,14 +56,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_2_eco_after.spef
 }
 report_setup 6_final
-set file [open $report_dir/6_final.slack.rpt w]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts $file [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-}
-close $file
-puts [exec cat $report_dir/6_final.slack.rpt]
+report_slack 6_final
 report_check_types -max_slew -max_fanout -max_capacitance -violators > $report_dir/6_final.electrical.rpt
 report_clock_skew -digits 3 > $report_dir/6_final.skew.rpt

@@ -1,33 +1,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
-if {[info exists ::env(STAGE_DIR)]} {
-  set build_dir [file normalize $::env(STAGE_DIR)]
-  set report_dir $build_dir/reports
-  file mkdir $report_dir
-}
-if {[info exists ::env(THREADS)]} {
-  set threads $::env(THREADS)
-}
-set_thread_count $threads
+source $root/flow/lib/stage.tcl
 
 load_stage $build_dir/4_cts.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-
-proc report_slack {stage} {
-  global report_dir
-  set file [open $report_dir/$stage.slack.rpt w]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $file [format "%s setup wns %.3f tns %.3f hold wns %.3f tns %.3f" $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  close $file
-  puts "$stage: [exec cat $report_dir/$stage.slack.rpt]"
-}
 
 # GLOBAL ROUTE
 # Metal2 is kept sparse because the detailed router slows most there, and
@@ -108,33 +87,7 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-proc route_in_detail {} {
-  global report_dir
-  set start [clock seconds]
-  detailed_route \
-    -output_drc $report_dir/5_route.drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  puts "detailed route: [expr {[clock seconds] - $start}] s"
-}
-route_in_detail
-
-# ANTENNAS ON ROUTED WIRES
-# Detailed routes leave the guides, and r05 ended with 37 nets over the
-# antenna ratio. Diodes go in where the fill is taken out, and the changed
-# nets are routed again, for at most three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $report_dir/5_route.antenna.rpt]
-  puts "antenna round $round: $violations nets over the ratio"
-  if {$violations == 0} break
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_placement
-  filler_placement $fill_cells
-  global_connect
-  check_placement -verbose
-  route_in_detail
-}
+route_in_detail 5_route $fill_cells
 global_connect
 
 # The database and DEF are written before any extraction, which drops the
