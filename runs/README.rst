@@ -100,6 +100,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,133,962 (55.8%)
      - 59,997
+   * - `r08 <r08.rst>`_
+     - 2026-12-23
+     - 04178f9
+     - two-pass closure ECO, whole sign-off
+     - -0.169
+     - -0.169
+     - -0.063 (shift, fast)
+     - 0
+     - 0
+     - 1,135,147 (55.8%)
+     - 60,120
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a

@@ -57,7 +57,7 @@ Sign-off, before and after
 
 DRC, LVS, antennas, routing, equivalence, crossings, gate-level simulation
 (24 runs), power (72.5 mW) and IR drop passed. The mutant draw caught 29 of
-30 and 19 of 20. ``runs/signoff.csv`` holds the recorded figures.
+30 and 19 of 20. The figures were recorded to ``runs/signoff.csv``.
 
 The project's own checks on the final database: scan shift through all
 eight chains passes, utilization 55.82% after placement, hold buffers
@@ -75,4 +75,4 @@ from those it repaired on: the ``fit_phase`` fanout tree now detours, and
 SRAM inputs with their 0.6 ns limit take the slew. Hold repair in the flow
 uses the func constraints only, which leaves shift-mode port hold. A second
 ECO pass, repairing on the new routes, and input port buffers followed in
-the flow.
+the flow (run r08). ``runs/signoff.csv`` now holds r08's figures.

@@ -9,40 +9,41 @@ AXI4-Lite. It is one flat block on IHP SG13G2 at 120 MHz with 14 SRAM
 macros. The ECO revision `labasa_qx_eco` tightens hold and transition
 limits for the industrial grade.
 
-![routed layout, run r07](runs/r07_route.png)
+![routed layout, run r08](runs/r08_route.png)
 
 Targets against measured results. Figures come from the run named, on the
-commit given; `runs/README.rst` has the run table and records. Run r07 is
-r06's routed database (RTL 3df61ee, flow 2c0d077) after the closure ECO of
-a395ce3, and its figures are from the whole `signoff run`.
+commit given; `runs/README.rst` has the run table and records. Run r08 is
+r06's routed database (RTL 3df61ee, flow 2c0d077) after the two-pass
+closure ECO of 0badf5b and the final stage of 04178f9, and its figures are
+from the whole `signoff run`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | r07, a395ce3 |
-| bench, 12 runs against the reference model | all pass | 12 of 12, also on both netlists (gatesim) | r07, a395ce3 |
-| line and branch coverage | 90% | 99.2% and 99.0% | r07, a395ce3 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r07, a395ce3 |
+| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | r08, 04178f9 |
+| bench, 12 runs against the reference model | all pass | 12 of 12, also on both netlists (gatesim) | r08, 04178f9 |
+| line and branch coverage | 90% | 99.2% and 99.0% | r08, 04178f9 |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r08, 04178f9 |
 | starting utilization | 52% | 51.85% at floorplan | r06, 2c0d077 |
-| placed cells (plan) | about 32,000 | 59,997 after the ECO | r07, a395ce3 |
-| scan chains | 8 | 8, shifted bit-exact on the final database | `make scan-check`, r07 |
+| placed cells (plan) | about 32,000 | 60,120 after the ECO | r08, 04178f9 |
+| scan chains | 8 | 8, shifted bit-exact on the final database | `make scan-check`, r08 |
 | global route overflow | 0 | 0 | r06, 2c0d077 |
-| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | r07, a395ce3 |
-| setup, slow corner | met | -0.221 ns on 1 endpoint | r07, a395ce3 |
-| hold, every corner and mode | met | met in func; shift -0.056 ns on 5 ports | r07, a395ce3 |
-| transition | 1.2 ns and the SRAM pins' limits | 37 pins over at the slow corner | r07, a395ce3 |
-| clock pin slew, typical corner | 150 ps | 155.6 ps on 2 pins | r07, a395ce3 |
-| hold buffers | under 10% of cell area | 1.59% | `make hold-check`, r07 |
-| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.51 ns on average | `make skew-check`, r07 |
-| clk_cfg against clk_core at the crossings | within 150 ps | 469 ps slow, 226 ps fast early on average | `make skew-check`, r07 |
-| static IR drop | 3% per rail | 0.04% (fed at the TopMetal1 pins) | r07, a395ce3 |
-| power at the workload | | 72.5 mW | r07, a395ce3 |
-| whole sign-off | SIGNOFF PASS | OPEN: slack, electrical and clocks listed | r07, a395ce3 |
+| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | r08, 04178f9 |
+| setup, slow corner | met | -0.169 ns on 1 endpoint | r08, 04178f9 |
+| hold, every corner and mode | met | met in func; shift -0.063 ns on 5 ports | r08, 04178f9 |
+| transition | 1.2 ns and the SRAM pins' limits | 15 pins over at the slow corner | r08, 04178f9 |
+| clock pin slew, typical corner | 150 ps | 149.1 ps | r08, 04178f9 |
+| hold buffers | under 10% of cell area | 1.63% | `make hold-check`, r08 |
+| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.51 ns on average | `make skew-check`, r08 |
+| clk_cfg against clk_core at the crossings | within 150 ps | 460 ps slow, 221 ps fast early on average | `make skew-check`, r08 |
+| static IR drop | 3% per rail | 0.04% (fed at the TopMetal1 pins) | r08, 04178f9 |
+| power at the workload | | 72.5 mW | r08, 04178f9 |
+| whole sign-off | SIGNOFF PASS | OPEN: slack, electrical listed | r08, 04178f9 |
 
 The design is not signed off. It is routed to GDS at full size and passes
 DRC, LVS, equivalence, crossings, gate-level simulation, power and IR, but
-one setup path, 37 transition misses, two clock pins, shift-mode hold on
-five ports and the clk_cfg tree's match to clk_core stay open, each listed
-in `signoff/pending` with its figure and cause. The ECO revision
+one setup path, 15 transition misses, shift-mode hold on five ports and the
+clk_cfg tree's match to clk_core stay open, each listed in
+`signoff/pending` with its figure and cause. The ECO revision
 `labasa_qx_eco` has not been run. The RTL is frozen at 3df61ee
 (`doc/spec.rst`, RTL freeze). The design is flat, so the timing that
 `signoff` reports is its flat timing.
@@ -83,7 +84,7 @@ IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the timing that
   equivalent by that argument and by simulation of all 12 runs; its proof
   was undecided after 600 s.
 - The clk_cfg trunk was sized on placement estimates, so after routing
-  clk_cfg reaches the crossing registers 226 to 469 ps before clk_core.
+  clk_cfg reaches the crossing registers 221 to 460 ps before clk_core.
   Hold is met there, with hold buffers.
 - Signals between the east column's two channels detour round the spill
   banks, about three times their placement estimate, and the scan chains
