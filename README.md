@@ -62,7 +62,8 @@ databases the flow has written.
 rebuilds every stage to GDS, with the closure ECO and the hand-off views
 (GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist,
 SDC), then runs the whole sign-off and the project's checks on the final
-database. It takes about two hours on 8 threads.
+database. Its stages took about two and a half hours on 8 threads in runs
+r06 to r08, which ran them one by one rather than as one `make signoff`.
 
 The project needs the installed tools OpenROAD, Yosys, Verilator, Icarus
 Verilog, KLayout and `signoff` (the project's sign-off command), and the
