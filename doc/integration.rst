@@ -1,40 +1,307 @@
 Integration notes
 =================
 
-``labasa_qx`` is hardened flat and delivered as one macro with its own
-GDS, LEF, Liberty views for the slow, typical and fast corners, netlist and
-constraints. These notes list what the SoC must provide around it.
+``labasa_qx`` is hardened flat and delivered as one macro. The SoC places it
+as a hard block, joins its supplies from TopMetal2 and times it with the
+Liberty model of each corner. Two levels are delivered from the same RTL:
+the base ``labasa_qx`` and the industrial-grade ECO revision
+``labasa_qx_eco``, whose constraints carry 60 ps of hold uncertainty and a
+0.8 ns transition limit in place of 40 ps and 1.2 ns. Both have the same
+ports, pin positions and outline.
 
-Placement in the SoC
---------------------
+Figures marked "run r08" come from the final database of that run. They will
+be replaced by those of the release run, whose views are the committed ones.
 
-- The block is a strip about 4.5 times as long as it is tall. The ISP lies
-  to the north and the CPU cluster to the south.
-- The pixel stream enters at the west end of the north edge. The quad
-  stream leaves on the south edge just west of the east column of SRAMs,
-  and the AXI4-Lite port and ``irq`` at the west end of the south edge. Clocks,
-  resets and scan ports are on the west edge.
-- Signals use Metal1 to Metal5. Supplies are the TopMetal1 straps that run
-  across the strip; the SoC joins them from TopMetal2. TopMetal2 is free
-  over the whole block.
+Views
+-----
 
-Clocks and resets
------------------
+``make views`` (base) and ``make views-eco`` build every view from the final
+database of the level, one corner an OpenROAD session. ``make views-commit``
+copies the LEF, Liberty and SDC files into ``views/LEVEL/``, where sign-off
+holds them equal to the build. GDS, SPEF and netlist stay build products and
+are listed with their checksums in the release notes.
 
-- ``clk_cfg`` is ``clk_core`` divided by two in the SoC's clock controller,
-  with every rising edge of ``clk_cfg`` on a rising edge of ``clk_core``
-  within 50 ps at the pins. The block's constraints take these 50 ps as
-  extra uncertainty between the two clocks.
-- ``rst_core_n`` and ``rst_cfg_n`` are asynchronous and are synchronized
-  inside. Each pulse must last at least four cycles of its own clock.
-- In scan shift both clock ports carry the 25 MHz tester clock and
-  ``scan_mode`` and ``scan_en`` are 1.
+.. list-table::
+   :header-rows: 1
 
-Port timing
------------
+   * - view
+     - file
+     - made from
+   * - layout
+     - ``build/LEVEL/6_final.gds``
+     - final DEF, streamed by KLayout
+   * - abstract
+     - ``views/LEVEL/LEVEL.lef``
+     - ``write_abstract_lef``, obstructions widened to the outline
+   * - timing models
+     - ``views/LEVEL/LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``write_timing_model`` on the corner's own parasitics
+   * - netlist
+     - ``build/LEVEL/6_final.v``
+     - final database, without fill
+   * - parasitics
+     - ``build/LEVEL/views/LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - extracted as sign-off extracts them, capacitance scaled by 1.12, 1 and 0.88
+   * - constraints
+     - ``views/LEVEL/LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the sign-off SDC of each mode, as resolved by ``write_sdc``
 
-Budgets count from the mean clock arrival at the block's registers and
-assume an ``sg13g2_buf_4`` driver and a 10 fF load on every port.
+The Liberty models are written from the functional constraints with no
+driving cell on any input, clocks included, so every arc starts at the pin.
+The SoC's timer adds its own driver and wire, and a driver counted in the
+model as well would be counted twice and make hold look better than it is.
+Outputs keep the 10 fF load of the budgets, and each output arc is a table
+over load. ``VDD`` and ``VSS`` are supply pins (``pg_pin``). In functional
+mode ``scan_en`` and ``scan_mode`` are held at 0, so the models carry no arc
+on ``scan_en``, ``scan_mode`` and ``scan_in``. Shift timing is given by the
+shift SDC with the netlist and SPEF.
+
+The SDC files are whole: the port budgets, which the sources express against
+the mean clock arrival, are written out with the register chosen as
+``-reference_pin``, picked over all three corners at once. They name leaf
+pins of the netlist and therefore serve flat timing of the block with
+``6_final.v`` and the SPEF, not the Liberty model.
+
+Time the block with propagated clocks. With ideal clocks, OpenSTA takes the
+model's clock tree path off every arc of the block.
+
+Readback
+~~~~~~~~
+
+``make view-readback`` reads the LEF and the slow and fast Liberty in one
+OpenROAD session under a stand-in top (``tests/cases/readback/top.v``) that
+wires every port to a pin. It checks that the LEF, both models and the top
+name the same 233 signal pins, and times every port path against the port
+budgets, with the SoC's registers at the block's mean register arrival. The
+same target feeds it a LEF without ``irq`` and a missing Liberty, and fails
+unless both are refused. Run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - check
+     - into block pins (ns)
+     - from block pins (ns)
+   * - slow
+     - setup
+     - 1.188 (``m_quad_tready``)
+     - 2.037 (``m_quad_tdata[15]``)
+   * - slow
+     - hold
+     - 0.508 (``s_axil_wdata[4]``)
+     - 0.508 (``s_axil_rvalid``)
+   * - fast
+     - setup
+     - 2.896 (``m_quad_tready``)
+     - 3.179 (``m_quad_tdata[14]``)
+   * - fast
+     - hold
+     - 0.195 (``s_axil_wdata[4]``)
+     - 0.185 (``s_axil_rvalid``)
+
+760 port paths were timed, 85 setup and 83 hold checks into the block and
+106 outputs at each corner (the four constant response bits have no arc).
+
+Placement and pins
+------------------
+
+The outline is 4,882.08 um by 1,111.32 um (run r08), a strip about 4.4
+times as long as it is tall, with the ISP to the north and the CPU cluster to
+the south. Signal pins are 0.96 um apart on Metal2 on the north and south
+edges and 1.26 um apart on Metal3 on the west edge. The east edge has no
+pin. Positions are pin centres along the edge, from the block's origin at its
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - position (um)
+     - ports
+   * - north
+     - 36
+     - Metal2
+     - x 37.44 to 71.04
+     - pixel stream
+   * - south
+     - 107
+     - Metal2
+     - x 35.52 to 142.08
+     - AXI4-Lite, ``irq``
+   * - south
+     - 68
+     - Metal2
+     - x 3,954.24 to 4,018.56
+     - quad stream
+   * - west
+     - 5
+     - Metal3
+     - y 553.56 to 558.60
+     - ``rst_cfg_n``, ``scan_en``, ``rst_core_n``, ``scan_mode``, ``clk_cfg``
+   * - west
+     - 9
+     - Metal3
+     - y 813.12 to 823.20
+     - ``scan_out[7:0]``, ``clk_core``
+   * - west
+     - 8
+     - Metal3
+     - y 1,066.38 to 1,075.20
+     - ``scan_in[7:0]``
+
+The pin placer ordered bits by their logic, so buses are not in bit order.
+The order along each edge, west to east on north and south and south to
+north on the west edge, was in run r08:
+
+north::
+
+   s_pix_tdata[0] s_pix_tdata[5] s_pix_tdata[15] s_pix_tdata[7]
+   s_pix_tdata[22] s_pix_tdata[19] s_pix_tdata[14] s_pix_tvalid
+   s_pix_tdata[9] s_pix_tdata[27] s_pix_tdata[30] s_pix_tdata[28]
+   s_pix_tdata[25] s_pix_tdata[12] s_pix_tdata[1] s_pix_tdata[17]
+   s_pix_tdata[6] s_pix_tdata[11] s_pix_tdata[29] s_pix_tready
+   s_pix_tdata[23] s_pix_tdata[13] s_pix_tdata[18] s_pix_tdata[3]
+   s_pix_tdata[2] s_pix_tdata[16] s_pix_tdata[26] s_pix_tlast s_pix_tuser
+   s_pix_tdata[21] s_pix_tdata[10] s_pix_tdata[31] s_pix_tdata[20]
+   s_pix_tdata[4] s_pix_tdata[8] s_pix_tdata[24]
+
+south::
+
+   s_axil_araddr[0] s_axil_araddr[1] s_axil_awaddr[0] s_axil_awaddr[1]
+   s_axil_wdata[11] s_axil_wdata[12] s_axil_wdata[13] s_axil_wdata[14]
+   s_axil_wdata[15] s_axil_wdata[16] s_axil_wdata[17] s_axil_wdata[25]
+   s_axil_wdata[26] s_axil_wdata[27] s_axil_wdata[28] s_axil_wdata[29]
+   s_axil_wdata[30] s_axil_wdata[31] irq s_axil_wvalid s_axil_wstrb[3]
+   s_axil_wstrb[2] s_axil_wstrb[1] s_axil_wstrb[0] s_axil_wready
+   s_axil_wdata[9] s_axil_wdata[8] s_axil_wdata[7] s_axil_wdata[6]
+   s_axil_wdata[5] s_axil_wdata[4] s_axil_wdata[3] s_axil_wdata[2]
+   s_axil_wdata[24] s_axil_wdata[23] s_axil_wdata[22] s_axil_wdata[21]
+   s_axil_wdata[20] s_axil_wdata[1] s_axil_wdata[19] s_axil_wdata[18]
+   s_axil_wdata[10] s_axil_wdata[0] s_axil_rvalid s_axil_rready
+   s_axil_rdata[9] s_axil_rdata[8] s_axil_rdata[7] s_axil_rdata[6]
+   s_axil_rdata[5] s_axil_rdata[4] s_axil_rdata[3] s_axil_rdata[31]
+   s_axil_rdata[30] s_axil_bresp[0] s_axil_rresp[1] s_axil_bresp[1]
+   s_axil_rresp[0] s_axil_rdata[2] s_axil_rdata[29] s_axil_rdata[28]
+   s_axil_rdata[27] s_axil_rdata[26] s_axil_rdata[25] s_axil_rdata[24]
+   s_axil_rdata[23] s_axil_rdata[22] s_axil_rdata[21] s_axil_rdata[20]
+   s_axil_rdata[1] s_axil_rdata[19] s_axil_rdata[18] s_axil_rdata[17]
+   s_axil_rdata[16] s_axil_rdata[15] s_axil_rdata[14] s_axil_rdata[13]
+   s_axil_rdata[12] s_axil_rdata[11] s_axil_rdata[10] s_axil_rdata[0]
+   s_axil_bvalid s_axil_bready s_axil_awvalid s_axil_awready
+   s_axil_awaddr[9] s_axil_awaddr[8] s_axil_awaddr[7] s_axil_awaddr[6]
+   s_axil_awaddr[5] s_axil_awaddr[4] s_axil_awaddr[3] s_axil_awaddr[2]
+   s_axil_awaddr[11] s_axil_awaddr[10] s_axil_arvalid s_axil_arready
+   s_axil_araddr[9] s_axil_araddr[8] s_axil_araddr[7] s_axil_araddr[6]
+   s_axil_araddr[5] s_axil_araddr[4] s_axil_araddr[3] s_axil_araddr[2]
+   s_axil_araddr[11] s_axil_araddr[10] m_quad_tdata[46] m_quad_tdata[59]
+   m_quad_tdata[40] m_quad_tdata[2] m_quad_tdata[18] m_quad_tdata[26]
+   m_quad_tdata[8] m_quad_tdata[48] m_quad_tdata[57] m_quad_tdata[55]
+   m_quad_tdata[60] m_quad_tdata[4] m_quad_tdata[37] m_quad_tdata[15]
+   m_quad_tdata[53] m_quad_tdata[12] m_quad_tdata[35] m_quad_tdata[62]
+   m_quad_tdata[51] m_quad_tdata[42] m_quad_tdata[45] m_quad_tdata[13]
+   m_quad_tdata[34] m_quad_tdata[52] m_quad_tdata[21] m_quad_tdata[56]
+   m_quad_tdata[27] m_quad_tdata[5] m_quad_tdata[23] m_quad_tdata[29]
+   m_quad_tdata[38] m_quad_tdata[19] m_quad_tready m_quad_tdata[32]
+   m_quad_tdata[49] m_quad_tdata[14] m_quad_tdata[17] m_quad_tdata[1]
+   m_quad_tdata[10] m_quad_tdata[25] m_quad_tlast m_quad_tdata[30]
+   m_quad_tdata[33] m_quad_tdata[36] m_quad_tdata[39] m_quad_tdata[41]
+   m_quad_tdata[43] m_quad_tdata[44] m_quad_tdata[22] m_quad_tdata[54]
+   m_quad_tdata[47] m_quad_tdata[61] m_quad_tdata[7] m_quad_tuser
+   m_quad_tdata[63] m_quad_tdata[16] m_quad_tdata[20] m_quad_tdata[24]
+   m_quad_tdata[28] m_quad_tdata[31] m_quad_tdata[50] m_quad_tdata[58]
+   m_quad_tdata[6] m_quad_tvalid m_quad_tdata[3] m_quad_tdata[11]
+   m_quad_tdata[9] m_quad_tdata[0]
+
+west::
+
+   rst_cfg_n scan_en rst_core_n scan_mode clk_cfg scan_out[7] scan_out[6]
+   scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1] scan_out[0]
+   clk_core scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3]
+   scan_in[2] scan_in[1] scan_in[0]
+
+The LEF session writes this list as ``LEVEL_pins.txt`` beside the views.
+
+Supplies and blockages
+----------------------
+
+``VDD`` and ``VSS`` are pins on TopMetal1: 192 straps each, 2.2 um wide,
+running north to south over the whole height (y 14.9 to 1,096.42 um). They
+alternate at a pitch of 12.6 um, ``VSS`` from x = 27.86 um and ``VDD`` from
+x = 40.46 um (left edges, run r08), with each net repeating every 25.2 um.
+The SoC's TopMetal2 grid runs east to west across the block and must drop a
+TopVia2 onto every strap of its net that it crosses. TopMetal2 belongs to
+the SoC over the whole block. The LEF has no shape on it.
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, so the SoC may
+route no signal over the block below TopMetal2, and reaches the signal pins
+from outside the edges only.
+
+Clocks
+------
+
+``clk_cfg`` is ``clk_core`` divided by two in the SoC's clock controller.
+Every rising edge of ``clk_cfg`` must fall on a rising edge of ``clk_core``
+within 50 ps either way at the block's pins, since the constraints take these
+50 ps as extra uncertainty between the two clocks and time the crossings
+register to register.
+
+The block's port budgets count from the mean arrival of each clock at its
+registers. The SoC balances its own registers on each interface to that
+latency: those of the pixel and quad streams to ``clk_core``, those of the
+AXI4-Lite port and ``irq`` to ``clk_cfg``. The two pins themselves stay within
+the 50 ps above. Mean register arrival from an ideal edge at the pin, and the
+model's clock tree path arcs (rise), were in run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` mean (ns)
+     - ``clk_core`` tree arcs (ns)
+     - ``clk_cfg`` mean (ns)
+     - ``clk_cfg`` tree arcs (ns)
+   * - slow
+     - 2.792
+     - 1.927 to 2.944
+     - 2.230
+     - 2.213 to 2.269
+   * - typical
+     - 1.826
+     - 1.267 to 1.957
+     - 1.451
+     - 1.439 to 1.475
+   * - fast
+     - 1.282
+     - 0.898 to 1.399
+     - 0.998
+     - 0.989 to 1.013
+
+Sign-off reports 2.871, 1.871 and 1.308 ns on ``clk_core`` and 2.443, 1.567
+and 1.059 ns on ``clk_cfg``, because it drives the pins through the budgets'
+``sg13g2_buf_4``.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and assert asynchronously.
+Each reaches only the first stages of its domain's two-stage synchronizer,
+within 4.0 ns of the pin, with no hold check. A pulse must last at least
+four cycles of its own clock (32 ns on ``rst_core_n``, 67 ns on
+``rst_cfg_n``). Release needs no timing against the clock, since the
+synchronizer retimes it. ``s_pix_tready`` and the AXI4-Lite ready outputs
+stay low for at least the first two rising edges of their clock after the
+release. In the models each reset port carries the 4.0 ns bound as a setup
+arc against its own clock.
+
+Port budgets
+------------
+
+The block was closed to these budgets, counted from the mean clock arrival
+at its registers, with an ``sg13g2_buf_4`` driving each input and 10 fF on
+each output. Minimum input and output delays are 0.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +331,83 @@ Software
 - After a ``clk_core`` reset, the first output beat is an end-of-frame beat
   with the ``aborted`` flag. The consumer drops any half quad it holds when
   it sees ``tuser``.
+
+Power and supply drop
+---------------------
+
+Sign-off of run r08, on the bench workload (461 us, mode func, typical
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - total power
+     - 72.5 mW
+   * - clock network
+     - 36.8 mW
+   * - registers
+     - 31.4 mW
+   * - SRAMs
+     - 3.0 mW
+   * - leakage
+     - 0.02 mW
+   * - static IR drop
+     - 0.04 % (0.447 mV on ``VSS``)
+
+The drop is taken with ideal supplies on all 192 TopMetal1 straps of each
+net, so the SoC's TopMetal2 grid and its own drop come on top.
+
+Scan
+----
+
+Shift mode has ``scan_mode`` and ``scan_en`` at 1, with the tester's 25 MHz
+clock (40 ns) on both clock ports. ``scan_mode`` also routes the raw reset
+ports to the flops. Every port is driven and strobed 8 ns from the scan
+clock. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, both on the
+west edge. The chains of run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - domain
+     - flops
+   * - 0 to 5
+     - ``scan_in[0:5]``, ``scan_out[0:5]``
+     - ``clk_core``
+     - 1,245 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk_core``
+     - 1,244
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk_cfg``
+     - 111
+
+Known weaknesses
+----------------
+
+Run r08's sign-off left these open. Each will be stated again for the
+release run.
+
+- Setup at the slow corner misses by 0.169 ns on one endpoint, from
+  ``u_boundary.fit_phase`` to ``u_ps1.u_mem/A_ADDR[5]``. Its last repeater
+  (``sg13g2_buf_1``) drives 331 fF, over the 300 fF limit.
+- 15 pins exceed their transition limit at the slow corner, the worst
+  2.801 ns on ``u_ps1.u_mem/A_ADDR[5]`` against 0.595 ns.
+- In shift mode, output hold misses by up to 0.063 ns at the fast corner
+  (0.006 ns at typical) on five AXI4-Lite outputs, ``s_axil_rvalid`` the
+  worst, because the flow repairs hold in the functional constraints only.
+- ``clk_cfg`` reaches the crossing registers 221 to 460 ps before
+  ``clk_core`` (worst pair 585 ps). Hold is met there with buffers, but the
+  two clocks' latencies in the table above differ by 0.28 to 0.56 ns, so the
+  SoC balances the two interfaces to different figures.
+- The labeler sends one boundary pair a cycle, so a pixel with several pairs
+  holds the pixel stream. The 640 x 480 bench frame takes 789 input cycles
+  more than its 307,200 pixels.
+- Busy frames can reach the cluster hash's probe limit of 8 and drop points,
+  which are counted and flagged.
