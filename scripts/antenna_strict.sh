@@ -64,6 +64,13 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
+
+
+def stopped(kind, error, trace):
+    print(f"FAIL antenna strict: report reader stopped on {kind.__name__}: {error}")
+
+
+sys.excepthook = stopped
 report, top = sys.argv[1], sys.argv[2]
 accepted = 220.0
 
@@ -105,11 +112,13 @@ if root.tag != "report-database" or root.find("items") is None:
     print(f"FAIL antenna strict: {report} is not a report database")
     sys.exit(1)
 
-# Cell placements, to bring markers of a child cell into top coordinates
+# The report keeps one example placement of a child cell, and a marker in
+# that cell stands for every one of its placements.
 placements = {}
 for cell in root.iter("cell"):
-    name = cell.findtext("name")
-    refs = [(ref.findtext("parent"), ref.findtext("trans")) for ref in cell.iter("reference")]
+    name = (cell.findtext("name") or "").strip("'")
+    refs = [((ref.findtext("parent") or "").strip("'"), ref.findtext("trans") or "")
+            for ref in cell.iter("ref")]
     placements[name] = refs
 
 
@@ -121,9 +130,11 @@ def to_top(cell, x, y):
         refs = placements.get(cell, [])
         if len(refs) != 1:
             return None
-        parent, trans = refs[0]
-        point = db.DCplxTrans.from_s(trans) * point
-        cell = parent.strip("'")
+        cell, trans = refs[0]
+        try:
+            point = db.DCplxTrans.from_s(trans) * point
+        except RuntimeError:
+            return None
     return None
 
 
@@ -160,10 +171,12 @@ for item in root.find("items").iter("item"):
     location = "unknown"
     if where is not None:
         placed = to_top(cell, *where)
-        if placed is not None:
+        if cell == top:
             location = f"({placed.x:.3f}, {placed.y:.3f})"
+        elif placed is not None:
+            location = f"({placed.x:.3f}, {placed.y:.3f}) in a placement of cell {cell}"
         else:
-            location = f"({where[0]:.3f}, {where[1]:.3f}) in cell {cell}"
+            location = f"({where[0]:.3f}, {where[1]:.3f}) inside cell {cell}"
     if ratio is not None and ratio <= limit:
         allowed.append((ratio, category, location))
     else:
