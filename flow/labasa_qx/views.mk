@@ -62,13 +62,13 @@ views-commit: views views-eco
 # A table for the release notes: GDS, SPEF of each corner and netlist.
 release-sums: views views-eco
 	@printf '%s\n' '.. table:: Checksums of the build products' '' \
-	  '   ====================================  ================================================================' \
-	  '   file                                  sha256' \
-	  '   ====================================  ================================================================'
+	  '   ========================================================  ================================================================' \
+	  '   file                                                      sha256' \
+	  '   ========================================================  ================================================================'
 	@for file in $($(DESIGN)_PRODUCTS) $($(DESIGN)_SPEF) $($(DESIGN)_eco_PRODUCTS) $($(DESIGN)_eco_SPEF); do \
-	  sha256sum $$file | awk '{ printf "   %-36s  %s\n", $$2, $$1 }' || exit 1; \
+	  test -s $$file || { echo "$$file is missing" >&2; exit 1; }; sha256sum $$file | awk '{ printf "   %-56s  %s\n", $$2, $$1 }' || exit 1; \
 	done
-	@printf '%s\n' '   ====================================  ================================================================'
+	@printf '%s\n' '   ========================================================  ================================================================'
 
 # READBACK
 # The block's LEF and Liberty are read by OpenROAD and OpenSTA under a small
