@@ -16,7 +16,10 @@ set macro_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
-# SRAM Liberty files are named for -55 C at the fast corner
+# Cells are timed with the platform's Liberty, which sign-off reads too (it
+# is an older revision than the kit's). The SRAMs' come from the kit, whose
+# 1P files carry the read data's load limit in the right unit. SRAM Liberty
+# files are named for -55 C at the fast corner.
 array set corner_suffix {
   slow {slow_1p08V_125C slow_1p08V_125C}
   typ {typ_1p20V_25C typ_1p20V_25C}
@@ -26,7 +29,7 @@ array set corner_suffix {
 proc corner_libs {corner} {
   global kit macro_masters corner_suffix
   lassign $corner_suffix($corner) cell_suffix macro_suffix
-  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+  set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_suffix.lib]
   foreach master $macro_masters {
     lappend libs $kit/sg13g2_sram/lib/${master}_$macro_suffix.lib
   }

@@ -47,3 +47,49 @@ proc route_in_detail {name fill_cells} {
     puts "detailed route: [expr {[clock seconds] - $start}] s"
   }
 }
+
+# EXTRACTION AND THE FLOW'S OWN CHECK
+# The database is extracted in a session of its own, since extraction in a
+# routing session rewrites every wire, and each mode and corner is then
+# timed in a session of its own with that corner's parasitics, as sign-off
+# times them. The figures land in NAME.check.rpt, one line each.
+proc extract_database {database prefix} {
+  global flow_dir threads
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$prefix THREADS=$threads \
+    openroad -no_init -exit $flow_dir/extract.tcl > $prefix.extract.log 2>@1
+}
+
+proc check_database {database prefix name} {
+  global flow_dir report_dir root
+  set jobs {}
+  foreach mode {func shift} {
+    foreach corner {slow typ fast} {
+      set out $report_dir/$name.$mode.$corner
+      file delete $out
+      lappend jobs "CHECK_DB=$database CHECK_SPEF=${prefix}_$corner.spef CHECK_MODE=$mode CHECK_CORNER=$corner\
+        CHECK_OUT=$out openroad -no_init -exit $flow_dir/check_timing.tcl > $out.log 2>&1 &"
+    }
+  }
+  lappend jobs "CHECK_DB=$database CHECK_SPEF_SLOW=${prefix}_slow.spef CHECK_SPEF_FAST=${prefix}_fast.spef\
+    openroad -no_init -exit $root/scripts/clock_skew.tcl > $report_dir/$name.skew.log 2>&1 &"
+  exec bash -c "[join $jobs "\n"]\nwait"
+
+  set lines {}
+  foreach mode {func shift} {
+    foreach corner {slow typ fast} {
+      set out $report_dir/$name.$mode.$corner
+      if {![file exists $out]} {
+        error "no timing check for $mode at $corner, see $out.log"
+      }
+      lappend lines {*}[split [string trim [exec cat $out]] \n]
+    }
+  }
+  foreach line [split [exec cat $report_dir/$name.skew.log] \n] {
+    if {[regexp {^(crossing|sram pin|PASS|FAIL)} $line]} { lappend lines "skew $line" }
+  }
+  set file [open $report_dir/$name.check.rpt w]
+  puts $file [join $lines \n]
+  close $file
+  puts "$name:\n[join $lines \n]"
+  return $lines
+}
