@@ -1,0 +1,48 @@
+set database [file normalize $::env(CASE_DB)]
+set out [file normalize $::env(CASE_OUT)]
+set kind $::env(CASE_KIND)
+read_db $database
+set block [ord::get_db_block]
+
+switch $kind {
+  moved {
+    # Every 25th cell without fill, 4% of the base, one site to the east
+    set site [[lindex [$block getRows] 0] getSite]
+    set step [$site getWidth]
+    set index 0
+    set count 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
+      if {[incr index] % 25} continue
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $step}] $y
+      incr count
+    }
+    puts "moved $count of $index cells by [expr {$step / double([$block getDbUnitsPerMicron])}] um"
+  }
+  pin {
+    # One port pin 2 um along its edge
+    set bterm [$block findBTerm s_axil_rvalid]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set shift [expr {2 * [$block getDbUnitsPerMicron]}]
+    if {[$box getDX] > [$box getDY]} {
+      set shape [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+    } else {
+      set shape [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$shape
+    $bpin setPlacementStatus $status
+    puts "moved pin [$bterm getName] on [$layer getName] to $shape"
+  }
+  default {
+    error "unknown case $kind"
+  }
+}
+write_db $out
