@@ -717,11 +717,15 @@ and merge datapath (about 12,000 cells at 4) and the geometry engine (about
   ``u_par1``, ``u_ct0``.
 - South row, mirrored so that the pins face north: ``u_lb1``,
   ``u_labrow``, ``u_par2``, ``u_par3``, ``u_ct1``.
-- East column, flush with the east edge from x = 4,085 um: ``u_ps0``
-  (pins facing south) over ``u_sp0`` (pins facing north) across a 145 um
-  channel, then ``u_sp1`` and ``u_ps1`` the same way across a 149 um
-  channel, with the two spill banks back to back. The fit unit sits in
-  these channels and in the band west of the column.
+- East column, flush with the east edge from x = 4,085 um: ``u_sp0``
+  (pins facing south) over ``u_sp1`` (pins facing north) across a 145 um
+  channel, then ``u_ps0`` and ``u_ps1`` the same way across a 149 um
+  channel, with ``u_sp1`` and ``u_ps0`` back to back. Each pair shares
+  its write data, address and mask drivers, so it faces its own channel
+  (design review C3). The fit unit sits in these channels and in the band
+  west of the column.
+- The cells that drive an SRAM's inputs are placed in a 40 um strip in
+  front of its pins, or over both strips where they drive a pair.
 - Macros in a row stand 17.5 um apart under placement blockages.
 - Pin windows as in ``doc/integration.rst``.
 

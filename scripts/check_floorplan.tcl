@@ -86,7 +86,7 @@ set block [ord::get_db_block]
 set expected {
   u_lb0 R0 u_tile R0 u_par0 R0 u_par1 R0 u_ct0 R0
   u_lb1 MX u_labrow MX u_par2 MX u_par3 MX u_ct1 MX
-  u_ps0 R0 u_sp0 MX u_sp1 R0 u_ps1 MX
+  u_ps0 R0 u_sp0 R0 u_sp1 MX u_ps1 MX
 }
 foreach {name orientation} $expected {
   set inst [macro_named $name]

@@ -133,25 +133,28 @@ foreach {name value} [list core_x0 [$core xMin] core_y0 [$core yMin] core_x1 [$c
 }
 
 # East column: the presort and spill banks stacked upright and flush with the
-# east edge. Each presort bank faces its spill bank across a channel that
-# holds the fit unit, and the two spill banks stand back to back.
+# east edge. The two point-store banks face each other across the south
+# channel and the two spill banks across the north one, because each pair
+# shares its data, address and mask drivers (bank = point bit 10, and the
+# merge passes write either spill bank). r08 had those drivers 800 um from
+# the far bank of the pair.
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 lassign [macro_size [find_macro u_ps0] R0] column_width macro_height
 set channel_height [expr {($core_y1 - $core_y0 - 4 * $macro_height - $macro_spacing) / 2.0}]
 set east_x0 [snap [expr {$core_x1 - $column_width}] $site_width]
-set y_ps1 $core_y0
-set y_sp1 [expr {$core_y0 + [snap [expr {$macro_height + $channel_height}] $row_height]}]
-set y_sp0 [expr {$core_y0 + [snap_up [expr {$y_sp1 - $core_y0 + $macro_height + $macro_spacing}] $row_height]}]
-put_macro [find_macro u_ps1] $east_x0 $y_ps1 MX
-put_macro [find_macro u_sp1] $east_x0 $y_sp1 R0
-put_macro [find_macro u_sp0] $east_x0 $y_sp0 MX
-set y_ps0 [lindex [put_macro [find_macro u_ps0] $east_x0 [expr {$core_y1 - $macro_height}] R0] 1]
-set blocked_gaps [list [list $east_x0 [expr {$y_sp1 + $macro_height}] $core_x1 $y_sp0]]
-puts [format "East column: from %.1f um, channels %.1f and %.1f um, spill banks %.1f um apart" $east_x0 \
-  [expr {$y_sp1 - $macro_height - $core_y0}] [expr {$y_ps0 - $y_sp0 - $macro_height}] \
-  [expr {$y_sp0 - $y_sp1 - $macro_height}]]
+set y_bank1 $core_y0
+set y_bank2 [expr {$core_y0 + [snap [expr {$macro_height + $channel_height}] $row_height]}]
+set y_bank3 [expr {$core_y0 + [snap_up [expr {$y_bank2 - $core_y0 + $macro_height + $macro_spacing}] $row_height]}]
+put_macro [find_macro u_ps1] $east_x0 $y_bank1 MX
+put_macro [find_macro u_ps0] $east_x0 $y_bank2 R0
+put_macro [find_macro u_sp1] $east_x0 $y_bank3 MX
+set y_bank4 [lindex [put_macro [find_macro u_sp0] $east_x0 [expr {$core_y1 - $macro_height}] R0] 1]
+set blocked_gaps [list [list $east_x0 [expr {$y_bank2 + $macro_height}] $core_x1 $y_bank3]]
+puts [format "East column: from %.1f um, channels %.1f and %.1f um, middle banks %.1f um apart" $east_x0 \
+  [expr {$y_bank2 - $macro_height - $core_y0}] [expr {$y_bank4 - $y_bank3 - $macro_height}] \
+  [expr {$y_bank3 - $y_bank2 - $macro_height}]]
 set quad_window [expr {[llength $quad_pins] * $pin_pitch + 2 * $pin_window_margin}]
 set row_limit [expr {$east_x0 - $row_to_block - $quad_window}]
 
