@@ -198,6 +198,7 @@ proc measure {corner database} {
 
   # SRAM SINKS
   set sram_times {}
+  set sram_pins [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -212,6 +213,7 @@ proc measure {corner database} {
         error "SRAM clock pin [$inst getName]/[[$iterm getMTerm] getName] has no clock arrival"
       }
       lappend sram_times $time
+      dict set sram_pins "[$inst getName]/[[$iterm getMTerm] getName]" $time
     }
   }
   if {[llength $sram_times] == 0} {
@@ -239,6 +241,18 @@ proc measure {corner database} {
   set early [expr {$core_mean - $sram_mean}]
   puts "sram clock pins [ns $early] ns ahead of the mean clk_core register arrival [ns $core_mean] ns"
   puts "FIGURE sram_clock_early_${corner}_ns [ns $early]"
+
+  # Each SRAM pin is held to the window, not only their mean
+  set sram_misses 0
+  dict for {name time} $sram_pins {
+    set lead [expr {$core_mean - $time}]
+    set verdict ""
+    if {$corner eq "slow" && ($lead < $sram_early_min * 1e-9 || $lead > $sram_early_max * 1e-9)} {
+      set verdict " outside the window"
+      incr sram_misses
+    }
+    puts "sram pin $corner $name arrival [ns $time] lead [ns $lead] ns$verdict"
+  }
 
   # CROSSINGS
   # Each register pair of a timed path between the two domains, worst paths first.
@@ -279,7 +293,7 @@ proc measure {corner database} {
   }
   lassign [statistics [dict values $cfg_crossing]] cfg_count cfg_mean
   lassign [statistics [dict values $core_crossing]] core_count core_crossing_mean
-  puts [format "crossing %d paths, %d clk_cfg and %d clk_core registers, mean insertion clk_cfg %s clk_core %s ns" \
+  puts [format "crossing %s %d paths, %d clk_cfg and %d clk_core registers, mean insertion clk_cfg %s clk_core %s ns" $corner \
     $pairs $cfg_count $core_count [ns $cfg_mean] [ns $core_crossing_mean]]
   puts "crossing worst clk_cfg minus clk_core insertion [ns $worst] ns on $worst_pair"
   puts "FIGURE crossing_insertion_difference_${corner}_ns [ns $worst]"
@@ -293,10 +307,10 @@ proc measure {corner database} {
     incr failures
   }
   if {$corner eq "slow"} {
-    if {$early >= $sram_early_min * 1e-9 && $early <= $sram_early_max * 1e-9} {
-      puts "pass: SRAM clock pins [ns $early] ns early, target $sram_early_min to $sram_early_max ns"
+    if {$sram_misses == 0} {
+      puts "pass: every SRAM clock pin leads by $sram_early_min to $sram_early_max ns"
     } else {
-      puts "FAIL: SRAM clock pins [ns $early] ns early, target $sram_early_min to $sram_early_max ns"
+      puts "FAIL: $sram_misses SRAM clock pins lead by less than $sram_early_min or more than $sram_early_max ns"
       incr failures
     }
   }

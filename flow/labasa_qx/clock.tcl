@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/stage.tcl
+source $root/flow/lib/clocks.tcl
 
 load_stage $build_dir/3_place.odb
 set_dont_use $dont_use_cells
@@ -8,15 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach name {A_CLK B_CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clock_pins "[$inst getName]/$name"
-  }
-}
+set sram_clock_pins [sram_clock_pins]
 
 # TREE
 # The Liberty fanout limit of 8 binds clock nets too, so leaf clusters stay
@@ -34,23 +27,6 @@ clock_tree_synthesis \
   -distance_between_buffers 200 \
   -apply_ndr none \
   -repair_clock_nets
-
-# insert_buffer numbers its names, and the later steps find them by name.
-# A net never takes its driver's name, because SPEF readers then take the
-# net's nodes for the instance's pins and drop its parasitics.
-proc rename_inserted {load_pin net_name inst_name} {
-  set block [ord::get_db_block]
-  lassign [split $load_pin /] inst_of_load term_of_load
-  set net [[[$block findInst $inst_of_load] findITerm $term_of_load] getNet]
-  set driver [[$net getFirstOutput] getInst]
-  $net rename $net_name
-  $driver rename $inst_name
-}
-
-proc pin_net {name} {
-  lassign [split $name /] inst_name term_name
-  return [[[[ord::get_db_block] findInst $inst_name] findITerm $term_name] getNet]
-}
 
 # SRAM LEAF DRIVERS
 # The macro tree's leaf clusters span hundreds of microns, which leaves slow
@@ -83,22 +59,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc stats {values} {
-  set count [llength $values]
-  if {!$count} { return [list 0 0 0 0] }
-  set sum [tcl::mathop::+ {*}$values]
-  return [list $count [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / $count}]]
-}
-
-proc pin_arrival {name clock corner} {
-  sta::worst_slack_cmd max
-  set pin [get_pins $name]
-  set vertex [lindex [$pin vertices] 0]
-  set found [::clock_arrival::at_vertex $vertex rise 1]
-  if {![dict exists $found $clock $corner]} { return "" }
-  return [sta::time_sta_ui [dict get $found $clock $corner]]
-}
 
 # Registers below a clock gate's output, traced through the tree's buffers
 proc gated_sinks {gate} {
@@ -240,6 +200,16 @@ foreach pin $sram_clock_pins {
   }
 }
 puts "SRAM lead: $removed delay buffers removed"
+
+# Pins that still lead by far too much get a delay cell at their leaf. The
+# placement estimate overstates long wires, so the window is wide here, and
+# each pin is set on routed parasitics in the closure ECO.
+set lead_edits 0
+foreach pin $sram_clock_pins {
+  set tag [string map {. _ / _} $pin]
+  incr lead_edits [set_sram_lead $pin $mean_arrival(clk_core,slow) 0.0 0.75 $tag {estimate_parasitics -placement}]
+}
+puts "SRAM lead: $lead_edits leaf edits"
 report_clock_arrivals "SRAM lead set"
 
 # CLK_CFG TRUNK
@@ -327,9 +297,12 @@ write_stage 4_1_cts
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the SDC is read again before repair.
+# Every port that switches gets a buffer of its own here, and slew and load
+# keep a margin from the tree on, the SRAM inputs' 0.595 ns among them.
 read_constraints
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 if {![info exists ::env(SKIP_SETUP_REPAIR)]} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
 }
