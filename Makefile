@@ -47,3 +47,5 @@ picture-final: $(BUILD)/6_final.odb
 
 include flow/labasa_qx/checks.mk
 include flow/labasa_qx/backend.mk
+include flow/labasa_qx/views.mk
+include flow/labasa_qx/antenna.mk

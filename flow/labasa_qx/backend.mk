@@ -4,7 +4,7 @@ THREADS ?= 8
 BACKEND := STAGE_DIR=$(STAGE_DIR) THREADS=$(THREADS) $(OPENROAD)
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-.PHONY: cts route eco finish gds views lef lib netlist sdc signoff
+.PHONY: cts route eco finish gds signoff
 
 cts: $(STAGE_DIR)/4_cts.odb
 route: $(STAGE_DIR)/5_route.odb
@@ -12,7 +12,7 @@ eco: $(STAGE_DIR)/5_2_eco.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 
-$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW)/clock.tcl
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW)/clock.tcl flow/lib/clocks.tcl
 	$(BACKEND) $(FLOW)/clock.tcl > $(STAGE_DIR)/cts.log 2>&1 || (tail -20 $(STAGE_DIR)/cts.log; false)
 	@cat $(STAGE_DIR)/reports/clock_arrivals.rpt $(STAGE_DIR)/reports/4_cts.slack.rpt
 
@@ -21,35 +21,18 @@ $(STAGE_DIR)/5_route.odb: $(STAGE_DIR)/4_cts.odb $(FLOW)/route.tcl
 	@grep -E "^global route|^detailed route|Number of violations" $(STAGE_DIR)/route.log
 
 # Closure ECO on the routed database with extracted parasitics
-$(STAGE_DIR)/5_2_eco.odb: $(STAGE_DIR)/5_route.odb $(FLOW)/eco.tcl
+$(STAGE_DIR)/5_2_eco.odb: $(STAGE_DIR)/5_route.odb $(FLOW)/eco.tcl $(FLOW)/extract.tcl $(FLOW)/check_timing.tcl flow/lib/clocks.tcl scripts/clock_skew.tcl
 	$(BACKEND) $(FLOW)/eco.tcl > $(STAGE_DIR)/eco.log 2>&1 || (tail -20 $(STAGE_DIR)/eco.log; false)
-	@cat $(STAGE_DIR)/reports/5_2_eco_pass1.slack.rpt $(STAGE_DIR)/reports/5_2_eco_after.slack.rpt
+	@cat $(STAGE_DIR)/reports/5_2_eco.passes.rpt
 
 $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_2_eco.odb $(FLOW)/finish.tcl
 	$(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/finish.log 2>&1 || (tail -20 $(STAGE_DIR)/finish.log; false)
-	@cat $(STAGE_DIR)/reports/6_final.slack.rpt
+	@cat $(STAGE_DIR)/reports/6_final.check.rpt
 
 # The DEF is streamed from its own folder, though the script gives LEF paths whole.
 $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
 	klayout -b -r $(FLOW)/gds.py -rd def_file=$(STAGE_DIR)/6_final.def -rd gds_file=$@ > $(STAGE_DIR)/gds.log 2>&1 || (tail -20 $(STAGE_DIR)/gds.log; false)
 	@tail -1 $(STAGE_DIR)/gds.log
-
-# HAND-OFF VIEWS
-# Each timing view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output.
-VIEW_CORNERS := slow typ fast
-views: gds lef lib netlist spef sdc
-lef: $(STAGE_DIR)/$(DESIGN).lef
-lib: $(foreach corner,$(VIEW_CORNERS),$(STAGE_DIR)/$(DESIGN)_$(corner).lib)
-netlist: $(STAGE_DIR)/6_final.v
-spef: $(foreach corner,$(VIEW_CORNERS),$(STAGE_DIR)/$(DESIGN)_$(corner).spef)
-sdc: $(STAGE_DIR)/6_final.sdc
-
-$(STAGE_DIR)/$(DESIGN).lef: $(STAGE_DIR)/6_final.odb $(FLOW)/finish.tcl
-	VIEW=lef $(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/view_lef.log 2>&1 || (tail -20 $(STAGE_DIR)/view_lef.log; false)
-
-$(STAGE_DIR)/$(DESIGN)_%.lib $(STAGE_DIR)/$(DESIGN)_%.spef &: $(STAGE_DIR)/6_final.odb $(FLOW)/finish.tcl
-	VIEW=$* $(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/view_$*.log 2>&1 || (tail -20 $(STAGE_DIR)/view_$*.log; false)
 
 # SIGN-OFF
 # The whole sign-off run, then the project's own checks on the final
@@ -57,10 +40,10 @@ $(STAGE_DIR)/$(DESIGN)_%.lib $(STAGE_DIR)/$(DESIGN)_%.spef &: $(STAGE_DIR)/6_fin
 SIGNOFF_DIR := build/signoff/$(DESIGN)
 FINAL_CHECKS := CHECK_FLOORPLAN_DB=$(STAGE_DIR)/6_final.odb CHECK_SCAN_DB=$(STAGE_DIR)/6_final.odb \
   CHECK_SCAN_CHAINS=$(STAGE_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(STAGE_DIR)/6_final.odb \
-  CHECK_SPEF_SLOW=$(STAGE_DIR)/$(DESIGN)_slow.spef CHECK_SPEF_FAST=$(STAGE_DIR)/$(DESIGN)_fast.spef
+  CHECK_SPEF_SLOW=$(STAGE_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(STAGE_DIR)/6_final_fast.spef
 
 signoff: gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) checks xcheck $(FINAL_CHECKS) || status=1; \
+	$(MAKE) checks xcheck antenna-check $(FINAL_CHECKS) || status=1; \
 	exit $$status

@@ -1,13 +1,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/stage.tcl
+source $root/flow/lib/clocks.tcl
+set rename_inserted_cells 0
 set start_db $build_dir/5_route.odb
 if {[info exists ::env(ECO_START)]} {
   set start_db [file normalize $::env(ECO_START)]
 }
 set stage 5_2_eco
-if {[info exists ::env(ECO_STAGE)]} {
-  set stage $::env(ECO_STAGE)
+set passes 4
+if {[info exists ::env(ECO_PASSES)]} {
+  set passes $::env(ECO_PASSES)
+}
+# The industrial-grade revision keeps the clock tree as the base left it
+set clock_edits 1
+if {[info exists ::env(ECO_CLOCKS)]} {
+  set clock_edits $::env(ECO_CLOCKS)
 }
 
 load_stage $start_db
@@ -17,120 +25,272 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# PARASITICS
-# Extracted from the routed wires, with the kit's via resistances, and read
-# for both corners. The corners' RC spread of 12% is left to the margins.
-define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-  global report_dir build_dir
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
-}
-# PASSES
-# Each pass repairs on the routes of the one before and routes afresh, so a
-# second pass mends what the first pass's new routes broke.
-set passes 2
-if {[info exists ::env(ECO_PASSES)]} {
-  set passes $::env(ECO_PASSES)
-}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  extract_routed ${stage}_pass${pass}
-  report_slack ${stage}_pass${pass}
-  report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_pass${pass}.electrical.rpt
 
-  # Cells as they stand, to count what the pass changes
+# VERDICT OF THE FLOW'S CHECK
+# Clean means every mode and corner meets setup and hold with no slew or
+# load miss, and the clock skew check passes at both corners.
+proc check_misses {lines} {
+  set misses {}
+  foreach line $lines {
+    lassign $line kind mode corner value
+    switch $kind {
+      setup - hold {
+        if {$value ne "none" && $value < 0} { lappend misses $line }
+      }
+      slew - load {
+        if {$value > 0} { lappend misses $line }
+      }
+      skew {
+        if {[string match "skew FAIL*" $line]} { lappend misses $line }
+      }
+    }
+  }
+  return $misses
+}
+
+proc skew_figure {lines pattern} {
+  foreach line $lines {
+    if {[regexp $pattern $line -> value]} { return $value }
+  }
+  error "no figure matching $pattern in the skew check"
+}
+
+# PASSES
+# Each pass times the database as it stands, repairs what the check shows,
+# and routes only the nets that the repair touched.
+set database $start_db
+set log [open $report_dir/$stage.passes.rpt w]
+set stage_log [open $report_dir/$stage.steps.log w]
+for {set pass 1} {$pass <= $passes + 1} {incr pass} {
+  set pass_name ${stage}_pass$pass
+  extract_database $database $build_dir/$pass_name
+  set lines [check_database $database $build_dir/$pass_name $pass_name]
+  set misses [check_misses $lines]
+  puts $log "pass $pass on [file tail $database]: [llength $misses] misses"
+  foreach miss $misses { puts $log "  $miss" }
+  flush $log
+  if {![llength $misses]} break
+  if {$pass > $passes} {
+    puts $log "stopped after $passes passes with misses left"
+    break
+  }
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [llength [$net getITerms]]
+  }
   remove_fillers
 
-  # CLOCK PIN SLEW
-  # A register hung on an upper tree net far from its driver gets a buffer
-  # of its own beside it. The limit of 0.18 ns at the slow corner keeps the
-  # typical corner under sign-off's 150 ps, which 0.2 ns did not (r07).
-  set clock_fixes 0
-  foreach pin [sta::all_registers -clock_pins -edge_triggered] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    set slew [get_property $pin slew_max]
-    if {$slew <= 0.18} continue
-    lassign [$inst getLocation] x y
-    set name clk_fix_${pass}_$clock_fixes
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [list $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
-    puts [format "clock pin %s: slew %.3f ns, buffered" [get_full_name $pin] $slew]
-    incr clock_fixes
+  puts $stage_log "  step parasitics"
+  flush $stage_log
+  # PARASITICS
+  # Routed nets keep their extracted values, and a net that an edit makes
+  # or changes is estimated from placement. Global-route estimates would see
+  # detours, but repair_design then stopped on nets whose incremental routes
+  # were incomplete (RSZ-0074), and insert_buffer crashed in the placer once
+  # they were in.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/${pass_name}_$corner.spef
   }
 
+  if {$clock_edits} {
+    puts $stage_log "  step clk_cfg"
+    flush $stage_log
+    # CLK_CFG AGAINST CLK_CORE
+    # The trunk was sized on placement estimates. Delay cells at its root
+    # close what the routed parasitics leave at the crossing registers, which
+    # both corners see alike, as the skew check measures them.
+    set cfg_slow [skew_figure $lines {^skew crossing slow .* mean insertion clk_cfg (\S+) clk_core}]
+    set core_slow [skew_figure $lines {^skew crossing slow .* clk_core (\S+) ns$}]
+    set cfg_fast [skew_figure $lines {^skew crossing fast .* mean insertion clk_cfg (\S+) clk_core}]
+    set core_fast [skew_figure $lines {^skew crossing fast .* clk_core (\S+) ns$}]
+    set early_slow [expr {$core_slow - $cfg_slow}]
+    set early_fast [expr {$core_fast - $cfg_fast}]
+    puts $log [format "  clk_cfg early by %.3f ns slow, %.3f ns fast at the crossings" $early_slow $early_fast]
+    # Delay cells go in ahead of the trunk's first stage, so that the port's
+    # own wire of 1,000 um keeps its driver and the cells see short wires.
+    # They go in or come out one at a time, measured across the chain, until
+    # it adds what the crossings lack at the slow corner.
+    proc chain_ends {} {
+      set block [ord::get_db_block]
+      set net [[$block findBTerm clk_cfg] getNet]
+      set first ""
+      while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+          set next $iterm
+        }
+        if {$next eq ""} { error "clk_cfg root net has no load" }
+        set name [[$next getInst] getName]
+        if {![string match clk_cfg_delay_* $name]} {
+          return [list $first "$name/[[$next getMTerm] getName]"]
+        }
+        if {$first eq ""} { set first $name }
+        set net [[[$next getInst] findITerm X] getNet]
+      }
+    }
+    proc chain_delay {} {
+      lassign [chain_ends] first end
+      if {$first eq ""} { return 0.0 }
+      return [expr {[pin_arrival $end clk_cfg slow] - [pin_arrival $first/A clk_cfg slow]}]
+    }
+    set start_delay [chain_delay]
+    set added 0.0
+    set chain_edits {}
+    for {set step 0} {$step < 12 && abs($early_slow - $added) > 0.04} {incr step} {
+      lassign [chain_ends] first end
+      if {$early_slow > $added} {
+        set cell [expr {$early_slow - $added > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        set head [expr {$first eq "" ? $end : "$first/A"}]
+        lassign [[[$block findInst [lindex [split $end /] 0]] getLocation] x y
+        set name clk_cfg_delay_${pass}_$step
+        insert_buffer -buffer_cell $cell -net [[pin_net $head] getName] -load_pins [get_pins $head] \
+          -location [list [expr {$x / double($dbu) - 8.0 * (1 + $step)}] [expr {$y / double($dbu)}]] \
+          -buffer_name $name -net_name ${name}_net
+        set edit "$name ($cell) in"
+      } elseif {$first ne ""} {
+        remove_buffers [list $first]
+        set edit "$first out"
+      } else {
+        break
+      }
+      set now [expr {[chain_delay] - $start_delay}]
+      lappend chain_edits [format "%s %+.3f ns" $edit [expr {$now - $added}]]
+      set added $now
+    }
+    puts $log "  clk_cfg root: [join $chain_edits {, }]; [format %.3f $added] ns added at the slow corner"
+
+    puts $stage_log "  step SRAM leaves"
+    flush $stage_log
+    # SRAM LEAVES
+    set lead_edits 0
+    set mean_core [expr {[skew_figure $lines {^skew sram pin slow \S+ arrival (\S+) lead}] + \
+      [skew_figure $lines {^skew sram pin slow \S+ arrival \S+ lead (\S+) ns}]}]
+    foreach pin [sram_clock_pins] {
+      set tag [string map {. _ / _} $pin]_$pass
+      incr lead_edits [set_sram_lead $pin $mean_core 0.33 0.57 $tag {}]
+    }
+    puts $log "  SRAM leaves: $lead_edits edits"
+
+    puts $stage_log "  step clock pins"
+    flush $stage_log
+    # CLOCK PIN SLEW
+    # A register hung on an upper tree net far from its driver gets a buffer
+    # of its own beside it. The limit of 0.18 ns at the slow corner keeps the
+    # typical corner under sign-off's 150 ps, which 0.2 ns did not (r07).
+    set clock_fixes 0
+    foreach pin [sta::all_registers -clock_pins -edge_triggered] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew <= 0.18} continue
+      lassign [$inst getLocation] x y
+      set name clk_fix_${pass}_$clock_fixes
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+      incr clock_fixes
+    }
+    puts $log "  clock pins buffered: $clock_fixes"
+  }
+
+  puts $stage_log "  step repairs"
+  flush $stage_log
   # REPAIRS
-  # Buffers that hold ports or were placed for slew are kept.
+  # Margins of 25% hold slew and load, and the SRAM inputs' 0.595 ns limit,
+  # clear of what the next extraction may add.
   repair_design -slew_margin 25 -cap_margin 25
   repair_timing -setup -setup_margin 0.03 -skip_buffer_removal -repair_tns 100 -max_passes 8
-  repair_timing -hold -hold_margin 0.04 -allow_setup_violations -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.03 -allow_setup_violations -skip_buffer_removal
 
-  # PORT BUFFERS
-  # Ports that meet logic directly get a buffer of their own, once.
-  if {$pass == 1} {
-    buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-  }
-  detailed_placement
-  check_placement -verbose
-
-  # ROUTES
-  # An incremental detailed route on this block did not converge (580,000
-  # violations after two passes), so every signal and clock net is routed
-  # again on the repaired netlist, with the settings of the route stage.
-  set changed 0
+  puts $stage_log "  step placement"
+  flush $stage_log
+  # PLACEMENT
+  # Cells that the pass did not touch stay where they are.
+  set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-      incr changed
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  puts $stage_log "  step touched nets"
+  flush $stage_log
+  # TOUCHED NETS
+  set changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
     }
   }
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO pass $pass: $changed cells new, moved or resized, $clock_fixes clock pins buffered"
-  set_routing_layers -signal $signal_layers -clock $clock_layers
+  puts $log "  $changed cells new, moved or resized, [dict size $touched] nets to route again"
+  flush $log
+
+  # GLOBAL ROUTE
+  # Every net is routed globally again, and the detailed router then routes
+  # only the nets without wires. An incremental global route stopped on the
+  # route stage's database with GRT-0703 (no route segment at a pin).
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.35
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
-  file delete $report_dir/$stage.congestion.rpt
-  global_route -congestion_iterations 50 -allow_congestion -verbose \
-    -congestion_report_file $report_dir/$stage.congestion.rpt
-  if {[file exists $report_dir/$stage.congestion.rpt] && [regexp {overflow:[1-9]} [exec cat $report_dir/$stage.congestion.rpt]]} {
-    error "global route overflows, see $report_dir/$stage.congestion.rpt"
+  file delete $report_dir/$pass_name.congestion.rpt
+  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $report_dir/$pass_name.congestion.rpt
+  if {[file exists $report_dir/$pass_name.congestion.rpt] && [regexp {overflow:[1-9]} [exec cat $report_dir/$pass_name.congestion.rpt]]} {
+    error "global route overflows, see $report_dir/$pass_name.congestion.rpt"
   }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-  detailed_placement
 
+  puts $stage_log "  step detailed route"
+  flush $stage_log
   # ROUTE AND ANTENNAS
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  route_in_detail $stage $fill_cells
+  set start [clock seconds]
+  route_in_detail $pass_name $fill_cells
+  puts $log "  detailed route [expr {[clock seconds] - $start}] s"
+  global_connect
+  set database $build_dir/$pass_name.odb
+  write_db $database
 }
-global_connect
-write_stage $stage
-write_def $build_dir/$stage.def
+close $log
+close $stage_log
+puts [exec cat $report_dir/$stage.passes.rpt]
 
 # RESULT
-extract_routed ${stage}_after
-report_slack ${stage}_after
-report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_after.electrical.rpt
+# The last database checked is the stage's result.
+file copy -force $database $build_dir/$stage.odb
