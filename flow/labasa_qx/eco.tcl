@@ -148,7 +148,7 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
       if {$early_slow > $added} {
         set cell [expr {$early_slow - $added > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
         set head [expr {$first eq "" ? $end : "$first/A"}]
-        lassign [[[$block findInst [lindex [split $end /] 0]] getLocation] x y
+        lassign [[$block findInst [lindex [split $end /] 0]] getLocation] x y
         set name clk_cfg_delay_${pass}_$step
         insert_buffer -buffer_cell $cell -net [[pin_net $head] getName] -load_pins [get_pins $head] \
           -location [list [expr {$x / double($dbu) - 8.0 * (1 + $step)}] [expr {$y / double($dbu)}]] \
