@@ -49,3 +49,4 @@ include flow/labasa_qx/checks.mk
 include flow/labasa_qx/backend.mk
 include flow/labasa_qx/views.mk
 include flow/labasa_qx/antenna.mk
+include flow/labasa_qx/revision.mk

@@ -257,6 +257,7 @@ proc measure {corner database} {
   # CROSSINGS
   # Each register pair of a timed path between the two domains, worst paths first.
   set pairs 0
+  set differences {}
   set worst 0.0
   set worst_pair ""
   set cfg_crossing {}
@@ -282,6 +283,7 @@ proc measure {corner database} {
         dict set cfg_crossing $end_inst $end_time
       }
       incr pairs
+      lappend differences $difference
       if {abs($difference) > abs($worst)} {
         set worst $difference
         set worst_pair "$start_inst -> $end_inst"
@@ -296,6 +298,7 @@ proc measure {corner database} {
   puts [format "crossing %s %d paths, %d clk_cfg and %d clk_core registers, mean insertion clk_cfg %s clk_core %s ns" $corner \
     $pairs $cfg_count $core_count [ns $cfg_mean] [ns $core_crossing_mean]]
   puts "crossing worst clk_cfg minus clk_core insertion [ns $worst] ns on $worst_pair"
+  puts "crossing $corner range clk_cfg minus clk_core [ns [tcl::mathfunc::min {*}$differences]] to [ns [tcl::mathfunc::max {*}$differences]] ns"
   puts "FIGURE crossing_insertion_difference_${corner}_ns [ns $worst]"
 
   # VERDICTS

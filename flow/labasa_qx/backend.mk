@@ -4,7 +4,7 @@ THREADS ?= 8
 BACKEND := STAGE_DIR=$(STAGE_DIR) THREADS=$(THREADS) $(OPENROAD)
 FILL_CELLS := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-.PHONY: cts route eco finish gds signoff
+.PHONY: cts route eco finish gds signoff eco-figures-all
 
 cts: $(STAGE_DIR)/4_cts.odb
 route: $(STAGE_DIR)/5_route.odb
@@ -35,15 +35,31 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
 	@tail -1 $(STAGE_DIR)/gds.log
 
 # SIGN-OFF
-# The whole sign-off run, then the project's own checks on the final
-# database with sign-off's parasitics. Both run whatever the other gives.
+# Both levels: the base's whole sign-off run and the project's own checks on
+# its final database, and beside them the industrial-grade revision built
+# from that database and signed off the same way. Each part runs whatever
+# the others give, and its output is printed when all have ended.
 SIGNOFF_DIR := build/signoff/$(DESIGN)
 FINAL_CHECKS := CHECK_FLOORPLAN_DB=$(STAGE_DIR)/6_final.odb CHECK_SCAN_DB=$(STAGE_DIR)/6_final.odb \
   CHECK_SCAN_CHAINS=$(STAGE_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(STAGE_DIR)/6_final.odb \
   CHECK_SPEF_SLOW=$(STAGE_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(STAGE_DIR)/6_final_fast.spef
+SIGNOFF_PARTS := $(STAGE_DIR)/signoff_parts
 
 signoff: gds views
+	@mkdir -p $(SIGNOFF_PARTS)
+	@rm -f $(SIGNOFF_PARTS)/*
+	( signoff run signoff/$(DESIGN).toml; echo $$? > $(SIGNOFF_PARTS)/base.status ) > $(SIGNOFF_PARTS)/base.out 2>&1 & \
+	( $(MAKE) checks xcheck antenna-check $(FINAL_CHECKS); echo $$? > $(SIGNOFF_PARTS)/checks.status ) > $(SIGNOFF_PARTS)/checks.out 2>&1 & \
+	( $(MAKE) eco-revision views-eco && $(MAKE) signoff-eco eco-figures-all; echo $$? > $(SIGNOFF_PARTS)/eco.status ) > $(SIGNOFF_PARTS)/eco.out 2>&1 & \
+	wait
+	@status=0; for part in base checks eco; do \
+	  echo "== $$part"; cat $(SIGNOFF_PARTS)/$$part.out; \
+	  [ "$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null)" = 0 ] || status=1; \
+	done; exit $$status
+
+# The revision's figures against the base, and the strict antenna deck on its GDS
+eco-figures-all:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) checks xcheck antenna-check $(FINAL_CHECKS) || status=1; \
+	$(MAKE) eco-figures || status=1; \
+	$(MAKE) antenna-check CHECK_GDS=build/$(DESIGN)_eco/6_final.gds ANTENNA_REPORTS=build/$(DESIGN)_eco/reports/antenna_strict || status=1; \
 	exit $$status

@@ -102,24 +102,41 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     puts $stage_log "  step clk_cfg"
     flush $stage_log
     # CLK_CFG AGAINST CLK_CORE
-    # The trunk was sized on placement estimates. Delay cells at its root
-    # close what the routed parasitics leave at the crossing registers, which
-    # both corners see alike, as the skew check measures them.
-    set cfg_slow [skew_figure $lines {^skew crossing slow .* mean insertion clk_cfg (\S+) clk_core}]
-    set core_slow [skew_figure $lines {^skew crossing slow .* clk_core (\S+) ns$}]
-    set cfg_fast [skew_figure $lines {^skew crossing fast .* mean insertion clk_cfg (\S+) clk_core}]
-    set core_fast [skew_figure $lines {^skew crossing fast .* clk_core (\S+) ns$}]
-    set early_slow [expr {$core_slow - $cfg_slow}]
-    set early_fast [expr {$core_fast - $cfg_fast}]
-    puts $log [format "  clk_cfg early by %.3f ns slow, %.3f ns fast at the crossings" $early_slow $early_fast]
-    # Delay cells go in ahead of the trunk's first stage, so that the port's
-    # own wire of 1,000 um keeps its driver and the cells see short wires.
-    # They go in or come out one at a time, measured across the chain, until
-    # it adds what the crossings lack at the slow corner.
-    proc chain_ends {} {
+    # The trunk was sized on placement estimates. A chain of delay cells
+    # ahead of its first stage moves every clk_cfg register alike, so it is
+    # sized to bring clk_cfg minus clk_core over the crossing pairs within
+    # 150 ps at both corners. The cells add about 0.45 as much at the fast
+    # corner as at the slow one, so the slow corner's target is the chain
+    # delay that leaves the smaller miss at either corner. The port's own
+    # wire of 1,000 um keeps its driver, and new cells go in beside the trunk.
+    set window 0.15
+    set ratio 0.45
+    foreach corner {slow fast} {
+      if {![regexp -line "^skew crossing $corner range clk_cfg minus clk_core (\\S+) to (\\S+) ns" [join $lines \n] -> low high]} {
+        error "no crossing range at $corner in the skew check"
+      }
+      set need_low($corner) [expr {-$window - $low}]
+      set need_high($corner) [expr {$window - $high}]
+    }
+    proc outside {value low high} {
+      return [expr {$value < $low ? $low - $value : ($value > $high ? $value - $high : 0.0)}]
+    }
+    set target 0.0
+    set best 1e9
+    for {set candidate -1.0} {$candidate <= 1.5} {set candidate [expr {$candidate + 0.005}]} {
+      set miss [tcl::mathfunc::max [outside $candidate $need_low(slow) $need_high(slow)] \
+        [outside [expr {$ratio * $candidate}] $need_low(fast) $need_high(fast)]]
+      if {$miss < $best - 1e-9} {
+        set best $miss
+        set target $candidate
+      }
+    }
+    puts $log [format "  clk_cfg needs %.3f to %.3f ns more at the slow corner and %.3f to %.3f at the fast one; chain change %.3f ns at the slow corner" \
+      $need_low(slow) $need_high(slow) $need_low(fast) $need_high(fast) $target]
+    proc chain_cells {} {
       set block [ord::get_db_block]
       set net [[$block findBTerm clk_cfg] getNet]
-      set first ""
+      set cells {}
       while {1} {
         set next ""
         foreach iterm [$net getITerms] {
@@ -129,42 +146,54 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
         if {$next eq ""} { error "clk_cfg root net has no load" }
         set name [[$next getInst] getName]
         if {![string match clk_cfg_delay_* $name]} {
-          return [list $first "$name/[[$next getMTerm] getName]"]
+          return [list $cells "$name/[[$next getMTerm] getName]"]
         }
-        if {$first eq ""} { set first $name }
+        lappend cells $name
         set net [[[$next getInst] findITerm X] getNet]
       }
     }
     proc chain_delay {} {
-      lassign [chain_ends] first end
-      if {$first eq ""} { return 0.0 }
-      return [expr {[pin_arrival $end clk_cfg slow] - [pin_arrival $first/A clk_cfg slow]}]
+      lassign [chain_cells] cells end
+      if {![llength $cells]} { return 0.0 }
+      return [expr {[pin_arrival $end clk_cfg slow] - [pin_arrival [lindex $cells 0]/A clk_cfg slow]}]
+    }
+    proc chain_miss {added} {
+      upvar need_low need_low need_high need_high ratio ratio
+      return [tcl::mathfunc::max [outside $added $need_low(slow) $need_high(slow)] \
+        [outside [expr {$ratio * $added}] $need_low(fast) $need_high(fast)]]
     }
     set start_delay [chain_delay]
     set added 0.0
     set chain_edits {}
-    for {set step 0} {$step < 12 && abs($early_slow - $added) > 0.04} {incr step} {
-      lassign [chain_ends] first end
-      if {$early_slow > $added} {
-        set cell [expr {$early_slow - $added > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-        set head [expr {$first eq "" ? $end : "$first/A"}]
+    for {set step 0} {$step < 12 && abs($target - $added) > 0.02} {incr step} {
+      lassign [chain_cells] cells end
+      # One direction a pass, so that the chain does not swing about its target
+      if {$target > 0} {
+        if {$added >= $target} break
+        set cell [expr {$target - $added > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
         lassign [[$block findInst [lindex [split $end /] 0]] getLocation] x y
         set name clk_cfg_delay_${pass}_$step
-        insert_buffer -buffer_cell $cell -net [[pin_net $head] getName] -load_pins [get_pins $head] \
-          -location [list [expr {$x / double($dbu) - 8.0 * (1 + $step)}] [expr {$y / double($dbu)}]] \
-          -buffer_name $name -net_name ${name}_net
+        insert_buffer -buffer_cell $cell -net [[pin_net $end] getName] -load_pins [get_pins $end] \
+          -location [list [expr {$x / double($dbu) - 8.0}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
         set edit "$name ($cell) in"
-      } elseif {$first ne ""} {
-        remove_buffers [list $first]
-        set edit "$first out"
+      } elseif {[llength $cells] && $added > $target} {
+        remove_buffers [list [lindex $cells end]]
+        set edit "[lindex $cells end] out"
       } else {
         break
       }
       set now [expr {[chain_delay] - $start_delay}]
       lappend chain_edits [format "%s %+.3f ns" $edit [expr {$now - $added}]]
+      # A cell that leaves a larger miss than before is taken back
+      if {[string match "* in" $edit] && [chain_miss $now] > [chain_miss $added] + 1e-6} {
+        lassign [chain_cells] cells end
+        remove_buffers [list [lindex $cells end]]
+        lappend chain_edits "taken back"
+        break
+      }
       set added $now
     }
-    puts $log "  clk_cfg root: [join $chain_edits {, }]; [format %.3f $added] ns added at the slow corner"
+    puts $log [format "  clk_cfg root: %s; %.3f ns added at the slow corner" [join $chain_edits {, }] $added]
 
     puts $stage_log "  step SRAM leaves"
     flush $stage_log
