@@ -25,6 +25,25 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# FROZEN CLOCK TREE
+# Without clock edits the tree keeps its cells, places and sinks, so the
+# registers and every cell on a clock net are left as they are.
+if {!$clock_edits} {
+  set frozen 0
+  foreach inst [$block getInsts] {
+    set keep [expr {[[$inst getMaster] isSequential]}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set keep 1 }
+    }
+    if {$keep} {
+      $inst setDoNotTouch 1
+      incr frozen
+    }
+  }
+  puts "clock tree frozen: $frozen cells left untouched"
+}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # VERDICT OF THE FLOW'S CHECK
