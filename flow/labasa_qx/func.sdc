@@ -85,8 +85,15 @@ set_output_delay {*}$cfg_clock -min 0.0 $register_outputs
 # The bound keeps the wire from the west edge to the first stages short, and
 # release is timed inside each domain after the synchronizer.
 set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-# No hold check on an asynchronous assertion.
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+if {[info exists ::scan_enable_free]} {
+  # In shift mode the tester drives the raw resets on the scan clock's edge,
+  # and removal at the synchronizers is timed against it. The flow times it
+  # here too, so that hold repair covers it.
+  set_input_delay {*}$core_clock -min 0.0 [get_ports {rst_core_n rst_cfg_n}]
+} else {
+  # No hold check on an asynchronous assertion.
+  set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+}
 
 # SCAN
 # Chain ports carry the shift budget against clk_core, so that every port is

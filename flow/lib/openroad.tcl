@@ -24,6 +24,9 @@ proc read_constraints {} {
   # Scan enable stays free in the flow so that shift paths get hold repair
   set ::scan_enable_free 1
   read_sdc $flow_dir/func.sdc
+  # Checked as sign-off checks them
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
 }
 
 proc load_stage {odb} {
