@@ -220,9 +220,12 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     set lead_edits 0
     set mean_core [expr {[skew_figure $lines {^skew sram pin slow \S+ arrival (\S+) lead}] + \
       [skew_figure $lines {^skew sram pin slow \S+ arrival \S+ lead (\S+) ns}]}]
+    # The check's lead decides, and this session's arrivals measure the edits
     foreach pin [sram_clock_pins] {
       set tag [string map {. _ / _} $pin]_$pass
-      incr lead_edits [set_sram_lead $pin $mean_core 0.33 0.57 $tag {}]
+      set checked [skew_figure $lines "^skew sram pin slow [string map {. \\. [ \\[ ] \\]} $pin] arrival \\S+ lead (\\S+) ns"]
+      set correction [expr {$checked - ($mean_core - [pin_arrival $pin clk_core slow])}]
+      incr lead_edits [set_sram_lead $pin $mean_core 0.33 0.57 $tag {} $correction]
     }
     puts $log "  SRAM leaves: $lead_edits edits"
 

@@ -54,12 +54,13 @@ proc sram_clock_pins {} {
 # arrival by low to high at the slow corner. An early leaf gets a delay cell
 # ahead of its driver, and a late one takes its clock from one level further
 # up the tree, where that net has room for another load. The caller passes
-# the command that brings parasitics up to date after each edit.
+# the command that brings parasitics up to date after each edit, and the
+# correction from this session's lead to the one that a check measured.
 proc leaf_input_net {driver} {
   return [[$driver findITerm A] getNet]
 }
 
-proc set_sram_lead {pin mean low high tag update} {
+proc set_sram_lead {pin mean low high tag update {correction 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set target [expr {($low + $high) / 2.0}]
@@ -67,7 +68,7 @@ proc set_sram_lead {pin mean low high tag update} {
   for {set step 0} {$step < 8} {incr step} {
     set arrival [pin_arrival $pin clk_core slow]
     if {$arrival eq ""} { error "no clk_core arrival at $pin" }
-    set lead [expr {$mean - $arrival}]
+    set lead [expr {$mean - $arrival + $correction}]
     # Once delayed, a leaf goes on to the middle of the window
     set ceiling [expr {$edits ? $target + 0.05 : $high}]
     if {$lead >= $low && $lead <= $ceiling} break
