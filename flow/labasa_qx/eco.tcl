@@ -124,11 +124,11 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     # The trunk was sized on placement estimates. A chain of delay cells
     # ahead of its first stage moves every clk_cfg register alike, so it is
     # sized to bring clk_cfg minus clk_core over the crossing pairs within
-    # 150 ps at both corners. The cells add about 0.45 as much at the fast
+    # 130 ps at both corners, 20 ps inside the plan's 150 ps. The cells add about 0.45 as much at the fast
     # corner as at the slow one, so the slow corner's target is the chain
     # delay that leaves the smaller miss at either corner. The port's own
     # wire of 1,000 um keeps its driver, and new cells go in beside the trunk.
-    set window 0.15
+    set window 0.13
     set ratio 0.45
     foreach corner {slow fast} {
       if {![regexp -line "^skew crossing $corner range clk_cfg minus clk_core (\\S+) to (\\S+) ns" [join $lines \n] -> low high]} {
@@ -140,12 +140,15 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     proc outside {value low high} {
       return [expr {$value < $low ? $low - $value : ($value > $high ? $value - $high : 0.0)}]
     }
+    # Of the changes with the least miss, the one nearest the middle of the
+    # slow corner's range, so that the next extraction has room either way
     set target 0.0
     set best 1e9
+    set middle [expr {($need_low(slow) + $need_high(slow)) / 2}]
     for {set candidate -1.0} {$candidate <= 1.5} {set candidate [expr {$candidate + 0.005}]} {
       set miss [tcl::mathfunc::max [outside $candidate $need_low(slow) $need_high(slow)] \
         [outside [expr {$ratio * $candidate}] $need_low(fast) $need_high(fast)]]
-      if {$miss < $best - 1e-9} {
+      if {$miss < $best - 1e-9 || ($miss < $best + 1e-9 && abs($candidate - $middle) < abs($target - $middle))} {
         set best $miss
         set target $candidate
       }
