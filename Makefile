@@ -1,7 +1,7 @@
 include flow/labasa_qx/config.mk
 OPENROAD := openroad -no_init -exit
 
-.PHONY: test xcheck synth floorplan place picture picture-final check-floorplan early clean-flow
+.PHONY: test xcheck synth floorplan place picture picture-final picture-congestion check-floorplan early clean-flow
 
 # The test command: the sign-off front checks, with coverage and mutants.
 test:
@@ -50,3 +50,6 @@ include flow/labasa_qx/backend.mk
 include flow/labasa_qx/views.mk
 include flow/labasa_qx/antenna.mk
 include flow/labasa_qx/revision.mk
+
+picture-congestion: $(BUILD)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture_congestion.tcl > $(BUILD)/picture_congestion.log 2>&1
