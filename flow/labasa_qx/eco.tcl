@@ -98,9 +98,16 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
+  proc net_terms {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $terms]
+  }
   set nets_before [dict create]
   foreach net [$block getNets] {
-    dict set nets_before [$net getName] [llength [$net getITerms]]
+    dict set nets_before [$net getName] [net_terms $net]
   }
   remove_fillers
 
@@ -192,7 +199,7 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
       # One direction a pass, so that the chain does not swing about its target
       if {$target > 0} {
         if {$added >= $target} break
-        set cell [expr {$target - $added > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+        set cell [expr {$target - $added > 0.75 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
         lassign [[$block findInst [lindex [split $end /] 0]] getLocation] x y
         set name clk_cfg_delay_${pass}_$step
         insert_buffer -buffer_cell $cell -net [[pin_net $end] getName] -load_pins [get_pins $end] \
@@ -301,7 +308,8 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+    # A removed buffer leaves a net with the same count of pins in new places
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_terms $net]} {
       dict set touched $name $net
     }
   }
@@ -313,6 +321,10 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
   }
   puts $log "  $changed cells new, moved or resized, [dict size $touched] nets to route again"
   flush $log
+  if {![dict size $touched]} {
+    puts $log "stopped: the pass changed nothing"
+    break
+  }
 
   # GLOBAL ROUTE
   # Every net is routed globally again, and the detailed router then routes

@@ -65,6 +65,7 @@ proc set_sram_lead {pin mean low high tag update {correction 0.0}} {
   set dbu [$block getDbUnitsPerMicron]
   set target [expr {($low + $high) / 2.0}]
   set edits 0
+  set direction ""
   for {set step 0} {$step < 8} {incr step} {
     set arrival [pin_arrival $pin clk_core slow]
     if {$arrival eq ""} { error "no clk_core arrival at $pin" }
@@ -75,6 +76,10 @@ proc set_sram_lead {pin mean low high tag update {correction 0.0}} {
     set driver [[[pin_net $pin] getFirstOutput] getInst]
     set input [$driver findITerm A]
     lassign [$driver getLocation] x y
+    # One direction a call, so that a leaf does not swing about its window
+    set way [expr {$lead > $ceiling ? "later" : "earlier"}]
+    if {$direction ne "" && $way ne $direction} break
+    set direction $way
     if {$lead > $ceiling} {
       set excess [expr {$lead - $target}]
       set cell [expr {$excess > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
