@@ -231,11 +231,15 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     set mean_core [expr {[skew_figure $lines {^skew sram pin slow \S+ arrival (\S+) lead}] + \
       [skew_figure $lines {^skew sram pin slow \S+ arrival \S+ lead (\S+) ns}]}]
     # The check's lead decides, and this session's arrivals measure the edits
+    # Corrections are taken before any edit, since two pins can share a leaf
+    set corrections [dict create]
+    foreach pin [sram_clock_pins] {
+      set checked [skew_figure $lines "^skew sram pin slow [string map {. \\. [ \\[ ] \\]} $pin] arrival \\S+ lead (\\S+) ns"]
+      dict set corrections $pin [expr {$checked - ($mean_core - [pin_arrival $pin clk_core slow])}]
+    }
     foreach pin [sram_clock_pins] {
       set tag [string map {. _ / _} $pin]_$pass
-      set checked [skew_figure $lines "^skew sram pin slow [string map {. \\. [ \\[ ] \\]} $pin] arrival \\S+ lead (\\S+) ns"]
-      set correction [expr {$checked - ($mean_core - [pin_arrival $pin clk_core slow])}]
-      incr lead_edits [set_sram_lead $pin $mean_core 0.33 0.57 $tag {} $correction]
+      incr lead_edits [set_sram_lead $pin $mean_core 0.33 0.57 $tag {} [dict get $corrections $pin]]
     }
     puts $log "  SRAM leaves: $lead_edits edits"
 
