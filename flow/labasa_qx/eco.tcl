@@ -27,22 +27,34 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # FROZEN CLOCK TREE
-# Without clock edits the tree keeps its cells, places and sinks, so the
-# registers and every cell on a clock net are left as they are.
+# Without clock edits the tree keeps its cells, places and sinks. Its
+# buffers and gates and the clock nets are left untouched, and no register
+# may take another size. Registers themselves are not marked, because repair
+# must still buffer the nets into them (RSZ-3006 on r11's base).
 if {!$clock_edits} {
   set frozen 0
   foreach inst [$block getInsts] {
-    set keep [expr {[[$inst getMaster] isSequential]}]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set keep 1 }
-    }
-    if {$keep} {
-      $inst setDoNotTouch 1
-      incr frozen
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        incr frozen
+        break
+      }
     }
   }
-  puts "clock tree frozen: $frozen cells left untouched"
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
+  }
+  set registers {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isSequential]} { lappend registers [$master getName] }
+    }
+  }
+  set_dont_use $registers
+  puts "clock tree frozen: $frozen tree cells untouched, [llength $registers] register cells not used"
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
