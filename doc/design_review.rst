@@ -131,11 +131,13 @@ Second review
        transition limit, so an ECO database with 10 ps of hold slack at
        40 ps and a 1.1 ns net would pass.
      - serious
-     - The locked file can't be changed here. The ECO configuration
-       tightens the bars itself (60 ps hold uncertainty, 0.8 ns transition),
-       which the sign-off command allows, and the item stays listed as
-       pending until the limits are corrected.
-     - ECO sign-off run
+     - The locked ECO limits now carry the industrial grade's own bars,
+       60 ps of hold uncertainty on every clock and a 0.8 ns transition
+       limit, so the ECO configuration sets no timing bar of its own. The
+       constraints select the same figures with ``REVISION=eco``, and the
+       sdc check holds them to the lock.
+     - ECO sign-off run (sdc, slack and electrical against the locked ECO
+       limits)
    * - S4
      - A clear held for one clk_cfg cycle covers two clk_core edges; an
        event at the first is cleared by the second. A toggle command flips
@@ -191,9 +193,10 @@ pins, and a trial global route of the placement had no overflow.
        and others by up to 0.93 ns, against the 0.3 to 0.6 ns of the plan.
        The tree's padding buffers are all gone from the late branch.
      - serious
-     - Open. The mean of the SRAM pins meets the window. A branch of its
-       own for the column is the fix.
-     - clock skew check (``make skew-check``)
+     - Worked as closure item C5: each pin is set on extracted
+       parasitics, and the tree-stage figures above came from placement
+       estimates, which overstate the column's long wires.
+     - clock skew check per pin (``make skew-check``)
    * - F3
      - The quad pins no longer lie below an east block, and the plan's
        pin table places them at the south edge's east end.
@@ -202,3 +205,116 @@ pins, and a trial global route of the placement had no overflow.
        east column. The specification and integration notes say so, and
        the floorplan check holds the pins to that window.
      - floorplan check (pin sides and windows)
+
+Closure review after run r08
+----------------------------
+
+Run ``r08`` routed the design to GDS and ran the whole sign-off, but the
+flow's own last report disagreed with sign-off by half a nanosecond, and
+every ECO pass routed the block afresh. The flow, the constraints and the
+layout of ``r08`` were read through for the causes. Each finding below
+gives its failing case, the fix, and the run or check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The ECO's last report on ``r08`` read +0.342 ns of setup at the
+       slow corner where sign-off read -0.169 ns on the same endpoint, and
+       it did not stop on the 15 slew misses. The flow timed with the
+       kit's cell Liberty (revision 0.1.4) where sign-off reads the
+       platform's (0.1.3), and with the nominal RC for both corners where
+       sign-off takes 1.12 and 0.88 of the capacitance. The SRAM's setup
+       time grows steeply with the 2.8 ns input slew, so the 12% moved
+       that endpoint by 0.7 ns.
+     - serious
+     - The flow reads the platform's Liberty, extracts in a session of its
+       own with sign-off's rules, via resistances and scaling, and times
+       each mode and corner in a session of its own with sign-off's
+       settings (``check_timing.tcl``). The ECO steers by that check and
+       the final stage reports it.
+     - on ``r08``'s database the check reads -0.169 ns, hold 0.181 and
+       0.108 ns and shift-mode port hold -0.063 and -0.006 ns, as sign-off
+       does; in run ``r11`` every mode and corner agrees to the picosecond
+   * - C2
+     - The first incremental ECO of ``r06`` ended with 580,787 violations.
+       Its extraction ran in the routing session, and ``extract_parasitics``
+       rewrites the wires it reads: on ``r08``'s database the wire entries
+       fell from 2,268,858 to 459,761, the router's patches were gone and
+       51 nets held diagonal segments (DRT-1010). A detailed route of the
+       same database without the extraction found no violation in 96 s.
+     - serious
+     - Extraction runs in a session of its own. Each ECO pass locks every
+       cell it does not change, destroys the wires of the nets it touched
+       only, routes globally again and leaves the rest of the routing to
+       the detailed router, for at most four passes. An incremental global
+       route stopped on the route stage's database (GRT-0703), so the
+       global route is run whole, which took no longer. A net is touched
+       when its set of pins changes, not its count, since a removed buffer
+       left a net with its count and a stale wire in run ``r10``.
+     - run ``r11``: 99 cells and 247 nets, then 16 and 38, then clean,
+       in 13.9 minutes
+   * - C3
+     - The transition misses of ``r08`` were on nets into the east
+       column. The two point-store banks share 32 data, 9 address and the
+       mask drivers (bank = point bit 10), and stood at the top and the
+       bottom of the column, 800 um apart. At placement 459 SRAM pins had
+       their driver more than 300 um away, and the last repeater of a
+       fresh route, an ``sg13g2_buf_1``, drove 331 fF.
+     - serious
+     - Each pair faces its own channel. The cells driving an SRAM's inputs
+       are placed in a 40 um strip before its pins, or over both strips of
+       a pair. Slew and load keep 20% margins from placement on and 25%
+       in the ECO, whose repair sees the extracted routes.
+     - run ``r11``: no slew miss, worst SRAM input 0.560 ns against
+       0.595 ns
+   * - C4
+     - clk_cfg reached the crossing registers 460 ps (slow) and 221 ps
+       (fast) before clk_core, because its trunk was sized on placement
+       estimates. The shift-mode port hold misses were on clk_cfg outputs.
+       Run ``r09`` also showed that the flow never timed removal at the
+       reset synchronizers, which shift mode does.
+     - serious
+     - A chain of delay cells ahead of the trunk's first stage is sized in
+       the ECO from the spread of clk_cfg minus clk_core over the crossing
+       pairs, measured at each corner in a session of its own. The flow's
+       view of the constraints times reset removal as shift mode does, so
+       hold repair covers it.
+     - run ``r11``: clk_cfg minus clk_core -0.127 to +0.058 ns (slow)
+       and -0.127 to -0.034 ns (fast); shift-mode hold +0.031 ns, port
+       hold +0.126 ns
+   * - C5
+     - The SRAM clock pins led the mean register arrival by 0.22 to
+       0.93 ns at the tree stage (review item F2). On extracted parasitics
+       ``r08``'s leads were 0.41 to 0.88 ns, four pins outside the window.
+     - serious
+     - Every pin is held to 0.3 to 0.6 ns. The tree stage delays a leaf
+       that leads by far too much, and the ECO sets each leaf on the
+       check's lead: a delay cell ahead of its driver, an earlier delay
+       cell out, or a nearby upper tree net for a late leaf.
+     - run ``r11``: every pin 0.321 to 0.598 ns; ``make sram-report``
+       gives each SRAM's setup and hold slack
+   * - C6
+     - ``r08`` was put together from stages run at three commits, and
+       ``make signoff`` had never run whole.
+     - serious
+     - ``make signoff`` builds both levels from an empty folder and signs
+       them off, and the run records give the time of each stage.
+     - run ``r11``: 48 minutes to the base's final database, sign-off and
+       checks 29 more; its revision part stopped on RSZ-3006
+   * - C7
+     - Nets into the SRAMs have no antenna values in the macros' abstract,
+       so sign-off can't see their antennas, and the kit's deck passes a
+       gate whose diode only a higher metal joins.
+     - minor
+     - ``make antenna-check`` runs the stricter deck of the sign-off
+       notes on the final GDS and fails on a ratio over 220. Its self-test
+       fails a gate on 400 um of Metal2 and one with a late diode.
+     - ``r08``: 32 markers on 3 nets, worst ratio 205.0, none over 220.
+       ``r11``: two gates inside SRAMs at 224.3 and 267.4, open

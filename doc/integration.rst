@@ -9,8 +9,9 @@ the base ``labasa_qx`` and the industrial-grade ECO revision
 0.8 ns transition limit in place of 40 ps and 1.2 ns. Both have the same
 ports, pin positions and outline.
 
-Figures marked "run r08" come from the final database of that run. They will
-be replaced by those of the release run, whose views are the committed ones.
+Figures marked "run r08" or "run r11" come from the final database of that
+run. They will be replaced by those of the release run, whose views are the
+committed ones.
 
 Views
 -----
@@ -252,36 +253,39 @@ The block's port budgets count from the mean arrival of each clock at its
 registers. The SoC balances its own registers on each interface to that
 latency: those of the pixel and quad streams to ``clk_core``, those of the
 AXI4-Lite port and ``irq`` to ``clk_cfg``. The two pins themselves stay within
-the 50 ps above. Mean register arrival from an ideal edge at the pin, and the
-model's clock tree path arcs (rise), were in run r08:
+the 50 ps above. Mean register arrival from an ideal edge at the pin, as the
+views measure it, and as sign-off measures it with the budgets'
+``sg13g2_buf_4`` driving each pin, were in run r11:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk_core`` mean (ns)
-     - ``clk_core`` tree arcs (ns)
-     - ``clk_cfg`` mean (ns)
-     - ``clk_cfg`` tree arcs (ns)
+     - ``clk_core``, views (ns)
+     - ``clk_core``, sign-off (ns)
+     - ``clk_cfg``, views (ns)
+     - ``clk_cfg``, sign-off (ns)
    * - slow
-     - 2.792
-     - 1.927 to 2.944
-     - 2.230
-     - 2.213 to 2.269
+     - 2.898
+     - 2.993
+     - 2.717
+     - 3.030
    * - typical
-     - 1.826
-     - 1.267 to 1.957
-     - 1.451
-     - 1.439 to 1.475
+     - 1.892
+     - 1.945
+     - 1.772
+     - 1.935
    * - fast
-     - 1.282
-     - 0.898 to 1.399
-     - 0.998
-     - 0.989 to 1.013
+     - 1.328
+     - 1.358
+     - 1.225
+     - 1.311
 
-Sign-off reports 2.871, 1.871 and 1.308 ns on ``clk_core`` and 2.443, 1.567
-and 1.059 ns on ``clk_cfg``, because it drives the pins through the budgets'
-``sg13g2_buf_4``.
+``clk_cfg`` enters through 1,000 um of wire to a chain of delay cells
+ahead of its trunk, so its latency depends on the pin's drive more than
+``clk_core``'s does. The SoC should balance to the figures of its own
+driver, which lie between the two columns for a driver between an ideal
+edge and ``sg13g2_buf_4``.
 
 Resets
 ------
@@ -335,7 +339,7 @@ Software
 Power and supply drop
 ---------------------
 
-Sign-off of run r08, on the bench workload (461 us, mode func, typical
+Sign-off of run r11, on the bench workload (461 us, mode func, typical
 corner):
 
 .. list-table::
@@ -344,9 +348,9 @@ corner):
    * - figure
      - value
    * - total power
-     - 72.5 mW
+     - 72.9 mW
    * - clock network
-     - 36.8 mW
+     - 37.2 mW
    * - registers
      - 31.4 mW
    * - SRAMs
@@ -354,7 +358,7 @@ corner):
    * - leakage
      - 0.02 mW
    * - static IR drop
-     - 0.04 % (0.447 mV on ``VSS``)
+     - 0.04 % (0.507 mV on ``VDD``)
 
 The drop is taken with ideal supplies on all 192 TopMetal1 straps of each
 net, so the SoC's TopMetal2 grid and its own drop come on top.
@@ -391,21 +395,15 @@ west edge. The chains of run r08:
 Known weaknesses
 ----------------
 
-Run r08's sign-off left these open. Each will be stated again for the
-release run.
+Run r11's sign-off of the base passed every timing, electrical and
+layout check. These stay open:
 
-- Setup at the slow corner misses by 0.169 ns on one endpoint, from
-  ``u_boundary.fit_phase`` to ``u_ps1.u_mem/A_ADDR[5]``. Its last repeater
-  (``sg13g2_buf_1``) drives 331 fF, over the 300 fF limit.
-- 15 pins exceed their transition limit at the slow corner, the worst
-  2.801 ns on ``u_ps1.u_mem/A_ADDR[5]`` against 0.595 ns.
-- In shift mode, output hold misses by up to 0.063 ns at the fast corner
-  (0.006 ns at typical) on five AXI4-Lite outputs, ``s_axil_rvalid`` the
-  worst, because the flow repairs hold in the functional constraints only.
-- ``clk_cfg`` reaches the crossing registers 221 to 460 ps before
-  ``clk_core`` (worst pair 585 ps). Hold is met there with buffers, but the
-  two clocks' latencies in the table above differ by 0.28 to 0.56 ns, so the
-  SoC balances the two interfaces to different figures.
+- Two nets into SRAMs break the stricter antenna deck's ratio of 220, at
+  224.3 and 267.4. The SRAM abstract carries no antenna gate area, so the
+  flow could not see them.
+- At the fast corner ``clk_cfg`` reaches some crossing registers up to
+  127 ps before ``clk_core``, inside the 150 ps of the plan.
+- The industrial-grade revision has not been signed off.
 - The labeler sends one boundary pair a cycle, so a pixel with several pairs
   holds the pixel stream. The 640 x 480 bench frame takes 789 input cycles
   more than its 307,200 pixels.

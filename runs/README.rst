@@ -111,6 +111,39 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,135,147 (55.8%)
      - 60,120
+   * - `r09 <r09.rst>`_
+     - 2026-12-23
+     - 0b905c7
+     - clean build to the route; ECO stopped, then trial passes
+     - -0.018 (global route)
+     - -0.018
+     - -0.241 (route stage, before the ECO)
+     - 0
+     - not run
+     - not run
+     - not run
+   * - `r10 <r10.rst>`_
+     - 2026-12-23
+     - 11325c8
+     - clean build; ECO stopped in its first detailed route
+     - -0.018 (global route)
+     - -0.018
+     - -0.227 (route stage, before the ECO)
+     - 0
+     - not run
+     - not run
+     - not run
+   * - `r11 <r11.rst>`_
+     - 2026-12-23
+     - cb170f2
+     - clean ``make signoff``, whole sign-off of the base
+     - +0.364
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,123,707 (55.6%)
+     - 59,207
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a

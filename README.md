@@ -9,42 +9,45 @@ AXI4-Lite. It is one flat block on IHP SG13G2 at 120 MHz with 14 SRAM
 macros. The ECO revision `labasa_qx_eco` tightens hold and transition
 limits for the industrial grade.
 
-![routed layout, run r08](runs/r08_route.png)
+![routed layout, run r11](runs/r11_route.png)
 
-Targets against measured results. Figures come from the run named, on the
-commit given; `runs/README.rst` has the run table and records. Run r08 is
-r06's routed database (RTL 3df61ee, flow 2c0d077) after the two-pass
-closure ECO of 0badf5b and the final stage of 04178f9, and its figures are
-from the whole `signoff run`.
+Targets against measured results, from run r11: one `make signoff` from an
+empty build folder at commit cb170f2, 8 threads. `runs/README.rst` has the
+run table and records.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | r08, 04178f9 |
-| bench, 12 runs against the reference model | all pass | 12 of 12, also on both netlists (gatesim) | r08, 04178f9 |
-| line and branch coverage | 90% | 99.2% and 99.0% | r08, 04178f9 |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | r08, 04178f9 |
-| starting utilization | 52% | 51.85% at floorplan | r06, 2c0d077 |
-| placed cells (plan) | about 32,000 | 60,120 after the ECO | r08, 04178f9 |
-| scan chains | 8 | 8, shifted bit-exact on the final database | `make scan-check`, r08 |
-| global route overflow | 0 | 0 | r06, 2c0d077 |
-| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | r08, 04178f9 |
-| setup, slow corner | met | -0.169 ns on 1 endpoint | r08, 04178f9 |
-| hold, every corner and mode | met | met in func; shift -0.063 ns on 5 ports | r08, 04178f9 |
-| transition | 1.2 ns and the SRAM pins' limits | 15 pins over at the slow corner | r08, 04178f9 |
-| clock pin slew, typical corner | 150 ps | 149.1 ps | r08, 04178f9 |
-| hold buffers | under 10% of cell area | 1.63% | `make hold-check`, r08 |
-| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.51 ns on average | `make skew-check`, r08 |
-| clk_cfg against clk_core at the crossings | within 150 ps | 460 ps slow, 221 ps fast early on average | `make skew-check`, r08 |
-| static IR drop | 3% per rail | 0.04% (fed at the TopMetal1 pins) | r08, 04178f9 |
-| power at the workload | | 72.5 mW | r08, 04178f9 |
-| whole sign-off | SIGNOFF PASS | OPEN: slack, electrical listed | r08, 04178f9 |
+| target | limit | measured (r11) |
+|---|---|---|
+| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles |
+| bench, 12 runs against the reference model | all pass | 12 of 12, also on both netlists (gatesim) |
+| line and branch coverage | 90% | 99.2% and 99.0% |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 |
+| outline (die area) | 5,426,000 um2 | 5,425,553 um2, 4,882.08 x 1,111.32 um |
+| placed cells (plan) | about 32,000 | 59,207 |
+| scan chains | 8 | 8, shifted bit-exact on the final database |
+| global route overflow | 0 | 0 |
+| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) |
+| stricter antenna deck on the GDS | ratio 220 | 2 gates at 224.3 and 267.4, open |
+| setup, 120 MHz, 250 ps uncertainty | met | +0.364 ns (slow corner) |
+| hold, 40 ps uncertainty, every corner and mode | met | +0.031 ns (fast corner) |
+| transition | 1.2 ns and the SRAM pins' limits | met, worst 0.560 ns against 0.595 ns |
+| clock pin slew, typical corner | 150 ps | 92.2 ps |
+| clk_cfg against clk_core at the crossings | within 150 ps | -0.127 to +0.058 ns (slow), -0.127 to -0.034 ns (fast) |
+| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns each pin | 0.321 to 0.598 ns |
+| hold buffers | under 10% of cell area | 0.93% |
+| static IR drop | 3% per rail | 0.04% (fed at the TopMetal1 pins) |
+| power at the workload | | 72.9 mW |
+| whole sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run with `--record`) |
+| ECO revision `labasa_qx_eco` | SIGNOFF PASS | not signed off (see below) |
 
-The design is not signed off. It is routed to GDS at full size and passes
-DRC, LVS, equivalence, crossings, gate-level simulation, power and IR, but
-one setup path, 15 transition misses, shift-mode hold on five ports and the
-clk_cfg tree's match to clk_core stay open, each listed in
-`signoff/pending` with its figure and cause. The ECO revision
-`labasa_qx_eco` has not been run. The RTL is frozen at 3df61ee
+The base level is signed off: the whole sign-off run on r11's final
+database prints SIGNOFF PASS, and the flow's own final check agrees with
+sign-off to the picosecond in both modes at every corner. The run inside
+`make signoff` printed FAIL on the figure record alone, which held r08's
+row, and the run with `--record` that wrote r11's row passed. The stricter antenna deck marks two nets into SRAMs whose
+abstract has no antenna gate area, so the flow could not see them; they
+are listed in `signoff/pending`. The industrial-grade revision of the same
+run stopped in its repair (RSZ-3006), and its fix (8e7046c) is under test
+in a later run. Release 1.0 has not been made. The RTL is frozen at 3df61ee
 (`doc/spec.rst`, RTL freeze). The design is flat, so the timing that
 `signoff` reports is its flat timing.
 
@@ -59,15 +62,18 @@ which runs `signoff run signoff/labasa_qx.toml --only lock,design,bench,coverage
 project's scan shift, utilization, hold-buffer and clock-skew checks on the
 databases the flow has written.
 `make place` runs synthesis, floorplan and placement, and `make signoff`
-rebuilds every stage to GDS, with the closure ECO and the hand-off views
-(GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist,
-SDC), then runs the whole sign-off and the project's checks on the final
-database. Its stages took about two and a half hours on 8 threads in runs
-r06 to r08, which ran them one by one rather than as one `make signoff`.
+builds both levels from the RTL and signs them off: every stage to GDS with
+the closure ECO and the hand-off views, the whole sign-off run and the
+project's own checks on the base, and beside them the industrial-grade
+revision from the base's final database. In run r11 the base's stages
+took 48 minutes and its sign-off and checks 29 more, on 8 threads.
+`make sram-report`, `make picture-final` and `make picture-congestion`
+report on the final and the route stage's databases.
 
 The project needs the installed tools OpenROAD, Yosys, Verilator, Icarus
-Verilog, KLayout and `signoff` (the project's sign-off command), and the
-IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the timing that
+Verilog, KLayout and `signoff` (the project's sign-off command), the
+ORFS platform files under `$FLOW_HOME` (the cell Liberty that sign-off also
+reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the timing that
 `signoff` reports is its flat timing.
 
 ## Known weaknesses
@@ -84,15 +90,16 @@ IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the timing that
   each check falls an even number of cycles (94) after the write, so it is
   equivalent by that argument and by simulation of all 12 runs; its proof
   was undecided after 600 s.
-- The clk_cfg trunk was sized on placement estimates, so after routing
-  clk_cfg reaches the crossing registers 221 to 460 ps before clk_core.
-  Hold is met there, with hold buffers.
-- Signals between the east column's two channels detour round the spill
-  banks, about three times their placement estimate, and the scan chains
-  are stitched by distance across them.
-- The locked ECO limits carry the base hold uncertainty and no transition
-  limit. `signoff/labasa_qx_eco.toml` tightens them to the industrial grade's
-  60 ps and 0.8 ns, and the constraints follow with `REVISION=eco`.
+- The clk_cfg trunk is sized on placement estimates at the tree stage and
+  set right by a chain of delay cells in the closure ECO. The cells scale
+  between corners by about 0.45, against the 0.6 that the crossings ask, so
+  the fast corner keeps clk_cfg up to 127 ps early (r11).
+- Two nets into SRAMs break the stricter antenna deck's ratio (224.3 and
+  267.4 against 220, r11). The SRAM abstract has no antenna gate area, so
+  the flow's antenna repair passes them.
+- The ECO revision keeps the clock tree's cells, but its reroute moved
+  clk_cfg's arrival by 0.1 ns in a trial on r11's base, which then failed
+  the skew check at 0.160 ns.
 
 ## Layout of the repository
 
