@@ -163,6 +163,18 @@ ECO, so only the 0.8 ns transition limit called for work. 8e7046c keeps the
 tree's buffers, gates and nets untouched and bars every register cell from
 sizing, leaving the registers free for buffers.
 
+Later reruns
+------------
+
+From 10:33 to 10:42 a ``make`` target run in another checkout, through a
+link to r11's build folder, rebuilt the ECO stage there at a later commit
+and was stopped in its second pass. It overwrote the ECO's pass databases,
+logs and pass reports. The final database, the DEF, netlist, GDS, views and
+the final check (``6_final.*``, ``views/``, ``reports/6_final.*``) kept their
+times from 09:33 to 09:38, and the figures above were read before 10:33.
+Run r12, a clean ``make signoff`` at 8e7046c, wrote a final DEF and netlist
+equal to r11's byte for byte, and an equal final check.
+
 Pictures
 --------
 

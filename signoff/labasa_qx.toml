@@ -62,3 +62,17 @@ reason = "registers are 32-bit words, so address bits 1:0 are ignored (interface
 what = "unread_input"
 names = ["s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no writable register field lies in write data bits 17:11 or 31:25 (interface, register map)"
+
+# HAND-OFF VIEWS
+# Copied from this level's final build by make views-commit.
+[[rebuilt]]
+committed = "views/labasa_qx/*.lef"
+built = "build/labasa_qx/views/*.lef"
+
+[[rebuilt]]
+committed = "views/labasa_qx/*.lib"
+built = "build/labasa_qx/views/*.lib"
+
+[[rebuilt]]
+committed = "views/labasa_qx/*.sdc"
+built = "build/labasa_qx/views/*.sdc"
