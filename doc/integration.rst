@@ -75,7 +75,7 @@ wires every port to a pin. It checks that the LEF, both models and the top
 name the same 233 signal pins, and times every port path against the port
 budgets, with the SoC's registers at the block's mean register arrival. The
 same target feeds it a LEF without ``irq`` and a missing Liberty, and fails
-unless both are refused. Run r08:
+unless both are refused. Run r11:
 
 .. list-table::
    :header-rows: 1
@@ -86,20 +86,20 @@ unless both are refused. Run r08:
      - from block pins (ns)
    * - slow
      - setup
-     - 1.188 (``m_quad_tready``)
-     - 2.037 (``m_quad_tdata[15]``)
+     - 1.145 (``m_quad_tready``)
+     - 2.533 (``m_quad_tdata[25]``)
    * - slow
      - hold
-     - 0.508 (``s_axil_wdata[4]``)
-     - 0.508 (``s_axil_rvalid``)
+     - 0.531 (``m_quad_tready``)
+     - 0.519 (``s_axil_bvalid``)
    * - fast
      - setup
-     - 2.896 (``m_quad_tready``)
-     - 3.179 (``m_quad_tdata[14]``)
+     - 2.825 (``m_quad_tready``)
+     - 3.349 (``m_quad_tdata[25]``)
    * - fast
      - hold
-     - 0.195 (``s_axil_wdata[4]``)
-     - 0.185 (``s_axil_rvalid``)
+     - 0.207 (``m_quad_tready``)
+     - 0.186 (``s_axil_bvalid``)
 
 760 port paths were timed, 85 setup and 83 hold checks into the block and
 106 outputs at each corner (the four constant response bits have no arc).
