@@ -144,6 +144,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,123,707 (55.6%)
      - 59,207
+   * - `r12 <r12.rst>`_
+     - 2026-12-23
+     - 8e7046c
+     - clean ``make signoff`` of both levels; revision fails slew
+     - +0.364 (revision +0.331)
+     - 0
+     - +0.031 (revision +0.030 at 60 ps)
+     - 0
+     - 0
+     - 1,123,707 (55.6%)
+     - 59,207 (revision 59,538)
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a

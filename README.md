@@ -37,7 +37,7 @@ run table and records.
 | static IR drop | 3% per rail | 0.04% (fed at the TopMetal1 pins) |
 | power at the workload | | 72.9 mW |
 | whole sign-off, base | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run with `--record`) |
-| ECO revision `labasa_qx_eco` | SIGNOFF PASS | not signed off (see below) |
+| ECO revision `labasa_qx_eco`, 60 ps hold, 0.8 ns transition | SIGNOFF PASS | r12: 29 checks pass (hold +0.030 ns, frozen); 11 pins at up to 0.891 ns, skew check 0.160 ns |
 
 The base level is signed off: the whole sign-off run on r11's final
 database prints SIGNOFF PASS, and the flow's own final check agrees with
@@ -45,9 +45,11 @@ sign-off to the picosecond in both modes at every corner. The run inside
 `make signoff` printed FAIL on the figure record alone, which held r08's
 row, and the run with `--record` that wrote r11's row passed. The stricter antenna deck marks two nets into SRAMs whose
 abstract has no antenna gate area, so the flow could not see them; they
-are listed in `signoff/pending`. The industrial-grade revision of the same
-run stopped in its repair (RSZ-3006), and its fix (8e7046c) is under test
-in a later run. Release 1.0 has not been made. The RTL is frozen at 3df61ee
+are listed in `signoff/pending`. Run r12, one `make signoff` of both levels at 8e7046c, rebuilt the base
+byte for byte and took the industrial-grade revision through its ECO:
+hold at 60 ps and the frozen check pass, but 11 register outputs stay over
+0.8 ns and the reroute moved clk_cfg by 0.1 ns (`runs/r12.rst`). Release
+1.0 has not been made. The RTL is frozen at 3df61ee
 (`doc/spec.rst`, RTL freeze). The design is flat, so the timing that
 `signoff` reports is its flat timing.
 
@@ -98,8 +100,9 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
   267.4 against 220, r11). The SRAM abstract has no antenna gate area, so
   the flow's antenna repair passes them.
 - The ECO revision keeps the clock tree's cells, but its reroute moved
-  clk_cfg's arrival by 0.1 ns in a trial on r11's base, which then failed
-  the skew check at 0.160 ns.
+  clk_cfg's arrival by 0.1 ns (r12), which then failed the skew check at
+  0.160 ns, and the SRAM capture registers it may not resize leave 11 pins
+  over 0.8 ns.
 
 ## Layout of the repository
 
