@@ -8,7 +8,7 @@ if {[info exists ::env(ECO_START)]} {
   set start_db [file normalize $::env(ECO_START)]
 }
 set stage 5_2_eco
-set passes 4
+set passes 6
 if {[info exists ::env(ECO_PASSES)]} {
   set passes $::env(ECO_PASSES)
 }
@@ -57,6 +57,11 @@ if {!$clock_edits} {
   puts "clock tree frozen: $frozen tree cells untouched, [llength $registers] register cells not used"
 }
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Windows that the base holds, inside the skew check's 0.3 to 0.6 ns of
+# SRAM lead and 150 ps between clk_cfg and clk_core at a crossing
+set lead_low 0.33
+set lead_high 0.57
+set crossing_window 0.135
 
 # VERDICT OF THE FLOW'S CHECK
 # Clean means every mode and corner meets setup and hold with no slew or
@@ -74,6 +79,25 @@ proc check_misses {lines} {
       }
       skew {
         if {[string match "skew FAIL*" $line]} { lappend misses $line }
+      }
+    }
+  }
+  # CLOCK MARGINS
+  # The revision may not edit the tree, and on r13 its reroutes moved an
+  # SRAM lead by 3 ps and a fast crossing by 8 ps, over the limits that the
+  # base had met by 1 and 2 ps. With clock edits, a lead outside
+  # $::lead_low to $::lead_high ns and a crossing range outside
+  # +-$::crossing_window ns count as misses too, so the base keeps margin.
+  if {$::clock_edits} {
+    foreach line $lines {
+      if {[regexp {^skew sram pin slow (\S+) arrival \S+ lead (\S+) ns} $line -> pin lead]} {
+        if {$lead < $::lead_low || $lead > $::lead_high} {
+          lappend misses "margin: $pin leads by $lead ns, outside $::lead_low to $::lead_high"
+        }
+      } elseif {[regexp {^skew crossing (\S+) range clk_cfg minus clk_core (\S+) to (\S+) ns} $line -> corner low high]} {
+        if {$low < -$::crossing_window || $high > $::crossing_window} {
+          lappend misses "margin: crossing range $low to $high ns at $corner, outside +-$::crossing_window"
+        }
       }
     }
   }
@@ -192,43 +216,102 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
   }
 
   if {$clock_edits} {
-    puts $stage_log "  step clk_cfg"
+    # CLOCK EDITS
+    # OpenROAD's estimator marks a net's parasitics invalid when odb changes
+    # its pins or a cell's master outside one of the resizer's own commands,
+    # and the next insert_buffer or repair then stops with EST-0104 (a trial
+    # of this stage on r13's database). So the edits of odb and the size
+    # trials come first, the routed parasitics are read again after them,
+    # and the resizer's inserts and removals follow.
+    set odb_edits 0
+
+    # SRAM LEAVES
+    # The check's leads decide, and the next pass's check measures the
+    # edits. On r13 this session's arrivals, with the edited nets left
+    # without parasitics, read a lead of 0.194 ns on u_par0.u_mem/B_CLK
+    # after a buffer ahead of its leaf (0.575 before), took that buffer out
+    # again, and did so in two passes. Pins on one leaf move together, so a
+    # leaf is edited for its furthest pin, and only if its other pins stay
+    # inside the window after a step of about 0.1 ns. A leaf that is late
+    # loses a delay cell of an earlier pass, or else takes its clock from one
+    # level further up; one that is early gets a delay cell for each 0.1 ns
+    # beyond the window, up to three.
+    set mean_core [expr {[skew_figure $lines {^skew sram pin slow \S+ arrival (\S+) lead}] + \
+      [skew_figure $lines {^skew sram pin slow \S+ arrival \S+ lead (\S+) ns}]}]
+    set leaves [dict create]
+    foreach pin [sram_clock_pins] {
+      set checked [skew_figure $lines "^skew sram pin slow [string map {. \\. [ \\[ ] \\]} $pin] arrival \\S+ lead (\\S+) ns"]
+      set leaf [[[pin_net $pin] getFirstOutput] getInst]
+      dict lappend leaves [$leaf getName] [list $pin $checked]
+    }
+    set leaf_edits {}
+    dict for {leaf pins} $leaves {
+      set pins [lsort -real -index 1 $pins]
+      lassign [lindex $pins 0] low_pin low_lead
+      lassign [lindex $pins end] high_pin high_lead
+      if {$high_lead > $lead_high} {
+        set way early
+        set pin $high_pin
+        set checked $high_lead
+      } elseif {$low_lead < $lead_low} {
+        set way late
+        set pin $low_pin
+        set checked $low_lead
+      } else {
+        continue
+      }
+      if {($way eq "early" && $low_lead - 0.1 < $lead_low) || ($way eq "late" && $high_lead + 0.1 > $lead_high)} {
+        puts $log "  SRAM leaf $leaf: leads $low_lead to $high_lead ns, no step keeps all its pins inside"
+        continue
+      }
+      set upper [[[[$block findInst $leaf] findITerm A] getNet] getFirstOutput]
+      set by_odb [expr {$way eq "late" && ($upper eq "NULL" || ![string match *_lead_* [[$upper getInst] getName]])}]
+      lappend leaf_edits [list $leaf $pin $checked $way $by_odb]
+    }
+    proc leaf_edit {edit} {
+      upvar mean_core mean_core lead_low lead_low lead_high lead_high pass pass log log
+      lassign $edit leaf pin checked way by_odb
+      set tag [string map {. _ / _} $pin]_$pass
+      set correction [expr {$checked - ($mean_core - [pin_arrival $pin clk_core slow])}]
+      set beyond [expr {$way eq "early" ? $checked - $lead_high : $lead_low - $checked}]
+      set steps [expr {$way eq "early" ? min(3, 1 + int($beyond / 0.1)) : 1}]
+      set edits [set_sram_lead $pin $mean_core $lead_low $lead_high $tag {} $correction $steps]
+      puts $log [format "  SRAM leaf %s: %s leads by %.3f ns, %d edit" $leaf $pin $checked $edits]
+      return $edits
+    }
+    puts $stage_log "  step SRAM leaves moved up"
+    flush $stage_log
+    set lead_edits 0
+    foreach edit $leaf_edits {
+      if {[lindex $edit 4]} {
+        set edits [leaf_edit $edit]
+        incr lead_edits $edits
+        incr odb_edits $edits
+      }
+    }
+
+    puts $stage_log "  step clk_cfg sizes"
     flush $stage_log
     # CLK_CFG AGAINST CLK_CORE
     # The trunk was sized on placement estimates. A chain of delay cells
-    # ahead of its first stage moves every clk_cfg register alike, so it is
-    # sized to bring clk_cfg minus clk_core over the crossing pairs within
-    # 130 ps at both corners, 20 ps inside the plan's 150 ps. The cells add about 0.45 as much at the fast
-    # corner as at the slow one, so the slow corner's target is the chain
-    # delay that leaves the smaller miss at either corner. The port's own
-    # wire of 1,000 um keeps its driver, and new cells go in beside the trunk.
-    set window 0.13
-    set ratio 0.45
+    # ahead of its first stage moves every clk_cfg register alike. Each step
+    # tries every cell of the chain at every other size, measures the chain
+    # at both corners in this session, and keeps the size that leaves the
+    # crossing ranges furthest inside the plan's 150 ps at both corners.
+    # Sizes give steps of 5 to 35 ps at the slow corner (r13's chain), a
+    # buffer about 95 and delay cells 115 to 480. Then cells go in at the
+    # chain's end or its last cell goes out, in one direction a pass, since
+    # a cell in and out again on one net stops the next insert_buffer with
+    # EST-0104. An insert is judged by the stage delay that the last cell
+    # has at that size; without a chain, by those of r13's chain. The port's
+    # own wire of 1,000 um keeps its driver, and new cells go in beside the
+    # trunk.
     foreach corner {slow fast} {
       if {![regexp -line "^skew crossing $corner range clk_cfg minus clk_core (\\S+) to (\\S+) ns" [join $lines \n] -> low high]} {
         error "no crossing range at $corner in the skew check"
       }
-      set need_low($corner) [expr {-$window - $low}]
-      set need_high($corner) [expr {$window - $high}]
+      set range($corner) [list $low $high]
     }
-    proc outside {value low high} {
-      return [expr {$value < $low ? $low - $value : ($value > $high ? $value - $high : 0.0)}]
-    }
-    # Of the changes with the least miss, the one nearest the middle of the
-    # slow corner's range, so that the next extraction has room either way
-    set target 0.0
-    set best 1e9
-    set middle [expr {($need_low(slow) + $need_high(slow)) / 2}]
-    for {set candidate -1.0} {$candidate <= 1.5} {set candidate [expr {$candidate + 0.005}]} {
-      set miss [tcl::mathfunc::max [outside $candidate $need_low(slow) $need_high(slow)] \
-        [outside [expr {$ratio * $candidate}] $need_low(fast) $need_high(fast)]]
-      if {$miss < $best - 1e-9 || ($miss < $best + 1e-9 && abs($candidate - $middle) < abs($target - $middle))} {
-        set best $miss
-        set target $candidate
-      }
-    }
-    puts $log [format "  clk_cfg needs %.3f to %.3f ns more at the slow corner and %.3f to %.3f at the fast one; chain change %.3f ns at the slow corner" \
-      $need_low(slow) $need_high(slow) $need_low(fast) $need_high(fast) $target]
     proc chain_cells {} {
       set block [ord::get_db_block]
       set net [[$block findBTerm clk_cfg] getNet]
@@ -248,65 +331,132 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
         set net [[[$next getInst] findITerm X] getNet]
       }
     }
-    proc chain_delay {} {
+    # Arrival at the trunk's first stage, at both corners
+    proc chain_end_arrivals {} {
       lassign [chain_cells] cells end
-      if {![llength $cells]} { return 0.0 }
-      return [expr {[pin_arrival $end clk_cfg slow] - [pin_arrival [lindex $cells 0]/A clk_cfg slow]}]
+      return [list [pin_arrival $end clk_cfg slow] [pin_arrival $end clk_cfg fast]]
     }
-    proc chain_miss {added} {
-      upvar need_low need_low need_high need_high ratio ratio
-      return [tcl::mathfunc::max [outside $added $need_low(slow) $need_high(slow)] \
-        [outside [expr {$ratio * $added}] $need_low(fast) $need_high(fast)]]
+    # The least distance of the four range ends from the limit, with the
+    # chain changed by the given delays
+    proc chain_margin {added_slow added_fast} {
+      upvar range range
+      set margin 1e9
+      foreach corner {slow fast} added [list $added_slow $added_fast] {
+        lassign $range($corner) low high
+        set margin [tcl::mathfunc::min $margin [expr {0.15 + $low + $added}] [expr {0.15 - $high - $added}]]
+      }
+      return $margin
     }
-    set start_delay [chain_delay]
-    set added 0.0
-    set chain_edits {}
-    for {set step 0} {$step < 12 && abs($target - $added) > 0.02} {incr step} {
+    set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+    set chain_inserts {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+    set stage_delays [dict create sg13g2_buf_2 {0.094 0.042} sg13g2_dlygate4sd1_1 {0.209 0.088} \
+      sg13g2_dlygate4sd3_1 {0.577 0.253}]
+    lassign [chain_end_arrivals] start_slow start_fast
+    set margin [chain_margin 0.0 0.0]
+    set chain_edits [list [format "margin %.3f ns" $margin]]
+    for {set step 0} {$step < 8 && $margin < 0.05} {incr step} {
       lassign [chain_cells] cells end
-      # One direction a pass, so that the chain does not swing about its target
-      if {$target > 0} {
-        if {$added >= $target} break
-        set cell [expr {$target - $added > 0.75 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+      if {![llength $cells]} break
+      set best ""
+      set best_margin [expr {$margin + 0.002}]
+      foreach cell $cells {
+        set master [[[$block findInst $cell] getMaster] getName]
+        foreach size $chain_sizes {
+          if {$size eq $master} continue
+          replace_cell [get_cells $cell] $size
+          incr odb_edits
+          lassign [chain_end_arrivals] now_slow now_fast
+          set trial [chain_margin [expr {$now_slow - $start_slow}] [expr {$now_fast - $start_fast}]]
+          if {$trial > $best_margin} {
+            set best [list $cell $size]
+            set best_margin $trial
+          }
+          if {$cell eq [lindex $cells end] && $size in $chain_inserts} {
+            dict set stage_delays $size [list [expr {$now_slow - [pin_arrival $cell/A clk_cfg slow]}] \
+              [expr {$now_fast - [pin_arrival $cell/A clk_cfg fast]}]]
+          }
+          replace_cell [get_cells $cell] $master
+        }
+      }
+      if {$best eq ""} break
+      replace_cell [get_cells [lindex $best 0]] [lindex $best 1]
+      lassign [chain_end_arrivals] now_slow now_fast
+      set margin [chain_margin [expr {$now_slow - $start_slow}] [expr {$now_fast - $start_fast}]]
+      lappend chain_edits [format "%s to %s, margin %.3f ns" {*}$best $margin]
+    }
+
+    # ROUTED PARASITICS AGAIN
+    if {$odb_edits} {
+      puts $stage_log "  step parasitics again"
+      flush $stage_log
+      estimate_parasitics -placement
+      foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/${pass_name}_$corner.spef
+      }
+    }
+
+    puts $stage_log "  step clk_cfg cells"
+    flush $stage_log
+    set count_change ""
+    for {set step 0} {$step < 8 && $margin < 0.05} {incr step} {
+      lassign [chain_cells] cells end
+      lassign [chain_end_arrivals] base_slow base_fast
+      set best ""
+      set best_margin [expr {$margin + 0.002}]
+      if {$count_change ne "out"} {
+        foreach size $chain_inserts {
+          lassign [dict get $stage_delays $size] stage_slow stage_fast
+          set trial [chain_margin [expr {$base_slow + $stage_slow - $start_slow}] [expr {$base_fast + $stage_fast - $start_fast}]]
+          if {$trial > $best_margin} {
+            set best [list insert $size]
+            set best_margin $trial
+          }
+        }
+      }
+      if {[llength $cells] && $count_change ne "in"} {
+        set last [lindex $cells end]
+        set stage_slow [expr {$base_slow - [pin_arrival $last/A clk_cfg slow]}]
+        set stage_fast [expr {$base_fast - [pin_arrival $last/A clk_cfg fast]}]
+        set trial [chain_margin [expr {$base_slow - $stage_slow - $start_slow}] [expr {$base_fast - $stage_fast - $start_fast}]]
+        if {$trial > $best_margin} {
+          set best [list remove $last]
+          set best_margin $trial
+        }
+      }
+      if {$best eq ""} break
+      if {[lindex $best 0] eq "insert"} {
         lassign [[$block findInst [lindex [split $end /] 0]] getLocation] x y
         set name clk_cfg_delay_${pass}_$step
-        insert_buffer -buffer_cell $cell -net [[pin_net $end] getName] -load_pins [get_pins $end] \
+        insert_buffer -buffer_cell [lindex $best 1] -net [[pin_net $end] getName] -load_pins [get_pins $end] \
           -location [list [expr {$x / double($dbu) - 8.0}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
-        set edit "$name ($cell) in"
-      } elseif {[llength $cells] && $added > $target} {
-        remove_buffers [list [lindex $cells end]]
-        set edit "[lindex $cells end] out"
+        set edit "$name ([lindex $best 1]) in"
+        set count_change in
       } else {
-        break
+        remove_buffers [list [lindex $best 1]]
+        set edit "[lindex $best 1] out"
+        set count_change out
       }
-      set now [expr {[chain_delay] - $start_delay}]
-      lappend chain_edits [format "%s %+.3f ns" $edit [expr {$now - $added}]]
-      # A cell that leaves a larger miss than before is taken back
-      if {[string match "* in" $edit] && [chain_miss $now] > [chain_miss $added] + 1e-6} {
-        lassign [chain_cells] cells end
-        remove_buffers [list [lindex $cells end]]
+      lassign [chain_end_arrivals] now_slow now_fast
+      set new_margin [chain_margin [expr {$now_slow - $start_slow}] [expr {$now_fast - $start_fast}]]
+      lappend chain_edits [format "%s, margin %.3f ns" $edit $new_margin]
+      # A cell that leaves less margin than before is taken back, and the step ends
+      if {$count_change eq "in" && $new_margin < $margin} {
+        remove_buffers [list $name]
         lappend chain_edits "taken back"
         break
       }
-      set added $now
+      set margin $new_margin
     }
-    puts $log [format "  clk_cfg root: %s; %.3f ns added at the slow corner" [join $chain_edits {, }] $added]
+    lassign [chain_end_arrivals] now_slow now_fast
+    puts $log [format "  clk_cfg ranges %s (slow) and %s (fast); chain: %s; %.3f ns added at the slow corner, %.3f at the fast one" \
+      $range(slow) $range(fast) [join $chain_edits {; }] [expr {$now_slow - $start_slow}] [expr {$now_fast - $start_fast}]]
 
     puts $stage_log "  step SRAM leaves"
     flush $stage_log
-    # SRAM LEAVES
-    set lead_edits 0
-    set mean_core [expr {[skew_figure $lines {^skew sram pin slow \S+ arrival (\S+) lead}] + \
-      [skew_figure $lines {^skew sram pin slow \S+ arrival \S+ lead (\S+) ns}]}]
-    # The check's lead decides, and this session's arrivals measure the edits
-    # Corrections are taken before any edit, since two pins can share a leaf
-    set corrections [dict create]
-    foreach pin [sram_clock_pins] {
-      set checked [skew_figure $lines "^skew sram pin slow [string map {. \\. [ \\[ ] \\]} $pin] arrival \\S+ lead (\\S+) ns"]
-      dict set corrections $pin [expr {$checked - ($mean_core - [pin_arrival $pin clk_core slow])}]
-    }
-    foreach pin [sram_clock_pins] {
-      set tag [string map {. _ / _} $pin]_$pass
-      incr lead_edits [set_sram_lead $pin $mean_core 0.33 0.57 $tag {} [dict get $corrections $pin]]
+    foreach edit $leaf_edits {
+      if {![lindex $edit 4]} {
+        incr lead_edits [leaf_edit $edit]
+      }
     }
     puts $log "  SRAM leaves: $lead_edits edits"
 

@@ -55,18 +55,19 @@ proc sram_clock_pins {} {
 # ahead of its driver, and a late one takes its clock from one level further
 # up the tree, where that net has room for another load. The caller passes
 # the command that brings parasitics up to date after each edit, and the
-# correction from this session's lead to the one that a check measured.
+# correction from this session's lead to the one that a check measured, and
+# the most edits to make before the next check measures again.
 proc leaf_input_net {driver} {
   return [[$driver findITerm A] getNet]
 }
 
-proc set_sram_lead {pin mean low high tag update {correction 0.0}} {
+proc set_sram_lead {pin mean low high tag update {correction 0.0} {max_edits 8}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set target [expr {($low + $high) / 2.0}]
   set edits 0
   set direction ""
-  for {set step 0} {$step < 8} {incr step} {
+  for {set step 0} {$step < 8 && $edits < $max_edits} {incr step} {
     set arrival [pin_arrival $pin clk_core slow]
     if {$arrival eq ""} { error "no clk_core arrival at $pin" }
     set lead [expr {$mean - $arrival + $correction}]
