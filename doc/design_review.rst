@@ -300,7 +300,8 @@ gives its failing case, the fix, and the run or check that shows it.
        check's lead: a delay cell ahead of its driver, an earlier delay
        cell out, or a nearby upper tree net for a late leaf.
      - run ``r11``: every pin 0.321 to 0.598 ns; ``make sram-report``
-       gives each SRAM's setup and hold slack
+       gives each SRAM's setup and hold slack. Run ``r14``, with the
+       margins of C8: 0.410 to 0.540 ns
    * - C6
      - ``r08`` was put together from stages run at three commits, and
        ``make signoff`` had never run whole.
@@ -311,7 +312,8 @@ gives its failing case, the fix, and the run or check that shows it.
        checks 29 more; its revision part stopped on RSZ-3006. Run
        ``r13``: 77 minutes to the final database and views, all own
        checks passing, sign-off failing only on the views it had not yet
-       committed (``runs/r13.rst``)
+       committed (``runs/r13.rst``). Run ``r14``: 221 minutes for both
+       levels, every own check passing on both (``runs/r14.rst``)
    * - C7
      - The strict deck of the sign-off notes marked two gates inside SRAMs
        on ``r11``, at 267.4 and 224.3 against the accepted 220, while
@@ -332,3 +334,28 @@ gives its failing case, the fix, and the run or check that shows it.
      - ``r08``: 32 markers on 3 nets, worst 205.0. ``r11``: two gates at
        224.3 and 267.4. Run ``r13``: 0 markers, 152 diodes (114 in
        ``r11``)
+   * - C8
+     - The revision's own clock skew check failed on ``r12`` and ``r13``:
+       on ``r13`` ``u_ps1.u_mem/A_CLK`` led by 0.602 ns against 0.6 and
+       one fast-corner crossing reached -0.156 ns against 150 ps. The base
+       had left them at 0.599 and -0.148 ns, because its ECO edited the
+       tree only while the check failed, and the revision, which may not
+       edit the tree, moved them by 3 and 8 ps in its reroute. On ``r12``
+       the move was 104 ps, from coupling onto the clk_cfg trunk, which
+       the trunks' double spacing of ``r13`` cured (5 ps).
+     - serious
+     - The base ECO counts an SRAM lead outside 0.33 to 0.57 ns and a
+       crossing range outside 135 ps as misses of its own, for up to six
+       passes. The clk_cfg chain is tuned by cell sizes as well as by
+       cells in and out, measured at both corners in the session, and
+       each SRAM leaf gets one edit a pass, judged by the next pass's
+       check.
+     - trial on ``r13``'s base database (one pass, 8 cells): leads 0.398
+       to 0.540 ns, crossings -0.035 to +0.124 ns (slow) and -0.115 to
+       -0.053 ns (fast). Run ``r14``: base leads 0.410 to 0.540 ns; the
+       chain's sizes swung between two states and left the fast range at
+       -0.148 ns, 2 ps inside the limit (no size between dlygate4sd1_1
+       and buf_8 was tried, and the real step was 1.4 times the session's
+       estimate). The revision moved it by 1 ps and passes the check:
+       leads 0.406 to 0.539 ns, crossings -0.110 to +0.046 ns (slow) and
+       -0.148 to -0.085 ns (fast)

@@ -10,7 +10,7 @@ the base ``labasa_qx`` and the industrial-grade ECO revision
 ports, pin positions and outline.
 
 Figures marked with a run come from the final database of that run. Run
-r13 is the release build of the base: its views are the committed ones.
+r14 is the release build of both levels: its views are the committed ones.
 
 Views
 -----
@@ -74,7 +74,7 @@ wires every port to a pin. It checks that the LEF, both models and the top
 name the same 233 signal pins, and times every port path against the port
 budgets, with the SoC's registers at the block's mean register arrival. The
 same target feeds it a LEF without ``irq`` and a missing Liberty, and fails
-unless both are refused. Run r13 (its views read by the same script):
+unless both are refused. Run r14 (its views read by the same script):
 
 .. list-table::
    :header-rows: 1
@@ -89,15 +89,15 @@ unless both are refused. Run r13 (its views read by the same script):
      - 2.899 (``m_quad_tdata[0]``)
    * - slow
      - hold
-     - 0.525 (``s_axil_wdata[0]``)
-     - 0.506 (``s_axil_bvalid``)
+     - 0.526 (``s_axil_wdata[0]``)
+     - 0.505 (``s_axil_bvalid``)
    * - fast
      - setup
      - 2.814 (``m_quad_tready``)
      - 3.489 (``m_quad_tdata[0]``)
    * - fast
      - hold
-     - 0.204 (``s_axil_wdata[0]``)
+     - 0.203 (``s_axil_wdata[0]``)
      - 0.182 (``s_axil_bvalid``)
 
 760 port paths were timed, 85 setup and 83 hold checks into the block and
@@ -254,7 +254,7 @@ latency: those of the pixel and quad streams to ``clk_core``, those of the
 AXI4-Lite port and ``irq`` to ``clk_cfg``. The two pins themselves stay within
 the 50 ps above. Mean register arrival from an ideal edge at the pin, as the
 views measure it, and as sign-off measures it with the budgets'
-``sg13g2_buf_4`` driving each pin, were in run r13:
+``sg13g2_buf_4`` driving each pin, were in run r14:
 
 .. list-table::
    :header-rows: 1
@@ -267,17 +267,17 @@ views measure it, and as sign-off measures it with the budgets'
    * - slow
      - 2.730
      - 2.808
-     - 2.645
-     - 2.852
+     - 2.626
+     - 2.834
    * - typical
      - 1.779
      - 1.824
-     - 1.686
-     - 1.797
+     - 1.681
+     - 1.792
    * - fast
      - 1.250
      - 1.276
-     - 1.142
+     - 1.141
      - 1.200
 
 ``clk_cfg`` enters through 1,000 um of wire to a chain of delay cells
@@ -338,7 +338,7 @@ Software
 Power and supply drop
 ---------------------
 
-Sign-off of run r13, on the bench workload (461 us, mode func, typical
+Sign-off of run r14, on the bench workload (461 us, mode func, typical
 corner):
 
 .. list-table::
@@ -394,12 +394,14 @@ west edge. The chains of run r08:
 Known weaknesses
 ----------------
 
-Run r13's sign-off of the base passed with the release bars, and the
-stricter antenna deck found no marker. These stay open:
+Run r14's sign-off of both levels passed with the release bars, every
+project check passed on both, and the stricter antenna deck found no
+marker on either GDS. These stay open:
 
 - At the fast corner ``clk_cfg`` reaches some crossing registers up to
-  148 ps before ``clk_core``, 2 ps inside the 150 ps of the plan (r13).
-- The industrial-grade revision: see the README and ``runs/r13.rst``.
+  148 ps before ``clk_core``, 2 ps inside the 150 ps of the plan, at both
+  levels (r14). The closure ECO aims at 135 ps but its delay chain had no
+  step small enough (``runs/r14.rst``, "Closure ECO").
 - The labeler sends one boundary pair a cycle, so a pixel with several pairs
   holds the pixel stream. The 640 x 480 bench frame takes 789 input cycles
   more than its 307,200 pixels.

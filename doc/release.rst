@@ -48,32 +48,33 @@ Checksums
 ~~~~~~~~~
 
 The table is the output of ``make release-sums`` on the release build, run
-r13 (d084e95), unedited.
+r14 (08c8b3f), unedited.
 
 .. table:: Checksums of the build products
 
    ========================================================  ================================================================
    file                                                      sha256
    ========================================================  ================================================================
-   build/labasa_qx/6_final.gds                               a338521de36bd07f6d7c886fde05341f38e6f2bcf00ce48970fd78afe751e10c
-   build/labasa_qx/6_final.v                                 8d8276e43d5203767334900b02ec5cc678ccc38b88f8404776661d242a60c23a
-   build/labasa_qx/views/labasa_qx_slow.spef                 ead6f4338da3e35b5454d7967a835cb462c05a5ecfe7e53c5c963851aa5db6de
-   build/labasa_qx/views/labasa_qx_typ.spef                  582bbd54f4aa7ae4d1886488d79ebb7b7599ffab417dd8dd8b01400ca1e1b824
-   build/labasa_qx/views/labasa_qx_fast.spef                 46a64b9163bb7dfc926a2c60e18686c3d76c228592efdf1a0fe1a5449a8f7936
-   build/labasa_qx_eco/6_final.gds                           b3a8e925ff278c1c1612e09f42b089ddf6f2ca8583df907c9278d050d5f73b53
-   build/labasa_qx_eco/6_final.v                             02b684d841da23f0974e7846722861a3fdf28acf59d72d4296856bd34fbe39f5
-   build/labasa_qx_eco/views/labasa_qx_eco_slow.spef         2b7874af5fb9c808dc9bc327f74f7a0961abbafdbb1d4bb99ee5a7e1173c540a
-   build/labasa_qx_eco/views/labasa_qx_eco_typ.spef          0453128b0292fa8a67644bd953f1e34cb1e895855f0b7c21a7562cdf92bc6f2d
-   build/labasa_qx_eco/views/labasa_qx_eco_fast.spef         5fa0d5ebc67f62a3d9cd3893dc638c6a94f6ee16dc347f1217e93b20c43f8343
+   build/labasa_qx/6_final.gds                               b158b9f4837a69b85072bd9c7d6bdcf4c92808cb2b80ce85a32e2558fc0d73b2
+   build/labasa_qx/6_final.v                                 afb31046217df7f41591ee873346dd7d0b306ecc072060848136d2d974abd82d
+   build/labasa_qx/views/labasa_qx_slow.spef                 6bcbb9d9f6af680f695be3ba80a0d2c12e7287a32bd65ed7db32098427eb9277
+   build/labasa_qx/views/labasa_qx_typ.spef                  0e3a28f2334764e302270dfb220c5652aca4795b77a65dfb16eda12a86264887
+   build/labasa_qx/views/labasa_qx_fast.spef                 cdbc4ee6e51a0c1ce5d8cbe4ad2bd4fa705f4f968c6fcd9f825918069b7b4494
+   build/labasa_qx_eco/6_final.gds                           f455f20df24e37ff158bf3bf0bd658f92e7dea3b13995fda2db7a4c546c0e03e
+   build/labasa_qx_eco/6_final.v                             2f7c2b57292caae9dd28840f3ed977cde25e97d3f3f5ec0b0b402b77b2e7320b
+   build/labasa_qx_eco/views/labasa_qx_eco_slow.spef         7a333d4c0aa7e672471352cf615e1c34fe13be61ff8a7306e9604476cde4dd2b
+   build/labasa_qx_eco/views/labasa_qx_eco_typ.spef          02b673e577cf365186847305c4ae17329cd06ef616246aabed93c58a4607f492
+   build/labasa_qx_eco/views/labasa_qx_eco_fast.spef         40fdeb6743d06c94603204b3a84a898f3cf22f5de669cab0fc3a74d01b94c14d
    ========================================================  ================================================================
 
 Sign-off
 ~~~~~~~~
 
-Run r13 built both levels in one ``make signoff`` from an empty build
-folder at d084e95 (8 threads, 14:21 to 17:24). Once its views, pending
-list and figure record were committed, the whole sign-off ran again on its
-final databases with the release bars (``runs/r13.rst``, "Release run"):
+Run r14 built both levels in one ``make signoff`` from an empty build
+folder at 08c8b3f (8 threads, 19:06 to 22:48). Once its views were
+committed and the pending list emptied (7732fa1), the whole sign-off ran
+again on its final databases with the release bars (``runs/r14.rst``,
+"Release run"):
 
 .. list-table::
    :header-rows: 1
@@ -86,18 +87,20 @@ final databases with the release bars (``runs/r13.rst``, "Release run"):
      - power
    * - ``labasa_qx``
      - SIGNOFF PASS, ``--release``, 31 checks
-     - +0.322 ns
-     - +0.031 ns at 40 ps
+     - +0.323 ns
+     - +0.032 ns at 40 ps
      - 0.569 ns (SRAM input limit 0.595)
-     - 72.05 mW
+     - 72.06 mW
    * - ``labasa_qx_eco``
      - SIGNOFF PASS, ``--release``, 32 checks
-     - +0.273 ns
-     - +0.031 ns at 60 ps
-     - 0.791 ns (limit 0.8)
+     - +0.279 ns
+     - +0.032 ns at 60 ps
+     - 0.780 ns (limit 0.8)
      - 72.09 mW
 
-Open at release: the revision's own clock skew check (one SRAM clock lead
-at 0.602 ns against 0.6, clk_cfg 156 ps early at one fast-corner crossing
-against 150), which sign-off does not judge. The README lists it with the
-other known weaknesses.
+Every project check passes on both levels' final databases of r14: scan
+shift through all 8 chains, utilization, hold buffers, clock skew and the
+four-state reset check, and the stricter antenna deck on both GDS files.
+The clock skew check passes with 2 ps in hand at one fast-corner crossing
+(clk_cfg 148 ps early against 150), which the README lists with the other
+known weaknesses.

@@ -166,6 +166,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,123,039 (55.6%)
      - 59,195 (revision 59,573)
+   * - `r14 <r14.rst>`_
+     - 2026-12-23
+     - 08c8b3f
+     - clean ``make signoff`` of both levels; both SIGNOFF PASS with ``--release``, every own check passing
+     - +0.323 (revision +0.279)
+     - 0
+     - +0.032 (revision +0.032 at 60 ps)
+     - 0
+     - 0
+     - 1,123,379 (55.6%)
+     - 59,217 (revision 59,594)
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a
