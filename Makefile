@@ -23,7 +23,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW)/pdn.t
 	$(OPENROAD) $(FLOW)/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (tail -20 $(BUILD)/floorplan.log; false)
 	@grep -E "^Core|^Row|utilization" $(BUILD)/floorplan.log
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(FLOW)/place.tcl flow/lib/scan.tcl
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(FLOW)/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 	$(OPENROAD) $(FLOW)/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; false)
 
 $(BUILD)/reports/3_place.summary.rpt: $(BUILD)/3_place.odb $(FLOW)/report_place.tcl

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/stage.tcl
 source $root/flow/lib/clocks.tcl
+source $root/flow/lib/spares.tcl
 
 load_stage $build_dir/3_place.odb
 set_dont_use $dont_use_cells
@@ -294,6 +295,13 @@ estimate_parasitics -placement
 report_clock_skew -setup -digits 3 > $report_dir/4_cts.skew.rpt
 report_setup 4_1_cts
 write_stage 4_1_cts
+
+# SPARE FLOPS
+# Left free for the tree builder, which stops on a dont_touch flop, and held
+# from here on like the spare gates.
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}\\d+_(core|cfg)_\\d+\$" [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the SDC is read again before repair.

@@ -337,17 +337,23 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
       return [list [pin_arrival $end clk_cfg slow] [pin_arrival $end clk_cfg fast]]
     }
     # The least distance of the four range ends from the limit, with the
-    # chain changed by the given delays
+    # chain changed by the given delays. A change measured in this session
+    # came out 1.4 times larger in the next check at r14 (0.103 to 0.109 ns
+    # against 0.075 at the slow corner), so predictions are scaled by that
+    # factor.
+    set chain_scale 1.4
     proc chain_margin {added_slow added_fast} {
-      upvar range range
+      upvar range range chain_scale scale
       set margin 1e9
       foreach corner {slow fast} added [list $added_slow $added_fast] {
         lassign $range($corner) low high
+        set added [expr {$scale * $added}]
         set margin [tcl::mathfunc::min $margin [expr {0.15 + $low + $added}] [expr {0.15 - $high - $added}]]
       }
       return $margin
     }
-    set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+    set chain_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+      sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
     set chain_inserts {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
     set stage_delays [dict create sg13g2_buf_2 {0.094 0.042} sg13g2_dlygate4sd1_1 {0.209 0.088} \
       sg13g2_dlygate4sd3_1 {0.577 0.253}]
