@@ -8,10 +8,12 @@ CHECK_FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb
 CHECK_SCAN_DB ?= $(BUILD)/3_place.odb
 CHECK_SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
 CHECK_CTS_DB ?= build/be/4_cts.odb
+# The final-database runs give CHECK_SCAN_DB, and the spare check follows it
+CHECK_SPARE_DB ?= $(CHECK_SCAN_DB)
 
-.PHONY: checks scan-check util-check hold-check skew-check sram-report
+.PHONY: checks scan-check util-check hold-check skew-check spare-check spare-check-test sram-report
 
-checks: scan-check util-check hold-check skew-check
+checks: scan-check util-check hold-check skew-check spare-check
 
 scan-check:
 	scripts/scan_shift.sh $(CHECK_SCAN_DB) $(CHECK_SCAN_CHAINS)
@@ -25,6 +27,48 @@ hold-check:
 # Parasitics come from CHECK_SPEF_SLOW and CHECK_SPEF_FAST when set, else from placement.
 skew-check:
 	CHECK_DB=$(CHECK_CTS_DB) $(OPENROAD) scripts/clock_skew.tcl
+
+# SPARE CELLS
+# Every spare tied, unloaded and on its own clock, and a complete group
+# within 200 um of every register.
+SPARE_RUN = CHECK_DB=$(1) $(OPENROAD) scripts/spare_check.tcl
+
+spare-check:
+	$(call SPARE_RUN,$(CHECK_SPARE_DB))
+
+# The database must pass, and fail with one spare gate driving a functional
+# pin and one group removed, with one spare input on a functional net, or
+# with no database. Each bad case lists what the verdict must name.
+SPARE_TEST_DIR ?= $(BUILD)/spare_test
+SPARE_CASES := good:PASS bad:FAIL input:FAIL missing:FAIL
+
+spare-check-test: scripts/spare_check.tcl tests/cases/spares/make_bad.tcl
+	@mkdir -p $(SPARE_TEST_DIR)
+	@failed=0; \
+	for entry in $(SPARE_CASES); do \
+	  name=$${entry%%:*}; want=$${entry#*:}; out=$(SPARE_TEST_DIR)/$$name.out; \
+	  database=$(SPARE_TEST_DIR)/$$name.odb; expected=$(SPARE_TEST_DIR)/$$name.expect; \
+	  : > $$expected; \
+	  case $$name in \
+	    good) database=$(CHECK_SPARE_DB) ;; \
+	    missing) rm -f $$database; echo "no database" > $$expected ;; \
+	    *) CASE_DB=$(CHECK_SPARE_DB) CASE_OUT=$$database CASE_KIND=$$name $(OPENROAD) tests/cases/spares/make_bad.tcl \
+	         > $(SPARE_TEST_DIR)/$$name.make.log 2>&1 || { echo "spare check test: no $$name case"; failed=1; continue; }; \
+	       sed -n 's/^expect //p' $(SPARE_TEST_DIR)/$$name.make.log > $$expected ;; \
+	  esac; \
+	  $(call SPARE_RUN,$$database) > $$out 2>&1; status=$$?; \
+	  verdict=$$(grep -E "^(PASS|FAIL) spare check:" $$out | head -1); got=$${verdict%% *}; \
+	  ok=1; [ "$$got" = "$$want" ] || ok=0; \
+	  case $$want:$$status in PASS:0|FAIL:1) ;; *) ok=0 ;; esac; \
+	  [ $$want = PASS ] || [ -s $$expected ] || ok=0; \
+	  while IFS= read -r text; do \
+	    case "$$verdict" in *"$$text"*) ;; *) echo "spare check test: $$name verdict does not name $$text"; ok=0 ;; esac; \
+	  done < $$expected; \
+	  echo "spare check test: $$name gave $${got:-nothing} (exit $$status), expected $$want"; \
+	  [ $$ok = 1 ] || { failed=1; tail -3 $$out; }; \
+	  [ $$name = good ] || rm -f $$database; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS spare check test"; else echo "FAIL spare check test"; exit 1; fi
 
 # SRAM TIMING
 # Each SRAM's worst setup and hold slack at its pins, and setup from its
