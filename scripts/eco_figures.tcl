@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. flow lib spares.tcl]
+
 proc fail {message} {
   puts "FAIL eco figures: $message"
   exit 1
@@ -181,6 +183,46 @@ proc outline {block} {
   return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 }
 
+# SPARES
+# A spare is judged by its master, place, orientation, placement status and
+# the net on each pin. The clock pin of a spare flop must be connected. The
+# net on each output is kept with the cells on it that are not spares, so
+# that a cell hooked onto a tie net shows as a change of its tie cell.
+proc spare_cells {block} {
+  set groups [spare_groups $block]
+  set names [dict create]
+  dict for {group kinds} $groups {
+    dict for {kind insts} $kinds {
+      foreach inst $insts { dict set names [$inst getName] $inst }
+    }
+  }
+  set spares [dict create]
+  dict for {name inst} $names {
+    set pins [dict create]
+    set others [dict create]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        dict set pins $pin {}
+        continue
+      }
+      dict set pins $pin [$net getName]
+      if {![$iterm isOutputSignal]} continue
+      set cells {}
+      foreach other [$net getITerms] {
+        set cell [[$other getInst] getName]
+        if {![dict exists $names $cell]} { lappend cells $cell/[[$other getMTerm] getName] }
+      }
+      foreach bterm [$net getBTerms] { lappend cells [$bterm getName] }
+      dict set others [$net getName] [lsort $cells]
+    }
+    dict set spares $name [dict create master [[$inst getMaster] getName] location [$inst getLocation] \
+      orientation [$inst getOrient] status [$inst getPlacementStatus] pins $pins others $others]
+  }
+  return [list [dict size $groups] $spares]
+}
+
 proc measure {path} {
   set block [open_block $path]
   lassign [cells $block] cells fill
@@ -190,8 +232,9 @@ proc measure {path} {
     dict set clock $name 1
   }
   lassign [ports $block] ports pins
+  lassign [spare_cells $block] groups spares
   return [dict create block $block cells $cells fill $fill wires [wires $block] clock_nets $nets clock $clock \
-    ports $ports pins $pins order [pin_order $block] outline [outline $block]]
+    ports $ports pins $pins order [pin_order $block] outline [outline $block] spare_groups $groups spares $spares]
 }
 
 foreach variable {BASE_DB ECO_DB} {
@@ -280,6 +323,55 @@ dict for {name port} [dict merge $base_ports $eco_ports] {
 set order_same [expr {[dict get $base order] eq [dict get $eco order]}]
 set outline_same [expr {[dict get $base outline] eq [dict get $eco outline]}]
 
+# SPARE CHANGES
+proc net_name {pins pin} {
+  if {![dict exists $pins $pin]} { return "no pin" }
+  if {[dict get $pins $pin] eq ""} { return open }
+  return [dict get $pins $pin]
+}
+
+set base_spares [dict get $base spares]
+set eco_spares [dict get $eco spares]
+set spares_changed [dict create]
+dict for {name -} [dict merge $base_spares $eco_spares] {
+  if {![dict exists $eco_spares $name]} {
+    dict set spares_changed $name [list "missing in the revision"]
+    continue
+  }
+  if {![dict exists $base_spares $name]} {
+    dict set spares_changed $name [list "added in the revision"]
+    continue
+  }
+  set before [dict get $base_spares $name]
+  set after [dict get $eco_spares $name]
+  set changes {}
+  foreach key {master location orientation status} {
+    if {[dict get $before $key] ne [dict get $after $key]} {
+      lappend changes "$key [dict get $before $key] -> [dict get $after $key]"
+    }
+  }
+  set pins_before [dict get $before pins]
+  set pins_after [dict get $after pins]
+  dict for {pin -} [dict merge $pins_before $pins_after] {
+    set net_before [net_name $pins_before $pin]
+    set net_after [net_name $pins_after $pin]
+    if {$pin eq "CLK" && "open" in [list $net_before $net_after]} {
+      lappend changes "CLK $net_before -> $net_after (a spare flop must stay clocked)"
+    } elseif {$net_before ne $net_after} {
+      lappend changes "$pin $net_before -> $net_after"
+    }
+  }
+  set others_after [dict get $after others]
+  dict for {net cells} [dict get $before others] {
+    if {[dict exists $others_after $net] && [dict get $others_after $net] ne $cells} {
+      lappend changes "other cells on $net {[lrange $cells 0 3]} -> {[lrange [dict get $others_after $net] 0 3]}"
+    }
+  }
+  if {[llength $changes]} {
+    dict set spares_changed $name $changes
+  }
+}
+
 # REPORT
 proc pct {count total} {
   format %.2f [expr {100.0 * $count / $total}]
@@ -298,6 +390,11 @@ puts [format "%-26s %8d %8s" "ports changed" [llength $ports_changed] "of [dict 
 puts [format "%-26s %8d" "pins changed" [llength $pins_changed]]
 puts [format "%-26s %8s" "pin order" [expr {$order_same ? "same" : "changed"}]]
 puts [format "%-26s %8s" "outline" [expr {$outline_same ? "same" : "changed"}]]
+puts [format "spares: %d groups, %d cells, %d changed" [dict get $base spare_groups] [dict size $base_spares] \
+  [dict size $spares_changed]]
+foreach name [lrange [dict keys $spares_changed] 0 9] {
+  puts "  $name: [join [dict get $spares_changed $name] {, }]"
+}
 
 puts "FIGURE eco_cells_added [llength $added]"
 puts "FIGURE eco_cells_removed [llength $removed]"
@@ -309,6 +406,7 @@ puts "FIGURE eco_nets_rerouted $rerouted"
 puts "FIGURE eco_clock_cells_changed [llength $clock_changed]"
 puts "FIGURE eco_clock_sinks_changed [llength $sinks_changed]"
 puts "FIGURE eco_ports_changed [expr {[llength $ports_changed] + [llength $pins_changed]}]"
+puts "FIGURE eco_spares_changed [dict size $spares_changed]"
 
 # VERDICT
 # The ECO may move at most 3% of the base's instances.
@@ -335,11 +433,18 @@ if {!$outline_same} {
 if {[llength $clock_changed]} {
   lappend failures "[llength $clock_changed] clock tree cells changed, [llength $sinks_changed] of them registers or macros ([lrange $clock_changed 0 4])"
 }
+# Every release carries spares, and the ECO may not use, move, resize or remove one.
+if {![dict size $base_spares]} {
+  lappend failures "no spares in the base"
+}
+if {[dict size $spares_changed]} {
+  lappend failures "[dict size $spares_changed] of the base's [dict size $base_spares] spares changed ([lrange [dict keys $spares_changed] 0 4])"
+}
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL eco figures: $failure"
   }
   exit 1
 }
-puts [format "PASS eco figures: %s%% moved, no register added, ports, pins, outline and clock tree unchanged" \
-  [pct [llength $moved] $base_count]]
+puts [format "PASS eco figures: %s%% moved, no register added, ports, pins, outline, clock tree and %d spares unchanged" \
+  [pct [llength $moved] $base_count] [dict size $base_spares]]

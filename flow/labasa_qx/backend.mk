@@ -12,7 +12,7 @@ eco: $(STAGE_DIR)/5_2_eco.odb
 finish: $(STAGE_DIR)/6_final.odb
 gds: $(STAGE_DIR)/6_final.gds
 
-$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW)/clock.tcl flow/lib/clocks.tcl
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/3_place.odb $(FLOW)/clock.tcl flow/lib/clocks.tcl flow/lib/spares.tcl
 	$(BACKEND) $(FLOW)/clock.tcl > $(STAGE_DIR)/cts.log 2>&1 || (tail -20 $(STAGE_DIR)/cts.log; false)
 	@cat $(STAGE_DIR)/reports/clock_arrivals.rpt $(STAGE_DIR)/reports/4_cts.slack.rpt
 
@@ -39,6 +39,8 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
 # its final database, and beside them the industrial-grade revision built
 # from that database and signed off the same way. Each part runs whatever
 # the others give, and its output is printed when all have ended.
+# The revision's figures and strict antenna deck need only its database and
+# GDS, so they run even when its sign-off fails.
 SIGNOFF_DIR := build/signoff/$(DESIGN)
 FINAL_CHECKS := CHECK_FLOORPLAN_DB=$(STAGE_DIR)/6_final.odb CHECK_SCAN_DB=$(STAGE_DIR)/6_final.odb \
   CHECK_SCAN_CHAINS=$(STAGE_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(STAGE_DIR)/6_final.odb \
@@ -50,12 +52,22 @@ signoff: gds views
 	@rm -f $(SIGNOFF_PARTS)/*
 	( signoff run signoff/$(DESIGN).toml; echo $$? > $(SIGNOFF_PARTS)/base.status ) > $(SIGNOFF_PARTS)/base.out 2>&1 & \
 	( $(MAKE) checks xcheck antenna-check $(FINAL_CHECKS); echo $$? > $(SIGNOFF_PARTS)/checks.status ) > $(SIGNOFF_PARTS)/checks.out 2>&1 & \
-	( $(MAKE) eco-revision views-eco && $(MAKE) signoff-eco eco-figures-all; echo $$? > $(SIGNOFF_PARTS)/eco.status ) > $(SIGNOFF_PARTS)/eco.out 2>&1 & \
+	( status=1; \
+	  if $(MAKE) eco-revision; then \
+	    status=0; \
+	    $(MAKE) views-eco && $(MAKE) signoff-eco || status=1; \
+	    $(MAKE) eco-figures-all || status=1; \
+	  else \
+	    echo "revision not built, so neither signed off nor measured"; \
+	  fi; \
+	  echo $$status > $(SIGNOFF_PARTS)/eco.status ) > $(SIGNOFF_PARTS)/eco.out 2>&1 & \
 	wait
-	@status=0; for part in base checks eco; do \
+	@failed=; for part in base checks eco; do \
 	  echo "== $$part"; cat $(SIGNOFF_PARTS)/$$part.out; \
-	  [ "$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null)" = 0 ] || status=1; \
-	done; exit $$status
+	  [ "$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff parts failed:$$failed"; exit 1; fi; \
+	echo "signoff parts: all passed"
 
 # The revision's figures against the base, and the strict antenna deck on its GDS
 eco-figures-all:

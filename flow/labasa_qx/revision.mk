@@ -63,11 +63,13 @@ eco-figures: scripts/eco_figures.tcl
 	  status=$$?; grep -v -E "^(OpenROAD|Features|This program|Components)" $(REVISION_DIR)/reports/eco_figures.rpt; exit $$status
 
 # The base must pass against itself, and fail with 4% of its cells moved
-# by one site, with one port pin moved along its edge, or with no database.
+# by one site, with one port pin moved along its edge, with one spare gate
+# resized, or with no database.
 FIGURES_TEST_DIR ?= $(REVISION_DIR)/figures_test
-FIGURES_CASES := same:PASS:moved moved:FAIL:instances.moved pin:FAIL:port.pins.changed missing:FAIL:no.database
+FIGURES_CASES := same:PASS:moved moved:FAIL:instances.moved pin:FAIL:port.pins.changed spare:FAIL:spares.changed \
+  missing:FAIL:no.database
 
-eco-figures-test: scripts/eco_figures.tcl tests/cases/eco_figures/make_bad.tcl
+eco-figures-test: scripts/eco_figures.tcl tests/cases/eco_figures/make_bad.tcl flow/lib/spares.tcl
 	@mkdir -p $(FIGURES_TEST_DIR)
 	@failed=0; \
 	for entry in $(FIGURES_CASES); do \

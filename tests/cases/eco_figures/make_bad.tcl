@@ -41,6 +41,23 @@ switch $kind {
     $bpin setPlacementStatus $status
     puts "moved pin [$bterm getName] on [$layer getName] to $shape"
   }
+  spare {
+    # One spare gate one size up
+    source [file join [file dirname [info script]] .. .. .. flow lib spares.tcl]
+    set groups [spare_groups $block]
+    if {![dict size $groups]} {
+      error "no spares in $database"
+    }
+    set inst [lindex [dict get $groups [lindex [dict keys $groups] 0] nand2] 0]
+    set before [[$inst getMaster] getName]
+    # Spare gates are dont_touch, which odb holds against swapMaster
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster [[ord::get_db] findMaster sg13g2_nand2_2]]} {
+      error "cannot resize [$inst getName]"
+    }
+    $inst setDoNotTouch 1
+    puts "resized [$inst getName] from $before to [[$inst getMaster] getName]"
+  }
   default {
     error "unknown case $kind"
   }
