@@ -1,7 +1,7 @@
 include flow/labasa_qx/config.mk
 OPENROAD := openroad -no_init -exit
 
-.PHONY: test xcheck synth floorplan place picture picture-final picture-congestion check-floorplan early clean-flow
+.PHONY: test xcheck synth floorplan place picture picture-final picture-spares picture-congestion check-floorplan early clean-flow
 
 # The test command: the sign-off front checks, with coverage and mutants.
 test:
@@ -44,6 +44,9 @@ picture: $(BUILD)/3_place.odb
 
 picture-final: $(BUILD)/6_final.odb
 	PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture.tcl > $(BUILD)/picture_final.log 2>&1
+
+picture-spares: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture_spares.tcl > $(BUILD)/picture_spares.log 2>&1
 
 include flow/labasa_qx/checks.mk
 include flow/labasa_qx/backend.mk

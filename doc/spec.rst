@@ -742,6 +742,76 @@ straps across the strip at a 25.2 um pitch (the block's supply pins), and
 Metal5 straps over every macro, crossing its Metal4 supply pins and joined
 to TopMetal1.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries spare cells, so that a late change to the logic can be
+made in metal alone. They are created after global placement, in groups
+that the placement script finds by query: the registers' positions from
+global placement, the macros and their halos, the SRAM-input strips (the
+single-bank regions), the placement blockages, and the mouth of the
+channel between ``u_sp0`` and ``u_sp1``, which was the densest area of
+run ``r14``'s global route. No coordinate is typed in.
+
+A group holds one cell of each kind below, one clk_core flop, and a
+second clk_core flop beside the cluster hash. A group with clk_cfg
+registers within reach holds one clk_cfg flop as well. That gives 14 to
+16 cells, about 210 to 270 um2, plus its tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+   * - two-input gates
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+       ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+   * - multiplexer and AOI
+     - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``
+   * - inverters and buffers
+     - ``sg13g2_inv_1``, ``sg13g2_inv_4``, ``sg13g2_buf_1``,
+       ``sg13g2_buf_4``
+   * - delay
+     - ``sg13g2_dlygate4sd3_1``
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_1``, the design's scan flop with reset
+
+Every register must have a complete group within 200 um, measured from
+the register's centre to the centre of the group's gates and flops on the
+final database. The groups go where the registers are, by a greedy cover
+at a reach of 180 um, which leaves room for what detailed placement and
+the ECOs move later. Groups whose registers all lie within reach of other
+groups are dropped. Three more groups go within 100 um of the boundary
+unit's hash and probe registers (``head_*``, ``read_*``, ``queue_*`` and
+``new_*``), since the next late change is to the cluster hash.
+
+The count follows from the rule. The registers fill the 3.45 mm2 of the
+core outside the macros, and one group covers at most a disc of its
+reach, so a hexagonal cover needs at least 3.45 mm2 / (2.6 x 180 um x
+180 um) = 41 groups, and more at the core's edges, in the gaps between
+macros and in the east column's channels. The cover found 64, and with
+the three beside the hash the base has 67 groups and 16,925 um2 of spare
+cells, 1.5% of the standard-cell area. An area of 1% (about 44
+such groups) can't put a group within 200 um of every register.
+
+- Each input is tied through the group's own tie cells, eight pins to a
+  tie cell at most (the Liberty fanout limit): RESET_B high, every other
+  input low. Outputs are left open.
+- The gates, tie cells and tie nets are dont_touch from creation. The
+  flops are left free for the tree builder, which stops on a dont_touch
+  flop, and are made dont_touch once the tree is built. Their clock pins
+  hang on the clock port's net at placement, so that the tree builder
+  takes them into the ungated part of their own domain's tree. A change
+  that takes a spare flop needs no tree edit.
+- Spare flops are not in the scan chains. They are created after the
+  chains are stitched, so the 8 chains keep the lengths that the
+  registers give them, and a spare stays tied and unloaded, which the
+  spare check can prove. A spare flop taken by a later change is
+  therefore not scanned unless that change also stitches it in metal.
+- Once legalized, every spare is FIRM. Neither the closure ECO nor the
+  industrial-grade revision may use, move, resize or remove one, which
+  ``make eco-figures`` checks.
+
 RTL freeze
 ----------
 

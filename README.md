@@ -61,8 +61,9 @@ The test command is
 
 which runs `signoff run signoff/labasa_qx.toml --only lock,design,bench,coverage,mutants`.
 `make xcheck` runs the four-state reset check, and `make checks` the
-project's scan shift, utilization, hold-buffer and clock-skew checks on the
-databases the flow has written.
+project's scan shift, utilization, hold-buffer, clock-skew and spare-cell
+checks on the databases the flow has written (`make spare-check` alone
+reads the placed database).
 `make place` runs synthesis, floorplan and placement, and `make signoff`
 builds both levels from the RTL and signs them off: every stage to GDS with
 the closure ECO and the hand-off views, the whole sign-off run and the
@@ -71,8 +72,9 @@ revision from the base's final database. In run r14 the base took 119
 minutes to its views, and the base's sign-off beside the revision's ECO,
 views, sign-off and checks 102 more, on 8 threads (221 minutes in all;
 the revision's ECO figures and its strict antenna deck then 26 more).
-`make sram-report`, `make picture-final` and `make picture-congestion`
-report on the final and the route stage's databases.
+`make sram-report`, `make picture-final`, `make picture-spares` and
+`make picture-congestion` report on the final and the route stage's
+databases.
 
 The project needs the installed tools OpenROAD, Yosys, Verilator, Icarus
 Verilog, KLayout and `signoff` (the project's sign-off command), the
