@@ -222,11 +222,15 @@ lassign [split $signal_layers -] bottom top
 verdict [expr {[lsearch $allowed $bottom] >= 0 && [lsearch $allowed $top] >= 0}] "flow routes signals on $signal_layers"
 
 # Scan: every flop is a scan flop on one of eight chains
+# Spare flops stay off the chains, tied and unloaded, as the spare check holds them
 set flops 0
+set spare_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match sg13g2_sdf* $master] && [regexp {^spare_g\d+_(core|cfg)_\d+$} [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr flops
   } elseif {[string match sg13g2_df* $master]} {
     lappend plain [$inst getName]
@@ -274,7 +278,7 @@ for {set index 0} {$index < 8} {incr index} {
   verdict [expr {$ok && $length > 0}] "chain $index from scan_in\[$index\] to scan_out\[$index\], $length flops"
   incr stitched $length
 }
-verdict [expr {$stitched == $flops}] "$stitched of $flops scan flops on chains"
+verdict [expr {$stitched == $flops}] "$stitched of $flops scan flops on chains, $spare_flops spare flops off them"
 
 # No chain continues from a synchronizer's first stage to anything but its second
 set wrong {}
