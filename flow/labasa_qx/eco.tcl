@@ -483,7 +483,7 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
       set name clk_fix_${pass}_$clock_fixes
       # A spare flop is dont_touch, which insert_buffer refuses (RSZ-3017 on
       # r16), so it is lifted for the insert alone.
-      set held [$inst getDoNotTouch]
+      set held [$inst isDoNotTouch]
       $inst setDoNotTouch 0
       insert_buffer -buffer_cell sg13g2_buf_4 -net [[$iterm getNet] getName] -load_pins [list $pin] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
