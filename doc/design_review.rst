@@ -359,3 +359,85 @@ gives its failing case, the fix, and the run or check that shows it.
        estimate). The revision moved it by 1 ps and passes the check:
        leads 0.406 to 0.539 ns, crossings -0.110 to +0.046 ns (slow) and
        -0.148 to -0.085 ns (fast)
+
+Spare cells for release 1.1
+---------------------------
+
+Release 1.1 adds spare cells to the base, a layout change with the RTL
+unchanged at 3df61ee (specification, Floorplan, Spare cells). The flow
+and the checks were read for the ways spares can break the tree, the
+scan chains, the distance rule and the revision. Each finding gives its
+failing case, the fix, and the run or check that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A spare flop set dont_touch before the tree stops the tree builder
+       (ODB-0370). One left off the tree, or hung on a gated branch, needs
+       a tree edit when a change takes it, which a metal-only change can't
+       make.
+     - serious
+     - Spare flops are created with CLK on their domain's clock port net,
+       are left free through clock_tree_synthesis, and are set dont_touch
+       after it. The closure ECO lifts that only for a clock pin buffer
+       ahead of a spare (RSZ-3017 stopped ``r16``'s first ECO pass on
+       ``spare_g11_core_0/CLK``).
+     - ``r16``: the tree builder took 2,578 clk_core sinks on the free
+       branch (2,508 registers and 70 spares) and 118 on clk_cfg (111 and
+       7). The spare check on the final databases traced every spare flop to its port on the free tree, and found all 77 dont_touch.
+   * - L2
+     - The chain stitcher takes every scan flop, so a spare flop in a chain
+       would load its Q with the next SCD and upset the balance of the 8
+       chains. The floorplan check counted every scan flop against the
+       chains and failed CI once spares were in (8,825 of 8,902).
+     - serious
+     - Spares are created after the chains are stitched and stay off them.
+       The floorplan check counts spare flops apart, and the spare check
+       fails on a loaded spare output.
+     - ``r16``: scan shift through all 8 chains on both levels' final databases, floorplan check 8,825 of 8,825 scan flops on chains and 77 spare flops off them, spare check PASS on both levels
+   * - L3
+     - A register more than 200 um from a complete group, because the
+       cover was found on global placement and cells move later, or
+       because the spots near it are keep-outs.
+     - serious
+     - A greedy cover at a reach of 180 um from 10 um register bins,
+       nearest-spot fallback within 190 um, and a check on the final
+       database.
+     - ``make spare-check``, which fails with one group removed (166
+       registers uncovered on the placed database). ``r16``: every register within 187.1 um of a qualifying group on both levels' final databases
+   * - L4
+     - The revision's repair resizes, buffers or legalizes a spare, or
+       hooks a new load onto a tie net, so that the base's spares are no
+       longer what the next change expects.
+     - serious
+     - Gates, ties and tie nets are dont_touch, flops from the tree on,
+       and every spare is FIRM after legalization. ``make eco-figures``
+       compares each spare's master, place, status and nets between base
+       and revision, and fails on a change or on a base without spares.
+     - eco figures test case ``spare`` (a resized NAND fails). ``r16``: the revision left all 1,283 spares unchanged (340 cells added, 278 resized, 56 moved)
+   * - L5
+     - The 200 um rule over 3.45 mm2 of register area can't be met with
+       1% of the cell area in spares.
+     - minor
+     - The count follows from the rule: 67 groups, 16,925 um2, 1.5% of the
+       cell area, derived in the specification.
+     - ``r16``: 67 groups, 1,283 cells with their ties, 16,925 um2
+   * - L6
+     - Closure review C8 continued: ``r14`` left the fast crossing range 2 ps inside 150 ps
+       at both levels.
+     - serious
+     - The clk_cfg chain's sizes gain ``sg13g2_buf_16`` and
+       ``sg13g2_dlygate4sd2_1``, and the session's predicted change is
+       scaled by r14's measured factor of 1.4.
+     - ``r16``: base crossings -0.047 to +0.052 ns (slow) and -0.093 to
+       -0.035 ns (fast), SRAM leads 0.389 to 0.568 ns; revision -0.048 to
+       +0.055 ns and -0.096 to -0.037 ns, leads 0.391 to 0.570 ns. Every
+       range is at least 54 ps inside 150 ps and every lead at least
+       30 ps inside 0.3 to 0.6 ns.

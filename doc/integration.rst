@@ -391,17 +391,79 @@ west edge. The chains of run r08:
      - ``clk_cfg``
      - 111
 
+Spare cells
+-----------
+
+The base carries spare groups for a late change in metal alone. Each group
+holds ``sg13g2_nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``xor2_1``,
+``xnor2_1``, ``mux2_1``, ``a21oi_1``, ``inv_1``, ``inv_4``, ``buf_1``,
+``buf_4`` and ``dlygate4sd3_1``, one ``sg13g2_sdfrbpq_1`` on clk_core (two
+in the three groups beside the cluster hash), and in groups near clk_cfg
+registers one ``sg13g2_sdfrbpq_1`` on clk_cfg. The plan and its derivation
+are in the specification (Floorplan, Spare cells).
+
+Names give the group and the kind: ``spare_g07_nand2`` is group 07's NAND,
+``spare_g07_core_0`` its clk_core flop, ``spare_g07_cfg_0`` its clk_cfg
+flop. Each group ties its inputs through its own ``spare_gNN_tielo_K``
+(nets ``spare_gNN_lo_K``, at most eight pins each) and ``spare_gNN_tiehi_0``
+(net ``spare_gNN_hi``, the flops' RESET_B). Every other input is tied low,
+and the outputs are open. A change takes a spare by moving its input pins
+from the tie nets to functional nets and hooking its output to the loads.
+
+- Gates, tie cells and tie nets are dont_touch, and every spare is FIRM.
+  The flops are dont_touch from the clock tree on. A change must lift
+  dont_touch on what it takes.
+- The flops' CLK pins hang on the free, ungated part of their domain's
+  tree, so a taken flop is clocked as it stands. Its D, SCD and SCE are
+  tied low and RESET_B high. A flop that needs a reset must have RESET_B
+  moved to the domain's synchronized reset net.
+- Spare flops are not on the scan chains. A taken flop is unscanned unless
+  the change stitches it into a chain in metal.
+- ``make spare-check`` lists the spares by kind and region, proves each
+  tied and unloaded, and fails unless every register has a complete group
+  within 200 um. ``make picture-spares`` marks the groups on the final
+  layout.
+
+The groups of run r16 by region (the unit with the most registers within
+200 um of the group), from ``make spare-check`` on its final database.
+``runs/r16_spares.png`` marks them on the layout, and the check prints
+each group's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - groups
+     - cells
+   * - ``u_fit``
+     - 31
+     - 589
+   * - ``u_boundary`` (three beside the cluster hash, at about 2,040 to 2,125 um east and 570 to 610 um north)
+     - 13
+     - 250
+   * - ``u_front_end``
+     - 6
+     - 114
+   * - ``u_csr``, ``u_find_engine``, ``u_labeler``, ``u_lb1``
+     - 3 each
+     - 60, 57, 58, 60
+   * - ``u_ps0``
+     - 2
+     - 38
+   * - ``u_ct0``, ``u_lb0``, ``u_pixel_in``
+     - 1 each
+     - 19 each
+
+Seven groups hold a clk_cfg flop (``u_csr``, ``u_lb1`` and ``u_labeler``
+regions, near the register file).
+
 Known weaknesses
 ----------------
 
-Run r14's sign-off of both levels passed with the release bars, every
-project check passed on both, and the stricter antenna deck found no
-marker on either GDS. These stay open:
+These stay open after run r16:
 
-- At the fast corner ``clk_cfg`` reaches some crossing registers up to
-  148 ps before ``clk_core``, 2 ps inside the 150 ps of the plan, at both
-  levels (r14). The closure ECO aims at 135 ps but its delay chain had no
-  step small enough (``runs/r14.rst``, "Closure ECO").
+- The worst clock pin slew at the typical corner is 142.4 ps (revision
+  143.2 ps) against sign-off's 150 ps, where r14 had 85 ps.
 - The labeler sends one boundary pair a cycle, so a pixel with several pairs
   holds the pixel stream. The 640 x 480 bench frame takes 789 input cycles
   more than its 307,200 pixels.

@@ -104,3 +104,16 @@ four-state reset check, and the stricter antenna deck on both GDS files.
 The clock skew check passes with 2 ps in hand at one fast-corner crossing
 (clk_cfg 148 ps early against 150), which the README lists with the other
 known weaknesses.
+
+Release 1.1 (open)
+------------------
+
+Release 1.1 adds 67 spare groups to the base (specification, Floorplan,
+Spare cells; integration notes, Spare cells), carried unchanged through
+the industrial-grade revision, and gives the clk_cfg chain the sizes that
+leave every crossing range at least 54 ps inside 150 ps. The RTL is
+unchanged. The views of run r16 are committed under ``views/``. Run r16
+and its sign-off are in ``runs/r16.rst``. The release is not yet signed
+off: its sign-off with the release bars failed on the record of earlier
+runs (``record``), and the release run was restarted at the closure ECO.
+Checksums are given once the release run passes.

@@ -177,6 +177,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,123,379 (55.6%)
      - 59,217 (revision 59,594)
+   * - `r16 <r16.rst>`_
+     - 2026-12-24
+     - beaf13e
+     - ``make signoff`` of both levels with spare cells, restarted at the closure ECO; every own check passing on both, sign-off failing only on ``rebuilt`` and ``record``
+     - +0.192 (revision +0.208)
+     - 0
+     - +0.031 (revision +0.030 at 60 ps)
+     - 0
+     - 0
+     - 1,143,300 (56.0%)
+     - 60,584 (revision 60,924)
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a

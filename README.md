@@ -9,49 +9,36 @@ AXI4-Lite. It is one flat block on IHP SG13G2 at 120 MHz with 14 SRAM
 macros. The ECO revision `labasa_qx_eco` tightens hold and transition
 limits for the industrial grade.
 
-![routed layout, run r14](runs/r14_route.png)
+![routed layout of run r16, spare groups in green](runs/r16_spares.png)
 
-Targets against measured results, from run r14: one `make signoff` of
-both levels from an empty build folder at commit 08c8b3f, 8 threads.
-`runs/README.rst` has the run table and records, `runs/r14.rst` this run.
+Targets against measured results, from run r16 (release 1.1 candidate):
+`make signoff` of both levels from an empty build folder, 8 threads,
+restarted at the closure ECO at beaf13e after two stops in that stage
+(`runs/r16.rst`). Figures of release 1.0 are in `runs/r14.rst`.
 
-| target | limit | base `labasa_qx` (r14) | revision `labasa_qx_eco` (r14) |
+| target | limit | base `labasa_qx` (r16) | revision `labasa_qx_eco` (r16) |
 |---|---|---|---|
 | frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | same RTL |
-| bench, 12 runs against the reference model | all pass | 12 of 12, also on both netlists (gatesim) | 12 of 12 on both netlists (gatesim) |
-| line and branch coverage | 90% | 99.2% and 99.0% | same RTL |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | same RTL |
-| outline (die area) | 5,426,000 um2 | 5,425,553 um2, 4,882.08 x 1,111.32 um | same (frozen) |
-| placed cells (plan) | about 32,000 | 59,217 | 59,594 |
-| scan chains | 8 | 8, shifted bit-exact on the final database | 8, shifted bit-exact |
-| global route overflow | 0 | 0 | 0 |
-| DRC, LVS, antennas, routing | clean | clean (kit's extra rules not run) | clean |
-| stricter antenna deck on the GDS | ratio 220 | 0 markers | 0 markers |
-| setup, 120 MHz, 250 ps uncertainty | met | +0.323 ns (slow corner) | +0.279 ns |
-| hold, 40 ps (base) or 60 ps (revision) uncertainty | met | +0.032 ns (fast corner) | +0.032 ns (fast corner, 60 ps) |
-| transition | 1.2 ns (base) or 0.8 ns (revision), and the SRAM pins' limits | worst 0.569 ns against 0.595 ns | worst 0.780 ns against 0.8 ns |
-| clock pin slew, typical corner | 150 ps | 85.2 ps | 86.3 ps |
-| clk_cfg against clk_core at the crossings | within 150 ps | -0.113 to +0.046 ns (slow), -0.148 to -0.086 ns (fast) | -0.110 to +0.046 ns (slow), -0.148 to -0.085 ns (fast) |
-| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns each pin | 0.410 to 0.540 ns | 0.406 to 0.539 ns |
-| hold buffers | under 10% of cell area | 0.88% | 0.91% (both levels' buffers) |
-| static IR drop | 3% per rail | 0.04% (fed at the TopMetal1 pins) | 0.04% |
-| power at the workload | | 72.1 mW | 72.1 mW |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks | SIGNOFF PASS with `--release`, 32 checks |
+| outline (die area) | 5,426,000 um2 | 5,425,553 um2 | same (frozen) |
+| placed cells | | 60,584 (1,283 spares) | 60,924 |
+| spare groups, every register within 200 um | complete group | 67 groups, 16,925 um2, worst 187.1 um | 67, all unchanged |
+| scan chains | 8 | 8, shifted bit-exact | 8, shifted bit-exact |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| stricter antenna deck | ratio 220 | worst 200.2 | worst 200.2 |
+| setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.208 ns |
+| hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.030 ns |
+| clock pin slew, typical corner | 150 ps | 142.4 ps | 143.2 ps |
+| clk_cfg against clk_core at the crossings | within 150 ps | -0.047 to +0.052 ns (slow), -0.093 to -0.035 ns (fast) | -0.048 to +0.055, -0.096 to -0.037 ns |
+| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.389 to 0.568 ns | 0.391 to 0.570 ns |
+| hold buffers | under 10% of cell area | 0.93% | 0.96% |
+| static IR drop | 3% per rail | 0.06% | 0.06% |
+| power at the workload | | 73.4 mW | 73.4 mW |
+| whole sign-off | SIGNOFF PASS | in run: failed on `rebuilt` and `record`; `--release` with r16's views: failed only on `record` | in run: failed only on `rebuilt` |
 
-**Release 1.0** is the commit that carries this README. Both levels pass
-the whole sign-off with the release bars on the final databases of run
-r14, one `make signoff` of both levels at 08c8b3f, once its views and the
-emptied pending list were committed (7732fa1). Both also pass every
-project check: scan shift through all 8 chains, utilization, hold buffers,
-clock skew, the four-state reset check and the stricter antenna deck. The
-industrial-grade revision is made from the base's final database by an
-ECO of sizes and buffers (377 cells added, 289 resized, 48 moved of
-59,231, no register added, clock tree unchanged, 2,246 nets rerouted).
-Nothing is pending. The clock skew check's fast-corner crossings pass with
-2 ps in hand at both levels (see below). Release notes with the views' checksums are in
-`doc/release.rst`. The RTL is frozen at 3df61ee (`doc/spec.rst`, RTL
-freeze). The design is flat, so the timing that `signoff` reports is its
-flat timing.
+| release | commit | run | sign-off |
+|---|---|---|---|
+| 1.0 | 5827b29 | r14 at 08c8b3f | SIGNOFF PASS with `--release` on both levels; buildable from its commit by `make signoff` |
+| 1.1 (open) | this commit | r16 at beaf13e | not signed off with the release bars: the recorded figures of r11 and r12 fail the base's setup slack (`runs/r16.rst`) |
 
 ## Use
 
@@ -96,12 +83,10 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
   each check falls an even number of cycles (94) after the write, so it is
   equivalent by that argument and by simulation of all 12 runs; its proof
   was undecided after 600 s.
-- The clk_cfg trunk is sized on placement estimates at the tree stage and
-  set right by a chain of delay cells in the closure ECO. The chain moves
-  the fast corner by about 0.4 of the slow one, and its sizes offered no
-  step between dlygate4sd1_1 and buf_8 on its last cell, so in r14 the
-  fast corner keeps clk_cfg up to 148 ps early at both levels, 2 ps inside
-  the 150 ps, where the ECO aims at 135 (`runs/r14.rst`, "Closure ECO").
+- The worst clock pin slew at the typical corner rose from 85 ps (r14) to
+  142 ps in r16, 8 ps inside sign-off's 150 ps. The cause was not read.
+- Release 1.1's run was restarted at the closure ECO (`runs/r16.rst`),
+  and its sign-off with the release bars has not passed yet.
 - Clock nets above the leaves are routed at twice the spacing. Sign-off's
   router check holds them to the LEF's spacing, not to that rule's.
 
