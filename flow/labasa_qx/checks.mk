@@ -11,7 +11,7 @@ CHECK_CTS_DB ?= build/be/4_cts.odb
 # The final-database runs give CHECK_SCAN_DB, and the spare check follows it
 CHECK_SPARE_DB ?= $(CHECK_SCAN_DB)
 
-.PHONY: checks scan-check util-check hold-check skew-check spare-check spare-check-test sram-report
+.PHONY: checks scan-check util-check hold-check skew-check spare-check spare-check-test sram-report clock-pin-report
 
 checks: scan-check util-check hold-check skew-check spare-check
 
@@ -79,3 +79,13 @@ sram-report:
 	  CHECK_DB=$(SRAM_REPORT_DB) CHECK_SPEF=$(dir $(SRAM_REPORT_DB))6_final_$$corner.spef CHECK_MODE=func CHECK_CORNER=$$corner \
 	    $(OPENROAD) scripts/sram_timing.tcl 2>&1 | grep -E "^sram|rror" || exit 1; \
 	done
+
+# CLOCK PIN SLEW
+# The slowest clock pins at the typical corner with the net and driver of
+# each, and the pins on leaf against branch nets (a report, not a check).
+clock-pin-report:
+	@mkdir -p $(dir $(SRAM_REPORT_DB))reports
+	CHECK_DB=$(SRAM_REPORT_DB) CHECK_SPEF=$(dir $(SRAM_REPORT_DB))6_final_typ.spef \
+	  $(OPENROAD) scripts/clock_pin_report.tcl > $(dir $(SRAM_REPORT_DB))reports/clock_pins.log 2>&1 \
+	  || { tail -20 $(dir $(SRAM_REPORT_DB))reports/clock_pins.log; exit 1; }
+	@grep -E "^clock pins" $(dir $(SRAM_REPORT_DB))reports/clock_pins.log
