@@ -441,3 +441,16 @@ failing case, the fix, and the run or check that shows it.
        +0.055 ns and -0.096 to -0.037 ns, leads 0.391 to 0.570 ns. Every
        range is at least 54 ps inside 150 ps and every lead at least
        30 ps inside 0.3 to 0.6 ns.
+   * - L7
+     - The tree builder hangs some sinks on a branch net instead of a
+       leaf buffer's. One far from that net's driver has a slow clock
+       edge, and a late change that takes such a spare flop inherits it.
+     - minor
+     - None in release 1.1: the worst pin stays inside the 150 ps limit.
+       A change that rebuilds the tree can move such sinks to the nearest
+       leaf buffer with spare fanout.
+     - ``make clock-pin-report``. ``r16`` base: 136 of 8,904 clock pins
+       on branch nets (20 spare flops), worst 142.4 ps at
+       ``u_boundary.ct_data[40]/CLK`` 643 um from its driver, and
+       spare_g51_core_0 and spare_g09_core_0 at 108.7 and 104.0 ps;
+       pins on leaf nets at most 56.0 ps

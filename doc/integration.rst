@@ -417,6 +417,12 @@ from the tie nets to functional nets and hooking its output to the loads.
   tree, so a taken flop is clocked as it stands. Its D, SCD and SCE are
   tied low and RESET_B high. A flop that needs a reset must have RESET_B
   moved to the domain's synchronized reset net.
+- Twelve clk_core spare flops hang on branch nets of the tree, not on a
+  leaf buffer, with clock pin slews of 58 to 109 ps at the typical corner
+  in r16 (``make clock-pin-report``): those of groups g51, g09, g43, g00,
+  g19, g53, g03, g07, g20, g63, g27 and g44. The other clk_core spare flops
+  sit on leaf nets (at most 56 ps). Where a change has the choice, it
+  takes a flop from a group not in that list.
 - Spare flops are not on the scan chains. A taken flop is unscanned unless
   the change stitches it into a chain in metal.
 - ``make spare-check`` lists the spares by kind and region, proves each
@@ -463,7 +469,18 @@ Known weaknesses
 These stay open after run r16:
 
 - The worst clock pin slew at the typical corner is 142.4 ps (revision
-  143.2 ps) against sign-off's 150 ps, where r14 had 85 ps.
+  143.2 ps) against sign-off's 150 ps, where r14 had 85 ps. It is one
+  pin. ``make clock-pin-report`` on r16's base database reads it at
+  ``u_boundary.ct_data[40]/CLK``, a register that the tree builder hung on
+  the branch net ``clknet_6_61__leaf_clk_core_regs`` 643 um from that
+  net's buf_16, beside four leaf buffers. The next pins are spare flops
+  hung on branch nets the same way (108.7 and 104.0 ps, 615 to 675 um
+  from their drivers). Of 8,904 clock pins, 136 sit on branch nets (20 of
+  them spare flops) and 8,768 on leaf buffers' nets, whose worst is
+  56.0 ps. r14's databases are not on this machine, so its tree was not
+  compared. A late change that takes one of those spare flops gets that
+  slew; moving such sinks to a leaf buffer would be a tree edit, so it
+  belongs to a change that rebuilds the tree, not to a metal-only one.
 - The labeler sends one boundary pair a cycle, so a pixel with several pairs
   holds the pixel stream. The 640 x 480 bench frame takes 789 input cycles
   more than its 307,200 pixels.
