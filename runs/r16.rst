@@ -113,6 +113,45 @@ strict antenna deck (10 markers, worst 200.2, none over 220) and, for the
 revision, the eco figures (all 1,283 spares unchanged; 340 cells added,
 278 resized, 56 moved). With the base's views committed (3f8fae3),
 ``--release`` failed only on ``record``. The release runs with
-``--record`` on both levels at f3716b0 are in "Release run" below.
+``--record`` on both levels are in "Record and release runs" below.
 
 ``r16_spares.png`` is the routed base with the spare groups in green.
+
+Record and release runs
+-----------------------
+
+The runs with ``--record`` started at f3716b0 were cut off by the end of
+that session. They ran again on r16's final databases from a checkout at
+3ad93a2, each level in a checkout of its own, side by side from 15:37:
+
+.. code-block:: text
+
+   signoff run signoff/labasa_qx.toml --record       15:37 to 16:18
+   PASS  rebuilt      6 of 6 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS labasa_qx: 30 passed; not applicable: frozen, levels, faults, record
+
+   signoff run signoff/labasa_qx_eco.toml --record   15:37 to 16:20
+   SIGNOFF PASS labasa_qx_eco: 31 passed; not applicable: levels, faults, record
+
+The two levels' rows were joined into ``runs/signoff.csv`` (7e3bbee). From
+a checkout at 7e3bbee, again side by side (16:21 to 17:20, below other
+runs' priority):
+
+.. code-block:: text
+
+   signoff run signoff/labasa_qx.toml --release
+   PASS  rebuilt      6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS labasa_qx: 31 passed; not applicable: frozen, levels, faults
+
+   signoff run signoff/labasa_qx_eco.toml --release
+   PASS  frozen       6 of 6 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS labasa_qx_eco: 32 passed; not applicable: levels, faults
+
+These pass on r16's databases, which were built by a run restarted at the
+closure ECO. Release 1.1's own run is r17, one ``make signoff`` from an
+empty build folder.
