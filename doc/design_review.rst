@@ -453,4 +453,6 @@ failing case, the fix, and the run or check that shows it.
        on branch nets (20 spare flops), worst 142.4 ps at
        ``u_boundary.ct_data[40]/CLK`` 643 um from its driver, and
        spare_g51_core_0 and spare_g09_core_0 at 108.7 and 104.0 ps;
-       pins on leaf nets at most 56.0 ps
+       pins on leaf nets at most 56.0 ps. r14's tree stage, built again
+       from 5827b29: 118 pins on branch nets, the worst 660 um from its
+       driver, so the behaviour predates the spares

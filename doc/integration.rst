@@ -477,8 +477,14 @@ These stay open after run r16:
   hung on branch nets the same way (108.7 and 104.0 ps, 615 to 675 um
   from their drivers). Of 8,904 clock pins, 136 sit on branch nets (20 of
   them spare flops) and 8,768 on leaf buffers' nets, whose worst is
-  56.0 ps. r14's databases are not on this machine, so its tree was not
-  compared. A late change that takes one of those spare flops gets that
+  56.0 ps. The tree builder did the same in r14: its tree, built again
+  from 5827b29 to the tree stage (8 threads) and read by the same report
+  with parasitics estimated from placement, has 118 pins on branch nets,
+  the worst ``u_ps1.q[63]/CLK`` 660 um from its driver (241 ps there),
+  where r16's tree stage has 136 with ``u_boundary.ct_data[40]/CLK`` worst
+  (458 ps). The spares moved the placement, and with it which registers
+  end up far along a branch net; r14's routed slews were not rebuilt.
+  A late change that takes one of those spare flops gets that
   slew; moving such sinks to a leaf buffer would be a tree edit, so it
   belongs to a change that rebuilds the tree, not to a metal-only one.
 - The labeler sends one boundary pair a cycle, so a pixel with several pairs

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow labasa_qx setup.tcl]
+source $root/flow/lib/openroad.tcl
 
 # CLOCK PIN SLEW, BY THE NET THAT FEEDS THE PIN
 # A report, not a check: sign-off judges the clock pin slew. This lists the
@@ -7,7 +8,12 @@ source [file join [file dirname [info script]] .. flow labasa_qx setup.tcl]
 # pins the tree builder hung on a branch net (driver not clkbuf_leaf_*),
 # with each pin's distance from its driver (cell origins, Manhattan).
 set database [file normalize $::env(CHECK_DB)]
-set spef [file normalize $::env(CHECK_SPEF)]
+# Parasitics come from CHECK_SPEF when set, else are estimated from
+# placement (a tree stage's database).
+set spef ""
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set spef [file normalize $::env(CHECK_SPEF)]
+}
 set corner typ
 set count 20
 if {[info exists ::env(CHECK_COUNT)]} { set count $::env(CHECK_COUNT) }
@@ -22,7 +28,14 @@ read_sdc $flow_dir/func.sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
-read_spef $spef
+if {$spef ne ""} {
+  read_spef $spef
+  puts "clock pins: parasitics extracted from $spef"
+} else {
+  set_parasitics_model
+  estimate_parasitics -placement
+  puts "clock pins: parasitics estimated from placement"
+}
 
 set rows {}
 foreach pin [get_pins -hierarchical */CLK] {
