@@ -367,7 +367,9 @@ Release 1.1 adds spare cells to the base, a layout change with the RTL
 unchanged at 3df61ee (specification, Floorplan, Spare cells). The flow
 and the checks were read for the ways spares can break the tree, the
 scan chains, the distance rule and the revision. Each finding gives its
-failing case, the fix, and the run or check that shows it.
+failing case, the fix, and the run or check that shows it. Release run
+r17 reproduced r16's netlists and layouts at both levels, and every r16
+figure below with them (``runs/r17.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -466,7 +466,7 @@ regions, near the register file).
 Known weaknesses
 ----------------
 
-These stay open after run r16:
+These stay open after runs r16 and r17:
 
 - The worst clock pin slew at the typical corner is 142.4 ps (revision
   143.2 ps) against sign-off's 150 ps, where r14 had 85 ps. It is one

@@ -105,15 +105,101 @@ The clock skew check passes with 2 ps in hand at one fast-corner crossing
 (clk_cfg 148 ps early against 150), which the README lists with the other
 known weaknesses.
 
-Release 1.1 (open)
-------------------
+Release 1.1
+-----------
 
-Release 1.1 adds 67 spare groups to the base (specification, Floorplan,
-Spare cells; integration notes, Spare cells), carried unchanged through
-the industrial-grade revision, and gives the clk_cfg chain the sizes that
-leave every crossing range at least 54 ps inside 150 ps. The RTL is
-unchanged. The views of run r16 are committed under ``views/``. Run r16
-and its sign-off are in ``runs/r16.rst``. The release is not yet signed
-off: its sign-off with the release bars failed on the record of earlier
-runs (``record``), and the release run was restarted at the closure ECO.
-Checksums are given once the release run passes.
+Release 1.1 is built by run r17 (``runs/r17.rst``): one ``make signoff``
+of both levels from an empty build folder at 3ad93a2, 8 threads, 15:37 to
+22:18:57. The record of its figures is in ``runs/signoff.csv``.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- The RTL is unchanged (3df61ee), so function, ports, registers and the
+  scan chains are as in 1.0.
+- The base carries 67 spare groups, 1,283 cells with their ties and
+  16,925 um2 (1.5% of the cell area), placed by the logic so that every
+  register has a complete group within 200 um (worst 187.1 um). Each group
+  holds two-input NAND, NOR, AND, OR, XOR and XNOR gates, a MUX2, an AOI,
+  inverters and buffers in two strengths, a delay cell and scan flops with
+  reset on clk_core; seven groups near the register file hold a clk_cfg
+  flop as well. The integration notes' section "Spare cells" gives their
+  types, places, tie-offs, clocks and scan membership (specification,
+  Floorplan, Spare cells).
+- The industrial-grade revision leaves every spare unchanged, which
+  ``make eco-figures`` checks.
+- The closure ECO's clk_cfg chain has two more sizes, and every crossing
+  range now ends at least 54 ps inside the 150 ps of the plan at both
+  corners and levels (1.0: 2 ps at the fast corner).
+- Against 1.0 the base has 1,367 more cells, 56.00% utilization against
+  55.62%, setup slack +0.192 ns against +0.323 ns, 73.35 mW against
+  72.06 mW, and a worst clock pin slew of 142.4 ps against 85.2 ps at the
+  typical corner (integration notes, Known weaknesses).
+- The LEF and the timing views changed with the layout; the pins, their
+  order and the outline did not.
+
+Checksums
+~~~~~~~~~
+
+The table is the output of ``make release-sums`` on r17's build,
+unedited. GDS and SPEF files carry the time they were written, so a
+rebuild gives other checksums for them: r17's GDS differ from r16's only in
+their library and structure date records, and its SPEF only in the
+``*DATE`` line. The netlists, LEF and Liberty views are byte-equal between
+the two runs.
+
+.. table:: Checksums of the build products
+
+   ========================================================  ================================================================
+   file                                                      sha256
+   ========================================================  ================================================================
+   build/labasa_qx/6_final.gds                               37f5ee03a4ec58be84904751d1b66e4116d6867b39269f6f1031f6288e1dac7b
+   build/labasa_qx/6_final.v                                 e8c22bb908cde630a44a499604d5cdd8285368f3acd9fd7ca8fa0ce6c2306c8a
+   build/labasa_qx/views/labasa_qx_slow.spef                 f90b2a1f948fbf028cac96ff680a334df91ce94e1d453be2c42c5becbd8c1326
+   build/labasa_qx/views/labasa_qx_typ.spef                  947a7673465de730b8f7584175a42445f4b5cc4405a6669638213e6b095c6163
+   build/labasa_qx/views/labasa_qx_fast.spef                 72d7bb53ecde1deb94df93f6130a5161440dcb21d7f2f7ccb2d52638c73a100c
+   build/labasa_qx_eco/6_final.gds                           a59fcc6de5276d6a2bf5c35b7a315e96c4d11244b2078866a4ec43e638250361
+   build/labasa_qx_eco/6_final.v                             161e16f33df0ec2bd93576bde7b0df92761d340ab6b933f2f3813a4c36c6bdee
+   build/labasa_qx_eco/views/labasa_qx_eco_slow.spef         55ac81b416b03d3968016912d712fdd08c13aa7526b09bd8ac876a8b7be1b51d
+   build/labasa_qx_eco/views/labasa_qx_eco_typ.spef          ecf0fa761da30237b9862cfb78ab2e5f979ec0e2201948d43986d1272647886a
+   build/labasa_qx_eco/views/labasa_qx_eco_fast.spef         4051dbd5799cfcb69194f00d8d29591edc44928b492b28a8aa079e76b4d05f2e
+   ========================================================  ================================================================
+
+Sign-off
+~~~~~~~~
+
+Inside r17's ``make signoff`` (3ad93a2), the base failed only on
+``record``, since 3ad93a2's ``runs/signoff.csv`` still held r11's row
+(setup slack 0.192 ns against 0.364); the revision passed. Once the record
+of r16's databases was committed (7e3bbee; r17 reproduces them), the
+whole sign-off ran again on r17's final databases with the release bars,
+from a checkout at 4eab00f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (slow)
+     - hold (fast)
+     - worst transition
+     - power
+   * - ``labasa_qx``
+     - SIGNOFF PASS, ``--release``, 31 checks
+     - +0.192 ns
+     - +0.031 ns at 40 ps
+     - 0.554 ns (SRAM input limit 0.595)
+     - 73.35 mW
+   * - ``labasa_qx_eco``
+     - SIGNOFF PASS, ``--release``, 32 checks
+     - +0.208 ns
+     - +0.030 ns at 60 ps
+     - 0.781 ns (limit 0.8)
+     - 73.37 mW
+
+Every project check passes on both levels' final databases of r17: scan
+shift through all 8 chains, utilization, hold buffers, clock skew (each
+crossing range at least 54 ps inside 150 ps, each SRAM lead at least 30 ps
+inside 0.3 to 0.6 ns), the four-state reset check, the spare check, and
+the stricter antenna deck on both GDS files (10 markers each, worst ratio 200.2, none over 220). Release 1.0's
+figures, checksums and sign-off above stand for its commit 5827b29.

@@ -188,6 +188,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,143,300 (56.0%)
      - 60,584 (revision 60,924)
+   * - `r17 <r17.rst>`_
+     - 2026-12-24
+     - 3ad93a2
+     - release 1.1: one clean ``make signoff`` of both levels, reproducing r16; both SIGNOFF PASS with ``--release`` at 4eab00f, every own check passing on both
+     - +0.192 (revision +0.208)
+     - 0
+     - +0.031 (revision +0.030 at 60 ps)
+     - 0
+     - 0
+     - 1,143,346 (56.0%)
+     - 60,584 (revision 60,924)
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a

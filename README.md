@@ -9,14 +9,14 @@ AXI4-Lite. It is one flat block on IHP SG13G2 at 120 MHz with 14 SRAM
 macros. The ECO revision `labasa_qx_eco` tightens hold and transition
 limits for the industrial grade.
 
-![routed layout of run r16, spare groups in green](runs/r16_spares.png)
+![routed layout of runs r16 and r17, spare groups in green](runs/r16_spares.png)
 
-Targets against measured results, from run r16 (release 1.1 candidate):
-`make signoff` of both levels from an empty build folder, 8 threads,
-restarted at the closure ECO at beaf13e after two stops in that stage
-(`runs/r16.rst`). Figures of release 1.0 are in `runs/r14.rst`.
+Targets against measured results, from run r17 (release 1.1): one
+`make signoff` of both levels from an empty build folder at 3ad93a2,
+8 threads, signed off with `--release` at 4eab00f (`runs/r17.rst`).
+The figures are from that run; figures of release 1.0 are in `runs/r14.rst`.
 
-| target | limit | base `labasa_qx` (r16) | revision `labasa_qx_eco` (r16) |
+| target | limit | base `labasa_qx` (r17) | revision `labasa_qx_eco` (r17) |
 |---|---|---|---|
 | frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | same RTL |
 | outline (die area) | 5,426,000 um2 | 5,425,553 um2 | same (frozen) |
@@ -33,12 +33,12 @@ restarted at the closure ECO at beaf13e after two stops in that stage
 | hold buffers | under 10% of cell area | 0.93% | 0.96% |
 | static IR drop | 3% per rail | 0.06% | 0.06% |
 | power at the workload | | 73.4 mW | 73.4 mW |
-| whole sign-off | SIGNOFF PASS | in run: failed on `rebuilt` and `record`; `--release` with r16's views: failed only on `record` | in run: failed only on `rebuilt` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (in run: failed only on `record`, the rows of r11) | SIGNOFF PASS with `--release` and in run |
 
 | release | commit | run | sign-off |
 |---|---|---|---|
 | 1.0 | 5827b29 | r14 at 08c8b3f | SIGNOFF PASS with `--release` on both levels; buildable from its commit by `make signoff` |
-| 1.1 (open) | this commit | r16 at beaf13e | not signed off with the release bars: the recorded figures of r11 and r12 fail the base's setup slack (`runs/r16.rst`) |
+| 1.1 | this commit | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
 
 ## Use
 
@@ -55,10 +55,11 @@ reads the placed database).
 builds both levels from the RTL and signs them off: every stage to GDS with
 the closure ECO and the hand-off views, the whole sign-off run and the
 project's own checks on the base, and beside them the industrial-grade
-revision from the base's final database. In run r14 the base took 119
-minutes to its views, and the base's sign-off beside the revision's ECO,
-views, sign-off and checks 102 more, on 8 threads (221 minutes in all;
-the revision's ECO figures and its strict antenna deck then 26 more).
+revision from the base's final database. In run r17 the base took 216
+minutes to its views and the rest 186 more, on 8 threads with other runs
+beside it (402 minutes in all, the revision's strict antenna deck 57 of
+them); run r14, alone on the machine, took 221 minutes and 26 more for
+the revision's ECO figures and strict deck.
 `make sram-report`, `make picture-final`, `make picture-spares` and
 `make picture-congestion` report on the final and the route stage's
 databases.
