@@ -53,6 +53,7 @@ include flow/labasa_qx/backend.mk
 include flow/labasa_qx/views.mk
 include flow/labasa_qx/antenna.mk
 include flow/labasa_qx/revision.mk
+include flow/labasa_qx/mfix.mk
 
 picture-congestion: $(BUILD)/5_1_grt.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture_congestion.tcl > $(BUILD)/picture_congestion.log 2>&1

@@ -233,6 +233,12 @@ Every response is OKAY. The block takes one write and one read at a time: a
 write completes when both its address and data have arrived, and each
 response must be taken before the next transfer of its kind is accepted.
 
+``ID`` tells software which cluster hash the silicon has. The base and the
+revision read 0x51584C41 and use the 1.1 hash. The metal-only level
+``labasa_qx_mfix`` reads 0x11584C41 (bit 30 cleared) and uses the reordered
+hash of the specification (Hash of labasa_qx_mfix), so its quads come out in
+another order and its drop counts differ on busy frames.
+
 .. list-table::
    :header-rows: 1
 
@@ -244,8 +250,8 @@ response must be taken before the next transfer of its kind is accepted.
    * - 0x000
      - ``ID``
      - RO
-     - 0x51584C41
-     - constant
+     - 0x51584C41, or 0x11584C41 on ``labasa_qx_mfix``
+     - constant that tells the cluster hash apart
    * - 0x004
      - ``CTRL``
      - RW

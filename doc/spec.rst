@@ -104,6 +104,10 @@ The cluster table has 1,024 slots. A slot holds a valid bit, the key
    h = (kb & 0x3FF) ^ ((kw & 0x1F) << 5) ^ ((kw >> 5) & 0x1F)
        ^ ((kb >> 10) << 9) ^ ((kw >> 10) << 8)
 
+This is the hash of the base and the revision. The metal-only level
+``labasa_qx_mfix`` takes the same ten bits in another order (see Hash of
+labasa_qx_mfix below).
+
 An append probes slots ``(h + k) mod 1024`` for ``k = 0 .. 7`` and stops at
 the first slot that is invalid or holds the key. When no such slot exists the
 point is dropped and counted in ``SLOT_DROPS``. When the point store already
@@ -122,6 +126,151 @@ must equal that of appending the points one at a time in their order. The
 hardware pipelines appends, so an append that meets an earlier append to
 the same slot, with the same key or another one, takes that slot's state as
 the earlier append leaves it.
+
+Hash of labasa_qx_mfix
+~~~~~~~~~~~~~~~~~~~~~~
+
+Call ``f`` the 1.1 hash above, the fold. The level ``labasa_qx_mfix`` uses
+it with its bits reordered, at both sites (``queue_hash`` for appends and
+``new_read_slot`` for re-keying):
+
+.. code-block:: text
+
+   ORDER = (0, 7, 9, 2, 3, 5, 1, 6, 8, 4)
+   h[j]  = f[ORDER[j]]          for j = 0 .. 9
+
+   h[0] = kb[0] ^ kw[5]           h[5] = kb[5] ^ kw[0]
+   h[1] = kb[7] ^ kw[2]           h[6] = kb[1] ^ kw[6]
+   h[2] = kb[9] ^ kw[4] ^ kb[10]  h[7] = kb[6] ^ kw[1]
+   h[3] = kb[2] ^ kw[7]           h[8] = kb[8] ^ kw[3] ^ kw[10]
+   h[4] = kb[3] ^ kw[8]           h[9] = kb[4] ^ kw[9]
+
+Probing, re-keying and everything else stay as above. The order was chosen
+by measurement, with ``eco/hash_study.py``.
+
+Why 1.1 drops points
+^^^^^^^^^^^^^^^^^^^^
+
+Labels are given in raster order, so the components along one row of dots
+or tags get consecutive labels and give keys ``(L, W), (L+1, W), ...`` on
+one background label. The fold puts ``kb``'s low bits on the slot's low
+bits, so these keys take neighbouring slots and build long runs, and every
+later key whose home lies in a run probes to its end. ``kb[10]`` and
+``kb[9]`` share one slot bit, so a label of 1,024 or more has the home of
+its label XOR 0x600 and lands on the run that the first rows left.
+
+The corpus of the study has 46 busy frames, each kind drawn with seed 1
+and again with seed 2: tag grids and bit tags at 160 x 120 and 640 x 480,
+regular and random dot fields, checkerboards, two rows of dots as in the
+overflow case, and noise at both frame edges as in the appends case. On
+it, the 1.1 hash drops 47,766 points, 969 of them before the point store
+is full. 78% of neighbouring taken slots hold keys ``(kb, kw)`` and
+``(kb +- 1, kw)``, runs reach 332 slots with the table 32% full, and 67% of
+the dropped points have a label of 1,024 or more. Exact collisions are
+few (759 pairs of keys with one home, each costing a probe step).
+
+The load is not the cause. A seeded random mapping of the keys onto the
+1,024 slots with the same probe limit (the ideal hash) drops 442 points on
+average over 8 mappings, 5 of them before the store is full, and drops
+any at all on 13 of the 46 frames. On 26 frames the 1.1 hash drops points
+and no ideal mapping does.
+
+Candidates
+^^^^^^^^^^
+
+A change in metal can move the inputs of the fold's XOR gates, or the
+two-pin nets from those gates to the slot logic, or add spare XOR gates.
+The nets of ``kb`` and ``kw`` that feed the gates run on Metal5 for 8 of
+the 22 key bits at the append site and at least 6 at the re-key site, and
+Metal5 is frozen, so a candidate that moves those inputs can't be routed
+by this change. The two-pin nets after the gates lie on Metal1 to Metal4.
+Reordering the fold's bits moves only them, and it keeps the sense of
+each bit when the bits that leave an XNOR gate (0 and 8 at the append site,
+5 at the re-key site) keep their place. Bit 8 of the re-key site has no net
+of its own, since synthesis merged it into its slot logic, so it keeps its
+place too. That leaves 2 x 7! = 10,080 orders, all of which the study ran.
+
+.. list-table:: Candidate hashes on the corpus (seed 1 and seed 2 halves)
+   :header-rows: 1
+
+   * - hash
+     - slot drops, seed 1 / seed 2
+     - drops before the store was full
+     - rule frames broken, of 26
+     - spares at each site
+     - gate levels added
+     - pins moved
+     - setup slack
+   * - 1.1 fold
+     - 24,842 / 22,924
+     - 969
+     - 26
+     - 0
+     - 0
+     - 0
+     - +0.192 ns (r17)
+   * - ``order_0792351684`` (chosen)
+     - 276 / 269
+     - 1
+     - 0
+     - 0
+     - 0
+     - 14, on two-pin nets
+     - +0.192 ns (r18)
+   * - ``rev_b9_w8``: ``kb[j]`` on ``h[9-j]``, ``kw[j]`` on ``h[8-j]``
+     - 0 / 47
+     - 0
+     - 0
+     - 0
+     - 0
+     - 40, 14 of them on nets with Metal5
+     - not routable in Metal1 to Metal4
+   * - ``rev_b0_w9``
+     - 0 / 129
+     - 0
+     - 0
+     - 0
+     - 0
+     - 40, with Metal5 nets
+     - not routable in Metal1 to Metal4
+   * - ``rot_b2_w5``: ``kb`` inputs rotated
+     - 5 / 251
+     - 4
+     - 1
+     - 0
+     - 0
+     - 20, with Metal5 nets
+     - not routable in Metal1 to Metal4
+   * - 1 to 3 spare XOR terms on the 1.1 fold
+     - best 1 to 2 rule frames broken
+     - 
+     - 1 or 2
+     - 1 to 3
+     - 1
+     - 2 to 6 new nets
+     - not timed
+   * - ideal hash, mean of 8 mappings
+     - 222 / 220
+     - 5
+     - (by definition)
+     - 
+     - 
+     - 
+     - 
+
+Of the 10,080 orders, 47 break no rule frame. ``order_0792351684`` drops
+the fewest points of them (545 in all, against 442 for the ideal hash).
+Chosen on the whole corpus, it was also run on a second corpus drawn with
+seeds 3 and 4: there the 1.1 hash drops 52,551 points and breaks all of its
+22 rule frames, and ``order_0792351684`` drops 944 and breaks none. Its
+longest run of taken slots is 12 (1.1: 332) and its longest re-keying probe
+7 (1.1: 26). ``make hash-check`` checks the rule on the corpus and fails
+for the 1.1 fold.
+
+The setup slack of the chosen order is that of the routed level with its
+own extracted parasitics (run r18). The hash bits that moved stay off the
+base's worst path, which ends at ``u_boundary.ct1_addr[0]`` through bit 0,
+and the level's worst setup path is the base's, at +0.192 ns.
 
 Frame end: roots and re-keying
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

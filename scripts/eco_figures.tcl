@@ -80,6 +80,109 @@ proc wires {block} {
   return $wires
 }
 
+# Fill cells by name, with master, place, orientation and status
+proc fill_cells {block} {
+  set fill [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE_SPACER"} continue
+    dict set fill [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $fill
+}
+
+# EXACT WIRING
+# Each net's regular and special wiring as one string of records: R for a
+# rectangle on a layer, T or B for a tech or block via at its origin. Two
+# nets with equal strings draw the same shapes.
+proc via_origin {box via} {
+  set bounds [$via getBBox]
+  list [expr {[$box xMin] - [$bounds xMin]}] [expr {[$box yMin] - [$bounds yMin]}]
+}
+
+proc wiring {block} {
+  set wiring [dict create]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set records {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+          set shape [odb::dbWirePathShape_shape_get $step]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set kind T
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+              set kind B
+            }
+            lappend records "$kind [$via getName] [via_origin $shape $via]"
+          } else {
+            lappend records "R [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set kind T
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+            set kind B
+          }
+          lappend records "$kind [$via getName] [via_origin $box $via]"
+        } else {
+          lappend records "R [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+    dict set wiring [$net getName] [join $records ";"]
+  }
+  return $wiring
+}
+
+# Via shapes by layer, relative to the via's origin, for T and B names
+proc via_shapes {block} {
+  set shapes [dict create]
+  foreach {kind vias} [list T [[[$block getDataBase] getTech] getVias] B [$block getVias]] {
+    foreach via $vias {
+      dict set shapes "$kind [$via getName]" [lsort [lmap box [$via getBoxes] {
+        list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]
+    }
+  }
+  return $shapes
+}
+
+# Adds each shape of a wiring string to the count of its layer and box
+proc count_shapes {counts_name records vias sign} {
+  upvar $counts_name counts
+  foreach record [split $records ";"] {
+    set fields [split $record " "]
+    if {[lindex $fields 0] eq "R"} {
+      dict incr counts [lrange $fields 1 end] $sign
+      continue
+    }
+    lassign $fields kind name x y
+    foreach shape [dict get $vias "$kind $name"] {
+      lassign $shape layer x0 y0 x1 y1
+      dict incr counts [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] $sign
+    }
+  }
+}
+
+proc fill_shapes {block} {
+  lmap fill [$block getFills] {
+    set box [$fill getRect]
+    list [[$fill getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # CLOCK TREE
 # Clock nets are those marked CLOCK and those reached from the clock ports
 # through buffers, inverters, delay cells and clock gates. A cell on such a
@@ -233,13 +336,42 @@ proc measure {path} {
   }
   lassign [ports $block] ports pins
   lassign [spare_cells $block] groups spares
-  return [dict create block $block cells $cells fill $fill wires [wires $block] clock_nets $nets clock $clock \
+  set result [dict create block $block cells $cells fill $fill clock_nets $nets clock $clock \
     ports $ports pins $pins order [pin_order $block] outline [outline $block] spare_groups $groups spares $spares]
+  if {$::metal_only} {
+    dict set result fill_cells [fill_cells $block]
+    dict set result wiring [wiring $block]
+    dict set result vias [via_shapes $block]
+    dict set result fill_shapes [fill_shapes $block]
+  } else {
+    dict set result wires [wires $block]
+  }
+  return $result
 }
 
 foreach variable {BASE_DB ECO_DB} {
   if {![info exists ::env($variable)]} {
     fail "$variable names no database"
+  }
+}
+
+# METAL-ONLY MODE
+# For a level changed in metal alone. Every cell and filler must stay as it
+# is, and wiring may change only on the layers listed in FIGURES_LAYERS.
+# FIGURES_NETS names the nets that the patch routed, one a line.
+set metal_only [expr {[info exists ::env(FIGURES_METAL_ONLY)] && $::env(FIGURES_METAL_ONLY) eq "1"}]
+set allowed {}
+set listed_nets ""
+if {$metal_only} {
+  if {![info exists ::env(FIGURES_LAYERS)] || ![llength $::env(FIGURES_LAYERS)]} {
+    fail "FIGURES_LAYERS lists no layers that the change may draw on"
+  }
+  set allowed $::env(FIGURES_LAYERS)
+  if {[info exists ::env(FIGURES_NETS)] && $::env(FIGURES_NETS) ne ""} {
+    set listed_nets $::env(FIGURES_NETS)
+    if {![file readable $listed_nets]} {
+      fail "no net list $listed_nets"
+    }
   }
 }
 if {[catch {measure $::env(BASE_DB)} base]} {
@@ -278,8 +410,8 @@ if {$base_count == 0} {
 }
 
 # NET CHANGES
-set base_wires [dict get $base wires]
-set eco_wires [dict get $eco wires]
+set base_wires [dict get $base [expr {$metal_only ? "wiring" : "wires"}]]
+set eco_wires [dict get $eco [expr {$metal_only ? "wiring" : "wires"}]]
 set rerouted 0
 set clock_rerouted 0
 dict for {name signature} $eco_wires {
@@ -372,10 +504,221 @@ dict for {name -} [dict merge $base_spares $eco_spares] {
   }
 }
 
-# REPORT
 proc pct {count total} {
   format %.2f [expr {100.0 * $count / $total}]
 }
+
+# METAL-ONLY REPORT
+if {$metal_only} {
+  set base_fill [dict get $base fill_cells]
+  set eco_fill [dict get $eco fill_cells]
+  set fillers_touched {}
+  dict for {name fill} [dict merge $base_fill $eco_fill] {
+    if {![dict exists $base_fill $name] || ![dict exists $eco_fill $name] ||
+        [dict get $base_fill $name] ne [dict get $eco_fill $name]} {
+      lappend fillers_touched $name
+    }
+  }
+
+  # Nets whose wiring differs
+  set nets_rerouted {}
+  set nets_added {}
+  set nets_removed {}
+  dict for {name records} $eco_wires {
+    if {![dict exists $base_wires $name]} {
+      lappend nets_added $name
+    } elseif {[dict get $base_wires $name] ne $records} {
+      lappend nets_rerouted $name
+    }
+  }
+  dict for {name records} $base_wires {
+    if {![dict exists $eco_wires $name]} {
+      lappend nets_removed $name
+    }
+  }
+  set clock_nets_rerouted [lmap name $nets_rerouted {
+    expr {[dict exists [dict get $base clock_nets] $name] || [dict exists [dict get $eco clock_nets] $name] ? $name : [continue]}
+  }]
+
+  # A via redrawn under its old name changes every net that uses it
+  set base_vias [dict get $base vias]
+  set eco_vias [dict get $eco vias]
+  set vias_changed {}
+  dict for {name shapes} $eco_vias {
+    if {[dict exists $base_vias $name] && [dict get $base_vias $name] ne $shapes} {
+      lappend vias_changed $name
+    }
+  }
+  set differing [concat $nets_rerouted $nets_added $nets_removed]
+  if {[llength $vias_changed]} {
+    dict for {name records} $eco_wires {
+      if {$name in $differing || ![dict exists $base_wires $name]} continue
+      foreach via $vias_changed {
+        if {[string first ";$via " ";$records"] >= 0} {
+          lappend differing $name
+          break
+        }
+      }
+    }
+  }
+
+  # SHAPES BY LAYER
+  # The base's shapes count up and the level's down, so a shape left in
+  # place, or handed from one net to another, comes to zero.
+  set counts [dict create]
+  foreach name $differing {
+    if {[dict exists $base_wires $name]} {
+      count_shapes counts [dict get $base_wires $name] $base_vias 1
+    }
+    if {[dict exists $eco_wires $name]} {
+      count_shapes counts [dict get $eco_wires $name] $eco_vias -1
+    }
+  }
+  foreach shape [dict get $base fill_shapes] {
+    dict incr counts $shape 1
+  }
+  foreach shape [dict get $eco fill_shapes] {
+    dict incr counts $shape -1
+  }
+  set shapes_removed [dict create]
+  set shapes_added [dict create]
+  dict for {shape count} $counts {
+    if {$count > 0} {
+      dict incr shapes_removed [lindex $shape 0] $count
+    } elseif {$count < 0} {
+      dict incr shapes_added [lindex $shape 0] [expr {-$count}]
+    }
+  }
+
+  set layers {}
+  foreach layer [[[[dict get $base block] getDataBase] getTech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend layers [$layer getName]
+    }
+  }
+  set unknown [lmap name $allowed {expr {$name in $layers ? [continue] : $name}}]
+  if {[llength $unknown]} {
+    fail "FIGURES_LAYERS names [join $unknown {, }], which are no routing or cut layers"
+  }
+  foreach name [concat [dict keys $shapes_removed] [dict keys $shapes_added]] {
+    if {$name ni $layers} {
+      lappend layers $name
+    }
+  }
+  set layers_changed {}
+  set layers_outside {}
+  foreach name $layers {
+    if {[dict exists $shapes_removed $name] || [dict exists $shapes_added $name]} {
+      lappend layers_changed $name
+      if {$name ni $allowed} {
+        lappend layers_outside $name
+      }
+    }
+  }
+
+  set nets_unlisted {}
+  set nets_unrouted {}
+  if {$listed_nets ne ""} {
+    set stream [open $listed_nets]
+    set expected [lsort -unique [regexp -inline -all {\S+} [read $stream]]]
+    close $stream
+    set found [lsort -unique [concat $nets_rerouted $nets_added]]
+    set nets_unlisted [lmap name $found {expr {$name in $expected ? [continue] : $name}}]
+    set nets_unrouted [lmap name $expected {expr {$name in $found ? [continue] : $name}}]
+  }
+
+  puts [format "base %s: %d instances without fill, %d fill" $::env(BASE_DB) $base_count [dict get $base fill]]
+  puts [format "eco  %s: %d instances without fill, %d fill" $::env(ECO_DB) [dict size $eco_cells] [dict get $eco fill]]
+  puts "metal only, layers allowed: [join $allowed { }]"
+  puts [format "%-26s %8s" change count]
+  foreach {label list} [list "cells added" $added "cells removed" $removed "cells resized" $resized "cells moved" $moved \
+      "fillers touched" $fillers_touched "clock tree cells changed" $clock_changed "nets rerouted" $nets_rerouted \
+      "nets added" $nets_added "nets removed" $nets_removed "clock nets rerouted" $clock_nets_rerouted \
+      "ports changed" $ports_changed "pins changed" $pins_changed "via definitions changed" $vias_changed] {
+    puts [format "%-26s %8d" $label [llength $list]]
+  }
+  puts [format "%-26s %8s" "pin order" [expr {$order_same ? "same" : "changed"}]]
+  puts [format "%-26s %8s" "outline" [expr {$outline_same ? "same" : "changed"}]]
+  foreach {label list} [list "cells added" $added "cells removed" $removed "cells resized" $resized "cells moved" $moved \
+      "fillers touched" $fillers_touched "nets added" $nets_added "nets removed" $nets_removed \
+      "clock nets rerouted" $clock_nets_rerouted "via definitions changed" $vias_changed] {
+    if {[llength $list]} {
+      puts "$label: [join [lrange [lsort $list] 0 19] { }][expr {[llength $list] > 20 ? " ..." : ""}]"
+    }
+  }
+  puts "nets rerouted: [join [lrange [lsort $nets_rerouted] 0 49] { }][expr {[llength $nets_rerouted] > 50 ? " ..." : ""}]"
+  if {$listed_nets ne ""} {
+    puts "nets rerouted against $listed_nets: [expr {[llength $nets_unlisted] + [llength $nets_unrouted] ? "different" : "equal"}]"
+    if {[llength $nets_unlisted]} {
+      puts "  rerouted, not listed: [join [lrange $nets_unlisted 0 19] { }]"
+    }
+    if {[llength $nets_unrouted]} {
+      puts "  listed, not rerouted: [join [lrange $nets_unrouted 0 19] { }]"
+    }
+  } else {
+    puts "nets rerouted against a net list: none given"
+  }
+  puts [format "spares: %d groups, %d cells, %d changed (judged by the spare check against the edit list)" \
+    [dict get $base spare_groups] [dict size $base_spares] [dict size $spares_changed]]
+  foreach name [lrange [dict keys $spares_changed] 0 9] {
+    puts "  $name: [join [dict get $spares_changed $name] {, }]"
+  }
+
+  puts "\nshapes by layer, regular and special wiring and fill"
+  puts [format "  %-10s %9s %9s %-8s %s" layer removed added allowed changed]
+  foreach name $layers {
+    puts [format "  %-10s %9d %9d %-8s %s" $name \
+      [expr {[dict exists $shapes_removed $name] ? [dict get $shapes_removed $name] : 0}] \
+      [expr {[dict exists $shapes_added $name] ? [dict get $shapes_added $name] : 0}] \
+      [expr {$name in $allowed ? "yes" : "no"}] [expr {$name in $layers_changed ? "yes" : "no"}]]
+  }
+  puts "masks changed: [llength $layers_changed][expr {[llength $layers_changed] ? " ([join $layers_changed { }])" : ""}]"
+
+  puts "FIGURE eco_cells_added [llength $added]"
+  puts "FIGURE eco_cells_removed [llength $removed]"
+  puts "FIGURE eco_cells_resized [llength $resized]"
+  puts "FIGURE eco_cells_moved [llength $moved]"
+  puts "FIGURE eco_fillers_touched [llength $fillers_touched]"
+  puts "FIGURE eco_nets_rerouted [llength $nets_rerouted]"
+  puts "FIGURE eco_nets_removed [llength $nets_removed]"
+  puts "FIGURE eco_masks_changed [llength $layers_changed]"
+  puts "FIGURE eco_spares_changed [dict size $spares_changed]"
+
+  set failures {}
+  foreach {label list} [list "cells added" $added "cells removed" $removed "cells resized" $resized "cells moved" $moved \
+      "fillers touched" $fillers_touched "clock tree cells changed" $clock_changed "clock nets rerouted" $clock_nets_rerouted \
+      "ports changed" $ports_changed "port pins changed" $pins_changed] {
+    if {[llength $list]} {
+      lappend failures "[llength $list] $label ([lrange [lsort $list] 0 4])"
+    }
+  }
+  if {!$order_same} {
+    lappend failures "pin order changed"
+  }
+  if {!$outline_same} {
+    lappend failures "die or core changed"
+  }
+  if {[llength $layers_outside]} {
+    lappend failures "[join $layers_outside {, }] changed, outside the layers allowed"
+  }
+  if {[llength $nets_unlisted] || [llength $nets_unrouted]} {
+    lappend failures "nets rerouted differ from [file tail $listed_nets]\
+      ([llength $nets_unlisted] not listed, [llength $nets_unrouted] listed but not rerouted)"
+  }
+  if {[llength $failures]} {
+    foreach failure $failures {
+      puts "FAIL eco figures: $failure"
+    }
+    exit 1
+  }
+  puts "PASS eco figures: metal only, no cell or filler touched, [llength $nets_rerouted] nets rerouted\
+    [expr {$listed_nets ne "" ? "as [file tail $listed_nets] lists" : "(no net list given)"}],\
+    [llength $layers_changed] masks changed[expr {[llength $layers_changed] ? " ([join $layers_changed { }])" : ""}],\
+    all among the layers allowed"
+  exit 0
+}
+
+# REPORT
 puts [format "base %s: %d instances without fill, %d fill" $::env(BASE_DB) $base_count [dict get $base fill]]
 puts [format "eco  %s: %d instances without fill, %d fill" $::env(ECO_DB) [dict size $eco_cells] [dict get $eco fill]]
 puts [format "clock tree: %d nets, %d cells in the base" [dict size [dict get $base clock_nets]] [dict size [dict get $base clock]]]

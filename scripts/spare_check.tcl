@@ -15,6 +15,41 @@ if {![file readable $database]} {
   fail "no database $database"
 }
 
+# EDIT LIST
+# A level changed in metal names the spares it takes and the gates it
+# frees. Its other lines are only read for their form.
+set edits ""
+if {[info exists ::env(CHECK_SPARE_EDITS)]} {
+  set edits $::env(CHECK_SPARE_EDITS)
+}
+set taken [dict create]
+set freed [dict create]
+if {$edits ne ""} {
+  if {![file readable $edits]} {
+    fail "no edit list $edits"
+  }
+  set words_of {rewire 4 take 2 drive 4 free 2 tie 4}
+  set stream [open $edits]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set words [regexp -inline -all {\S+} [lindex [split $line #] 0]]
+    if {![llength $words]} continue
+    set verb [lindex $words 0]
+    if {![dict exists $words_of $verb] || [llength $words] != [dict get $words_of $verb] ||
+        ($verb eq "tie" && [lindex $words 3] ni {low high})} {
+      close $stream
+      fail "edit list line $number not understood: [string trim $line]"
+    }
+    switch $verb {
+      take { dict set taken [lindex $words 1] $number }
+      free { dict set freed [lindex $words 1] $number }
+    }
+  }
+  close $stream
+  puts "edit list $edits: take lines [dict size $taken], free lines [dict size $freed]"
+}
+
 source $root/flow/labasa_qx/setup.tcl
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/spares.tcl
@@ -50,6 +85,22 @@ proc net_driver {net} {
     return NULL
   }
   return [lindex $drivers 0]
+}
+
+# Kinds that a group of spares lacks to be complete
+proc lacking {kinds} {
+  global spare_gates spare_flops_core
+  set missing {}
+  foreach kind [concat [dict keys $spare_gates] tielo tiehi] {
+    if {![dict exists $kinds $kind]} {
+      lappend missing $kind
+    }
+  }
+  set cores [expr {[dict exists $kinds core] ? [llength [dict get $kinds core]] : 0}]
+  if {$cores < $spare_flops_core} {
+    lappend missing "core flops ($cores of $spare_flops_core)"
+  }
+  return $missing
 }
 
 # CLOCK TRACE
@@ -145,6 +196,20 @@ proc check {database} {
     }
   }
 
+  # EDITED CELLS
+  dict for {name number} $::taken {
+    if {![dict exists $group_of $name]} {
+      fault taken "line $number takes $name, which is no spare"
+    }
+  }
+  dict for {name number} $::freed {
+    if {[$block findInst $name] eq "NULL"} {
+      fault freed "line $number frees $name, which is not in the database"
+    } elseif {[dict exists $group_of $name]} {
+      fault freed "line $number frees the spare $name"
+    }
+  }
+
   # FLOP CLOCKS
   # Before the tree every spare flop sits on a clock port's own net. Once a
   # flop's clock passes a buffer the tree is built, and from then on the
@@ -179,25 +244,33 @@ proc check {database} {
   puts "clock tree [expr {$tree_built ? {built, spare flops must be dont_touch} : {not built yet, spare flops may be free}}]"
 
   # TIES AND LOADS
+  # A spare that the edit list takes must be in use: its output loaded and,
+  # unless it is a tie cell, one input or more off its group's ties. Every
+  # other spare must still be tied and unloaded.
   set tie_levels [dict create [lindex $tie_lo 0] low [lindex $tie_hi 0] high]
   set flops_touched 0
   set flops 0
+  set in_use {}
   dict for {group kinds} $groups {
     dict for {kind insts} $kinds {
       foreach inst $insts {
         set name [$inst getName]
         set flop [expr {$kind in {core cfg}}]
         set tie [expr {$kind in {tielo tiehi}}]
+        set take [dict exists $::taken $name]
         if {$flop} {
           incr flops
           incr flops_touched [$inst isDoNotTouch]
-          if {$tree_built && ![$inst isDoNotTouch]} {
+          if {$tree_built && ![$inst isDoNotTouch] && !$take} {
             fault dont_touch $name
           }
-        } elseif {![$inst isDoNotTouch]} {
+        } elseif {![$inst isDoNotTouch] && !$take} {
           fault dont_touch $name
         }
 
+        set loaded 0
+        set untied 0
+        set inputs 0
         foreach iterm [$inst getITerms] {
           set pin [[$iterm getMTerm] getName]
           set net [$iterm getNet]
@@ -213,7 +286,10 @@ proc check {database} {
             foreach load $loads {
               set owner [[$load getInst] getName]
               if {![dict exists $group_of $owner] || [dict get $group_of $owner] ne $group} {
-                fault tie_net "$name drives [pin_name $load]"
+                set loaded 1
+                if {!$take} {
+                  fault tie_net "$name drives [pin_name $load]"
+                }
               }
             }
           } elseif {[$iterm isOutputSignal]} {
@@ -221,48 +297,123 @@ proc check {database} {
             set loads [concat [lmap load [lsearch -all -inline -not -exact [$net getITerms] $iterm] {pin_name $load}] \
               [lmap port [$net getBTerms] {$port getName}]]
             if {[llength $loads]} {
-              fault load "[pin_name $iterm] drives [join $loads { }]"
+              set loaded 1
+              if {!$take} {
+                fault load "[pin_name $iterm] drives [join $loads { }]"
+              }
             }
           } elseif {[$iterm isInputSignal] && !($flop && $pin eq "CLK")} {
+            incr inputs
             if {$net eq "NULL"} {
-              fault tie "[pin_name $iterm] floats"
+              fault [expr {$take ? "taken" : "tie"}] "[pin_name $iterm] floats"
               continue
             }
             set driver [net_driver $net]
+            set problem ""
             if {$driver eq "NULL"} {
-              fault tie "[pin_name $iterm] is on [$net getName], which has a port or not exactly one driver"
-              continue
+              set problem "is on [$net getName], which has a port or not exactly one driver"
+            } else {
+              set source [$driver getInst]
+              set source_master [[$source getMaster] getName]
+              set same_group [expr {[dict exists $group_of [$source getName]] && [dict get $group_of [$source getName]] eq $group}]
+              if {!$same_group || ![dict exists $tie_levels $source_master]} {
+                set problem "is on [$net getName], driven by [$source getName]"
+              } elseif {$flop} {
+                set want [expr {$pin eq "RESET_B" ? "high" : "low"}]
+                if {[dict get $tie_levels $source_master] ne $want} {
+                  set problem "tied [dict get $tie_levels $source_master], must be $want"
+                }
+              }
             }
-            set source [$driver getInst]
-            set source_master [[$source getMaster] getName]
-            set same_group [expr {[dict exists $group_of [$source getName]] && [dict get $group_of [$source getName]] eq $group}]
-            if {!$same_group || ![dict exists $tie_levels $source_master]} {
-              fault tie "[pin_name $iterm] is on [$net getName], driven by [$source getName]"
-              continue
-            }
-            if {$flop} {
-              set want [expr {$pin eq "RESET_B" ? "high" : "low"}]
-              if {[dict get $tie_levels $source_master] ne $want} {
-                fault tie "[pin_name $iterm] tied [dict get $tie_levels $source_master], must be $want"
+            if {$problem ne ""} {
+              set untied 1
+              if {!$take} {
+                fault tie "[pin_name $iterm] $problem"
               }
             }
           }
+        }
+
+        if {$take} {
+          if {!$loaded} {
+            fault taken "$name is taken but drives nothing"
+          }
+          if {$inputs && !$untied} {
+            fault taken "$name is taken but every input still sits on its group's ties"
+          }
+          if {$loaded && ($untied || !$inputs)} {
+            lappend in_use $name
+          }
+        } elseif {$::edits ne "" && ($loaded || $untied)} {
+          fault untaken $name
         }
       }
     }
   }
   puts "spare flops with dont_touch: $flops_touched of $flops"
+  if {$::edits ne ""} {
+    puts [string trimright "spares in use as the edit list takes them: [llength $in_use] of [dict size $::taken]\
+      [join [lsort $in_use] { }]"]
+  }
+
+  # FREED GATES
+  # Cut from every load, with each input on a tie cell's net as a spare's
+  # are. A flop's clock pin may stay on its clock, as a spare flop's does.
+  dict for {name number} $::freed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $group_of $name]} continue
+    set sequential [[$inst getMaster] isSequential]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net eq "NULL"} continue
+        set loads [concat [lmap load [lsearch -all -inline -not -exact [$net getITerms] $iterm] {pin_name $load}] \
+          [lmap port [$net getBTerms] {$port getName}]]
+        if {[llength $loads]} {
+          fault freed "[pin_name $iterm] still drives [join [lrange $loads 0 3] { }]"
+        }
+      } elseif {[$iterm isInputSignal] && !($sequential && $pin eq "CLK")} {
+        if {$net eq "NULL"} {
+          fault freed "[pin_name $iterm] floats"
+          continue
+        }
+        set driver [net_driver $net]
+        set level ""
+        if {$driver ne "NULL"} {
+          set level [expr {[dict exists $tie_levels [[[$driver getInst] getMaster] getName]] ?
+            [dict get $tie_levels [[[$driver getInst] getMaster] getName]] : ""}]
+        }
+        if {$level eq ""} {
+          fault freed "[pin_name $iterm] is on [$net getName], not on a tie cell's net"
+          continue
+        }
+        if {[llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+          fault fanout "[[$driver getInst] getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
+        }
+        if {$sequential} {
+          set want [expr {$pin eq "RESET_B" ? "high" : "low"}]
+          if {$level ne $want} {
+            fault freed "[pin_name $iterm] tied $level, must be $want"
+          }
+        }
+      }
+    }
+  }
 
   # GROUPS
   # A group counts when it holds every gate kind, at least its core flops
   # and both tie kinds, all placed. Its centre is that of its gates and flops.
-  set gate_kinds [dict keys $spare_gates]
+  # Taken spares are no longer there to use, so a group that gave one up
+  # only counts again with another of that kind left.
   set group_centres [dict create]
   set complete [dict create]
   set with_cfg [dict create]
+  set used_groups [dict create]
   dict for {group kinds} $groups {
     set boxes {}
     set placed 1
+    set left [dict create]
     dict for {kind insts} $kinds {
       foreach inst $insts {
         if {![$inst isPlaced]} {
@@ -270,20 +421,18 @@ proc check {database} {
         } elseif {$kind ni {tielo tiehi}} {
           lappend boxes [$inst getBBox]
         }
+        if {![dict exists $::taken [$inst getName]]} {
+          dict lappend left $kind $inst
+        }
       }
     }
-    set missing {}
-    foreach kind [concat $gate_kinds tielo tiehi] {
-      if {![dict exists $kinds $kind]} {
-        lappend missing $kind
-      }
-    }
-    set cores [expr {[dict exists $kinds core] ? [llength [dict get $kinds core]] : 0}]
-    if {$cores < $spare_flops_core} {
-      lappend missing "core flops ($cores of $spare_flops_core)"
-    }
+    set missing [lacking $kinds]
     if {[llength $missing]} {
       fault incomplete "$group lacks [join $missing {, }]"
+    }
+    set missing_left [lacking $left]
+    if {[llength $missing_left] && ![llength $missing]} {
+      dict set used_groups $group $missing_left
     }
     if {[llength $boxes]} {
       set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
@@ -292,12 +441,15 @@ proc check {database} {
       set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
       dict set group_centres $group [list [expr {($x0 + $x1) / 2.0 / $microns}] [expr {($y0 + $y1) / 2.0 / $microns}]]
     }
-    if {![llength $missing] && $placed && [dict exists $group_centres $group]} {
+    if {![llength $missing_left] && $placed && [dict exists $group_centres $group]} {
       dict set complete $group 1
-      if {[dict exists $kinds cfg]} {
+      if {[dict exists $left cfg]} {
         dict set with_cfg $group 1
       }
     }
+  }
+  dict for {group lacks} $used_groups {
+    puts "group $group is no longer complete after the edits: it lacks [join $lacks {, }]"
   }
 
   # REGISTERS
@@ -308,7 +460,8 @@ proc check {database} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
-    if {[$master isBlock] || [dict exists $group_of $name] || [string match ${spare_prefix}* $name]} continue
+    if {[$master isBlock] || [dict exists $group_of $name] || [string match ${spare_prefix}* $name] ||
+        [dict exists $::freed $name]} continue
     set timed [dict exists $domain_of $name]
     if {!$timed} {
       if {[regexp {^sg13g2_s?df} [$master getName]]} {
@@ -431,8 +584,21 @@ proc check {database} {
     puts [format "uncovered %s %s at (%.1f, %.1f) um, nearest qualifying group %s" $name $domain $x $y \
       [expr {$nearest < 1e9 ? [format "%.1f um" $nearest] : "none"}]]
   }
-  foreach entry $uncovered {
-    fault uncovered [lindex $entry 0]
+  # A level changed in metal reports its cover and is not held to it
+  if {$::edits eq ""} {
+    foreach entry $uncovered {
+      fault uncovered [lindex $entry 0]
+    }
+  } else {
+    set far [dict create clk_core 0 clk_cfg 0]
+    foreach entry $uncovered {
+      dict incr far [lindex $entry 1]
+    }
+    puts "registers further than $reach um from a complete group after the edits: [llength $uncovered]\
+      ([dict get $far clk_core] clk_core, [dict get $far clk_cfg] clk_cfg), reported and not required"
+    puts "FIGURE spare_taken [llength $in_use]"
+    puts "FIGURE spare_freed [dict size $::freed]"
+    puts "FIGURE spare_far_registers [llength $uncovered]"
   }
 
   puts "FIGURE spare_groups [dict size $groups]"
@@ -441,13 +607,13 @@ proc check {database} {
   if {$max_distance < 1e9} {
     puts [format "FIGURE spare_max_distance_um %.1f" $max_distance]
   }
-  return [list [dict size $groups] $total_cells $max_distance]
+  return [list [dict size $groups] $total_cells $max_distance [llength $uncovered]]
 }
 
 if {[catch {check $database} result]} {
   fail $result
 }
-lassign $result group_count cell_count max_distance
+lassign $result group_count cell_count max_distance far_count
 
 # VERDICT
 set descriptions [dict create \
@@ -463,6 +629,9 @@ set descriptions [dict create \
   fanout "tie cells over $spare_tie_fanout loads" \
   domain "registers in no clock domain" \
   register_unplaced "registers not placed" \
+  taken "taken spares not in use" \
+  untaken "spares in use that no take line names" \
+  freed "freed gates not tied and unloaded like spares" \
   uncovered "registers with no qualifying spare group within $reach um"]
 set reasons {}
 dict for {kind text} $descriptions {
@@ -482,5 +651,11 @@ dict for {kind text} $descriptions {
 if {[llength $reasons]} {
   fail [join $reasons "; "]
 }
-puts [format "PASS spare check: %d groups, %d cells, every register within %.1f um of a qualifying group" \
-  $group_count $cell_count $max_distance]
+if {$edits ne ""} {
+  puts [format "PASS spare check: %d groups, %d cells, %d taken and %d freed as %s lists,\
+    %d registers further than %d um from a complete group (not required)" \
+    $group_count $cell_count [dict size $taken] [dict size $freed] [file tail $edits] $far_count $reach]
+} else {
+  puts [format "PASS spare check: %d groups, %d cells, every register within %.1f um of a qualifying group" \
+    $group_count $cell_count $max_distance]
+}

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: scripts/x_check.sh [+float=INPUT] [rtl/FILE.v=REPLACEMENT.v]
+# Usage: [XCHECK_DESIGN=FILE.json] scripts/x_check.sh [+float=INPUT] [FILE.v=REPLACEMENT.v]
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -12,13 +12,27 @@ fail() {
 }
 
 mkdir -p "$work" || fail "cannot create $work"
-files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))") \
-  || fail "cannot read the file list of design.json"
 
-# A replacement file stands in for one RTL file, to show the check failing
+# DESIGN FILE
+# A level with patched sources names them in its own design file. A
+# relative path is taken from the repository root, as the listed files are.
+design=${XCHECK_DESIGN:-design.json}
+[[ $design == /* ]] || design=$root/$design
+[ -r "$design" ] || fail "no design file $design"
+[ -z "${XCHECK_DESIGN:-}" ] || echo "x check: files from $design"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") \
+  || fail "cannot read the file list of $design"
+[ -n "$files" ] || fail "$design lists no files"
+for file in $files; do
+  [[ $file == /* ]] || file=$root/$file
+  [ -r "$file" ] || fail "$design lists $file, which is missing"
+done
+
+# A replacement file stands in for one listed file, to show the check failing
 plusargs=()
 for arg in "$@"; do
-  if [[ $arg == rtl/*=* ]]; then
+  if [[ $arg == *.v=* ]]; then
+    [[ " $files " == *" ${arg%%=*} "* ]] || fail "${arg%%=*} is not in the file list of $design"
     files=$(echo " $files " | sed "s# ${arg%%=*} # ${arg#*=} #")
     echo "x check: ${arg%%=*} replaced by ${arg#*=}"
   else

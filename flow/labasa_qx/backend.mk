@@ -35,10 +35,11 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
 	@tail -1 $(STAGE_DIR)/gds.log
 
 # SIGN-OFF
-# Both levels: the base's whole sign-off run and the project's own checks on
-# its final database, and beside them the industrial-grade revision built
-# from that database and signed off the same way. Each part runs whatever
-# the others give, and its output is printed when all have ended.
+# Three levels: the base's whole sign-off run and the project's own checks
+# on its final database, and beside them the industrial-grade revision and
+# the metal-only level, each built from that database and signed off the
+# same way. Each part runs whatever the others give, and its output is
+# printed when all have ended.
 # The revision's figures and strict antenna deck need only its database and
 # GDS, so they run even when its sign-off fails.
 SIGNOFF_DIR := build/signoff/$(DESIGN)
@@ -61,8 +62,16 @@ signoff: gds views
 	    echo "revision not built, so neither signed off nor measured"; \
 	  fi; \
 	  echo $$status > $(SIGNOFF_PARTS)/eco.status ) > $(SIGNOFF_PARTS)/eco.out 2>&1 & \
+	( status=1; \
+	  if $(MAKE) mfix-level; then \
+	    status=0; \
+	    $(MAKE) views-mfix && $(MAKE) signoff-mfix || status=1; \
+	  else \
+	    echo "metal-only level not built, so not signed off"; \
+	  fi; \
+	  echo $$status > $(SIGNOFF_PARTS)/mfix.status ) > $(SIGNOFF_PARTS)/mfix.out 2>&1 & \
 	wait
-	@failed=; for part in base checks eco; do \
+	@failed=; for part in base checks eco mfix; do \
 	  echo "== $$part"; cat $(SIGNOFF_PARTS)/$$part.out; \
 	  [ "$$(cat $(SIGNOFF_PARTS)/$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
 	done; \

@@ -30,33 +30,49 @@ skew-check:
 
 # SPARE CELLS
 # Every spare tied, unloaded and on its own clock, and a complete group
-# within 200 um of every register.
-SPARE_RUN = CHECK_DB=$(1) $(OPENROAD) scripts/spare_check.tcl
+# within 200 um of every register. With an edit list (a level changed in
+# metal) the spares it takes must be in use and the gates it frees tied
+# like spares, and the cover is reported but not required.
+CHECK_SPARE_EDITS ?=
+SPARE_RUN = CHECK_DB=$(1) CHECK_SPARE_EDITS=$(2) $(OPENROAD) scripts/spare_check.tcl
 
 spare-check:
-	$(call SPARE_RUN,$(CHECK_SPARE_DB))
+	$(call SPARE_RUN,$(CHECK_SPARE_DB),$(CHECK_SPARE_EDITS))
 
 # The database must pass, and fail with one spare gate driving a functional
 # pin and one group removed, with one spare input on a functional net, or
 # with no database. Each bad case lists what the verdict must name.
+# With an edit list the database must pass with it, and with one more gate
+# moved onto a spare. It must fail with an untaken spare loaded or on a
+# functional net, with a take line for a spare that is still tied, with a
+# free line for a gate that is still loaded, with a line not understood,
+# or with no edit list.
 SPARE_TEST_DIR ?= $(BUILD)/spare_test
 SPARE_CASES := good:PASS bad:FAIL input:FAIL missing:FAIL
+SPARE_EDIT_CASES := good:PASS swap:PASS untaken:FAIL input:FAIL tied:FAIL loaded:FAIL unparsed:FAIL noedits:FAIL
 
 spare-check-test: scripts/spare_check.tcl tests/cases/spares/make_bad.tcl
 	@mkdir -p $(SPARE_TEST_DIR)
 	@failed=0; \
-	for entry in $(SPARE_CASES); do \
+	for entry in $(if $(CHECK_SPARE_EDITS),$(SPARE_EDIT_CASES),$(SPARE_CASES)); do \
 	  name=$${entry%%:*}; want=$${entry#*:}; out=$(SPARE_TEST_DIR)/$$name.out; \
 	  database=$(SPARE_TEST_DIR)/$$name.odb; expected=$(SPARE_TEST_DIR)/$$name.expect; \
+	  edits=$(CHECK_SPARE_EDITS); \
 	  : > $$expected; \
 	  case $$name in \
 	    good) database=$(CHECK_SPARE_DB) ;; \
 	    missing) rm -f $$database; echo "no database" > $$expected ;; \
-	    *) CASE_DB=$(CHECK_SPARE_DB) CASE_OUT=$$database CASE_KIND=$$name $(OPENROAD) tests/cases/spares/make_bad.tcl \
+	    noedits) database=$(CHECK_SPARE_DB); edits=$(SPARE_TEST_DIR)/none.edits; rm -f $$edits; \
+	       echo "no edit list" > $$expected ;; \
+	    unparsed) database=$(CHECK_SPARE_DB); edits=$(SPARE_TEST_DIR)/$$name.edits; \
+	       { cat $(CHECK_SPARE_EDITS); echo "take"; } > $$edits; echo "not understood: take" > $$expected ;; \
+	    *) [ -z "$$edits" ] || edits=$(SPARE_TEST_DIR)/$$name.edits; \
+	       CASE_DB=$(CHECK_SPARE_DB) CASE_OUT=$$database CASE_KIND=$$name \
+	         CASE_EDITS=$(CHECK_SPARE_EDITS) CASE_EDITS_OUT=$$edits $(OPENROAD) tests/cases/spares/make_bad.tcl \
 	         > $(SPARE_TEST_DIR)/$$name.make.log 2>&1 || { echo "spare check test: no $$name case"; failed=1; continue; }; \
 	       sed -n 's/^expect //p' $(SPARE_TEST_DIR)/$$name.make.log > $$expected ;; \
 	  esac; \
-	  $(call SPARE_RUN,$$database) > $$out 2>&1; status=$$?; \
+	  $(call SPARE_RUN,$$database,$$edits) > $$out 2>&1; status=$$?; \
 	  verdict=$$(grep -E "^(PASS|FAIL) spare check:" $$out | head -1); got=$${verdict%% *}; \
 	  ok=1; [ "$$got" = "$$want" ] || ok=0; \
 	  case $$want:$$status in PASS:0|FAIL:1) ;; *) ok=0 ;; esac; \
@@ -66,7 +82,7 @@ spare-check-test: scripts/spare_check.tcl tests/cases/spares/make_bad.tcl
 	  done < $$expected; \
 	  echo "spare check test: $$name gave $${got:-nothing} (exit $$status), expected $$want"; \
 	  [ $$ok = 1 ] || { failed=1; tail -3 $$out; }; \
-	  [ $$name = good ] || rm -f $$database; \
+	  [ $$database = $(CHECK_SPARE_DB) ] || rm -f $$database; \
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS spare check test"; else echo "FAIL spare check test"; exit 1; fi
 

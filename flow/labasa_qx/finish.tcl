@@ -2,7 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/lib/openroad.tcl
 source $root/flow/lib/stage.tcl
 
-load_stage $build_dir/5_2_eco.odb
+# The metal-only level finishes its own patched database
+set start_db $build_dir/5_2_eco.odb
+if {[info exists ::env(FINISH_START)]} {
+  set start_db $::env(FINISH_START)
+}
+load_stage $start_db
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

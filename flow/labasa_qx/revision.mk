@@ -55,39 +55,57 @@ signoff-eco: $(REVISION_DIR)/6_final.gds $(REVISION_DIR)/6_final.odb $(REVISION_
 # What the revision changed against the base, and whether it stays within
 # what an ECO of the industrial grade may change. Like the other checks,
 # these read the databases and never rebuild them.
-FIGURES_RUN = BASE_DB=$(1) ECO_DB=$(2) $(OPENROAD) scripts/eco_figures.tcl
+# A level changed in metal alone gives FIGURES_METAL_ONLY=1, the layers it
+# may draw on in FIGURES_LAYERS and its folder in FIGURES_DIR. Then no cell
+# or filler may change, and FIGURES_NETS, when given, must list exactly the
+# nets rerouted.
+FIGURES_DIR ?= $(REVISION_DIR)
+FIGURES_ECO_DB ?= $(FIGURES_DIR)/6_final.odb
+FIGURES_METAL_ONLY ?=
+FIGURES_LAYERS ?=
+FIGURES_NETS ?=
+FIGURES_RUN = BASE_DB=$(1) ECO_DB=$(2) FIGURES_NETS=$(3) FIGURES_LAYERS="$(4)" FIGURES_METAL_ONLY=$(FIGURES_METAL_ONLY) \
+  $(OPENROAD) scripts/eco_figures.tcl
 
 eco-figures: scripts/eco_figures.tcl
-	@mkdir -p $(REVISION_DIR)/reports
-	$(call FIGURES_RUN,$(REVISION_START),$(REVISION_DIR)/6_final.odb) > $(REVISION_DIR)/reports/eco_figures.rpt 2>&1; \
-	  status=$$?; grep -v -E "^(OpenROAD|Features|This program|Components)" $(REVISION_DIR)/reports/eco_figures.rpt; exit $$status
+	@mkdir -p $(FIGURES_DIR)/reports
+	$(call FIGURES_RUN,$(REVISION_START),$(FIGURES_ECO_DB),$(FIGURES_NETS),$(FIGURES_LAYERS)) > $(FIGURES_DIR)/reports/eco_figures.rpt 2>&1; \
+	  status=$$?; grep -v -E "^(OpenROAD|Features|This program|Components)" $(FIGURES_DIR)/reports/eco_figures.rpt; exit $$status
 
 # The base must pass against itself, and fail with 4% of its cells moved
 # by one site, with one port pin moved along its edge, with one spare gate
 # resized, or with no database.
-FIGURES_TEST_DIR ?= $(REVISION_DIR)/figures_test
+# In metal-only mode the base must pass against itself with nothing
+# changed, and the level against the base with its net list. It must fail
+# with one Metal5 shape of the grid moved, with one cell moved by a site,
+# with one filler removed, with no database, or with no layer list.
+FIGURES_TEST_DIR ?= $(FIGURES_DIR)/figures_test
 FIGURES_CASES := same:PASS:moved moved:FAIL:instances.moved pin:FAIL:port.pins.changed spare:FAIL:spares.changed \
   missing:FAIL:no.database
+FIGURES_METAL_CASES := same:PASS:.0.nets.rerouted.*0.masks level:PASS:nets.rerouted.as metal5:FAIL:Metal5.changed \
+  nudge:FAIL:1.cells.moved filler:FAIL:1.fillers.touched missing:FAIL:no.database layers:FAIL:no.layers
 
 eco-figures-test: scripts/eco_figures.tcl tests/cases/eco_figures/make_bad.tcl flow/lib/spares.tcl
 	@mkdir -p $(FIGURES_TEST_DIR)
 	@failed=0; \
-	for entry in $(FIGURES_CASES); do \
+	for entry in $(if $(FIGURES_METAL_ONLY),$(FIGURES_METAL_CASES),$(FIGURES_CASES)); do \
 	  name=$${entry%%:*}; rest=$${entry#*:}; want=$${rest%%:*}; reason=$${rest#*:}; out=$(FIGURES_TEST_DIR)/$$name.out; \
-	  database=$(FIGURES_TEST_DIR)/$$name.odb; \
+	  database=$(FIGURES_TEST_DIR)/$$name.odb; nets=; layers="$(FIGURES_LAYERS)"; \
 	  case $$name in \
 	    same) database=$(REVISION_START) ;; \
+	    level) database=$(FIGURES_ECO_DB); nets=$(FIGURES_NETS) ;; \
 	    missing) rm -f $$database ;; \
+	    layers) database=$(REVISION_START); layers= ;; \
 	    *) CASE_DB=$(REVISION_START) CASE_OUT=$$database CASE_KIND=$$name $(OPENROAD) tests/cases/eco_figures/make_bad.tcl \
 	         > $(FIGURES_TEST_DIR)/$$name.make.log 2>&1 || { echo "eco figures test: no $$name case"; failed=1; continue; } ;; \
 	  esac; \
-	  $(call FIGURES_RUN,$(REVISION_START),$$database) > $$out 2>&1; status=$$?; \
+	  $(call FIGURES_RUN,$(REVISION_START),$$database,$$nets,$$layers) > $$out 2>&1; status=$$?; \
 	  got=$$(sed -n 's/^\(PASS\|FAIL\) eco figures:.*/\1/p' $$out | head -1); \
 	  ok=1; [ "$$got" = "$$want" ] || ok=0; \
 	  case $$want:$$status in PASS:0|FAIL:1) ;; *) ok=0 ;; esac; \
 	  grep -q -E "^$$want eco figures: .*$$reason" $$out || ok=0; \
 	  echo "eco figures test: $$name gave $${got:-nothing} (exit $$status), expected $$want"; \
 	  [ $$ok = 1 ] || { failed=1; tail -3 $$out; }; \
-	  [ $$name = same ] || rm -f $$database; \
+	  case $$database in $(FIGURES_TEST_DIR)/*) rm -f $$database ;; esac; \
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS eco figures test"; else echo "FAIL eco figures test"; exit 1; fi

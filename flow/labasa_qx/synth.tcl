@@ -1,6 +1,13 @@
 yosys -import
 source [file join [file dirname [info script]] setup.tcl]
 
+# A level synthesized from patched copies writes into its own folder
+if {[info exists ::env(SYNTH_DIR)]} {
+  set build_dir [file normalize $::env(SYNTH_DIR)]
+  set report_dir $build_dir/reports
+  file mkdir $report_dir
+}
+
 set lib_slow [lindex [corner_libs slow] 0]
 set rtl_files [lsort [glob $root/rtl/*.v]]
 if {[info exists ::env(RTL_FILES)]} {

@@ -14,9 +14,11 @@ BASE_DB ?= build/$(DESIGN)/6_final.odb
 BASE_VIEWS ?= build/$(DESIGN)/views
 ECO_DB ?= build/$(DESIGN)_eco/6_final.odb
 ECO_VIEWS ?= build/$(DESIGN)_eco/views
+MFIX_DB ?= build/$(DESIGN)_mfix/6_final.odb
+MFIX_VIEWS ?= build/$(DESIGN)_mfix/views
 COMMITTED_VIEWS := views
 
-.PHONY: views views-eco views-commit release-sums view-readback
+.PHONY: views views-eco views-mfix views-commit release-sums view-readback
 
 # level, database, view folder, revision
 define level_views
@@ -25,7 +27,7 @@ $(1)_DIR := $(3)
 $(1)_COMMITTED := $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(3)/$(1)_$(mode).sdc)
 $(1)_SPEF := $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).spef)
 $(1)_PRODUCTS := $(dir $(2))6_final.gds $(dir $(2))6_final.v
-$(1)_RUN := VIEW_DB=$(2) VIEW_DIR=$(3) REVISION=$(4) THREADS=$(VIEW_THREADS) $(OPENROAD) $(FLOW)/views.tcl
+$(1)_RUN := VIEW_DB=$(2) VIEW_DIR=$(3) VIEW_LEVEL=$(1) REVISION=$(4) THREADS=$(VIEW_THREADS) $(OPENROAD) $(FLOW)/views.tcl
 
 $(3)/$(1).lef: $(2) $(FLOW)/views.tcl
 	@mkdir -p $(3)
@@ -45,27 +47,31 @@ endef
 
 $(eval $(call level_views,$(DESIGN),$(BASE_DB),$(BASE_VIEWS),))
 $(eval $(call level_views,$(DESIGN)_eco,$(ECO_DB),$(ECO_VIEWS),eco))
+$(eval $(call level_views,$(DESIGN)_mfix,$(MFIX_DB),$(MFIX_VIEWS),))
 
 views: $($(DESIGN)_COMMITTED) $($(DESIGN)_SPEF) $($(DESIGN)_PRODUCTS)
 views-eco: $($(DESIGN)_eco_COMMITTED) $($(DESIGN)_eco_SPEF) $($(DESIGN)_eco_PRODUCTS)
+views-mfix: $($(DESIGN)_mfix_COMMITTED) $($(DESIGN)_mfix_SPEF) $($(DESIGN)_mfix_PRODUCTS)
 
 # COMMITTED VIEWS
 # LEF, Liberty and SDC of each level, under a folder of the level's name, so
 # that sign-off's [[rebuilt]] holds each to the build it came from.
-views-commit: views views-eco
-	@for level in $(DESIGN) $(DESIGN)_eco; do mkdir -p $(COMMITTED_VIEWS)/$$level; done
+views-commit: views views-eco views-mfix
+	@for level in $(DESIGN) $(DESIGN)_eco $(DESIGN)_mfix; do mkdir -p $(COMMITTED_VIEWS)/$$level; done
 	cp $($(DESIGN)_COMMITTED) $(COMMITTED_VIEWS)/$(DESIGN)/
 	cp $($(DESIGN)_eco_COMMITTED) $(COMMITTED_VIEWS)/$(DESIGN)_eco/
-	@ls -l $(COMMITTED_VIEWS)/$(DESIGN) $(COMMITTED_VIEWS)/$(DESIGN)_eco
+	cp $($(DESIGN)_mfix_COMMITTED) $(COMMITTED_VIEWS)/$(DESIGN)_mfix/
+	@ls -l $(COMMITTED_VIEWS)/$(DESIGN) $(COMMITTED_VIEWS)/$(DESIGN)_eco $(COMMITTED_VIEWS)/$(DESIGN)_mfix
 
 # RELEASE CHECKSUMS
 # A table for the release notes: GDS, SPEF of each corner and netlist.
-release-sums: views views-eco
+release-sums: views views-eco views-mfix
 	@printf '%s\n' '.. table:: Checksums of the build products' '' \
 	  '   ========================================================  ================================================================' \
 	  '   file                                                      sha256' \
 	  '   ========================================================  ================================================================'
-	@for file in $($(DESIGN)_PRODUCTS) $($(DESIGN)_SPEF) $($(DESIGN)_eco_PRODUCTS) $($(DESIGN)_eco_SPEF); do \
+	@for file in $($(DESIGN)_PRODUCTS) $($(DESIGN)_SPEF) $($(DESIGN)_eco_PRODUCTS) $($(DESIGN)_eco_SPEF) \
+	    $($(DESIGN)_mfix_PRODUCTS) $($(DESIGN)_mfix_SPEF); do \
 	  test -s $$file || { echo "$$file is missing" >&2; exit 1; }; sha256sum $$file | awk '{ printf "   %-56s  %s\n", $$2, $$1 }' || exit 1; \
 	done
 	@printf '%s\n' '   ========================================================  ================================================================'

@@ -7,6 +7,9 @@ set level $design
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "eco"} {
   set level ${design}_eco
 }
+if {[info exists ::env(VIEW_LEVEL)]} {
+  set level $::env(VIEW_LEVEL)
+}
 set final_db $build_dir/6_final.odb
 if {[info exists ::env(VIEW_DB)]} {
   set final_db [file normalize $::env(VIEW_DB)]

@@ -58,6 +58,52 @@ switch $kind {
     $inst setDoNotTouch 1
     puts "resized [$inst getName] from $before to [[$inst getMaster] getName]"
   }
+  metal5 {
+    # One Metal5 piece of the power grid 1 um to the east
+    set shift [$block getDbUnitsPerMicron]
+    set moved ""
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5"} continue
+          set moved [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+            [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
+          odb::dbSBox_destroy $box
+          break
+        }
+        if {$moved ne ""} break
+      }
+      if {$moved ne ""} break
+    }
+    if {$moved eq ""} {
+      error "no Metal5 shape in the special wiring"
+    }
+    puts "moved the Metal5 shape of [lindex $moved 0] at [lrange $moved 1 end] by 1 um"
+  }
+  nudge {
+    # One cell one site to the east
+    set step [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $step}] $y
+      puts "moved [$inst getName] ([$master getName]) by one site"
+      break
+    }
+  }
+  filler {
+    # One filler removed
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+      puts "removed filler [$inst getName]"
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
   default {
     error "unknown case $kind"
   }
