@@ -64,12 +64,14 @@ reason = "no writable register field lies in write data bits 17:11 or 31:25 (int
 
 # FROZEN DESIGN
 # The level is the base's signed-off final database with the cluster hash
-# and the ID changed in metal. Every cell, filler and tie stays in its place,
-# and the patch's nets are drawn on the layers listed, below Metal5.
+# and the ID changed in metal. Every cell, filler and tie stays in its place.
+# The patch draws on Metal1 to Metal4 and Via1 to Via3 (make mfix-figures
+# lists them), so every layer from Via4 up must stay as the base has it;
+# sign-off's layers are the ones held unchanged.
 [frozen]
 start = "build/labasa_qx/6_final.odb"
 keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only change of the cluster hash and the ID on the base's release 1.1 database"
 
 # HAND-OFF VIEWS
