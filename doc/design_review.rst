@@ -458,3 +458,96 @@ figure below with them (``runs/r17.rst``).
        pins on leaf nets at most 56.0 ps. r14's tree stage, built again
        from 5827b29: 118 pins on branch nets, the worst 660 um from its
        driver, so the behaviour predates the spares
+
+Metal-only change of the cluster hash
+-------------------------------------
+
+The plan for the first late change, a new cluster hash drawn in metal on
+the base's release 1.1 database as the level ``labasa_qx_mfix``, was read
+against the project as released at 1.1. Run r18 is the level's candidate
+build and sign-off on r17's base database. The release run of all three
+levels (1.2) has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The bench expects ID 0x51584C41 and every case's beats in slot order
+       under the 1.1 hash, so it fails on the patched RTL. The append cases
+       were searched for keys that collide under the 1.1 hash.
+     - serious
+     - The model, the bench's expected ID and the cases are patched copies
+       for the level (``eco/labasa_qx_mfix/*.patch``, ``make
+       mfix-sources``). The patched generator searches again: the append
+       case's keys (48, 14) and (49, 46) collide at slot 930, and the
+       overflow case is now a bar with 64 holes and 31 dots below it, since
+       the 1.1 layout drops nothing under the new hash.
+     - ``r18``: the level's bench passes 16 of 16 runs on the patched RTL
+       (``bench_frame_cycles`` 55,152) and gate simulation on its netlists;
+       the base's cases and bench are unchanged. CI runs the level's lock,
+       design and bench checks.
+   * - H2
+     - The synthesis script took its folder from the base's setup, so the
+       patched RTL overwrote ``build/labasa_qx/1_synth.v``. This happened
+       once in r18's work folder, which held no release netlist.
+     - serious
+     - ``synth.tcl`` writes into ``SYNTH_DIR`` when it is set, and the
+       level's rule sets it to ``build/labasa_qx_mfix``.
+     - ``r18``: the level's netlist in its own folder, equivalence PASS
+       against it. The byte compare of the base's netlist with r17's
+       belongs to the release run.
+   * - H3
+     - Six XOR-type spares beside the hash and +0.192 ns on the base's
+       worst path, which starts in the hash.
+     - serious
+     - The new hash reorders the fold's output bits, which moves only the
+       two-pin nets from the XOR gates to the slot logic: no spare, no gate
+       level. Candidates that move XOR inputs need nets on Metal5 and were
+       not taken (specification, Candidates).
+     - ``r18``: setup +0.192 ns and hold +0.031 ns, the base's own figures
+       and paths; hash check PASS on both corpora.
+   * - H4
+     - Stock incremental routing moves neighbours and clock trunks, and
+       antenna repair adds diodes, which are new cells.
+     - serious
+     - ``mfix_patch.py`` holds every other net as special wiring, routes
+       only the 16 changed nets in Metal1 to Metal4, and copies their wires
+       into the edited database, checking each copy shape by shape. It
+       refuses a net whose old wiring reaches Metal5. No antenna repair was
+       needed.
+     - ``r18``: frozen PASS with Via4 to TopMetal2 held and base layers
+       kept; metal-only figures 16 nets, 7 masks (Metal1 to Metal4, Via1 to
+       Via3); 0 antenna violations in the flow's check; DRC, LVS and the
+       strict antenna deck (see r18).
+   * - H5
+     - A release run of three levels on a shared machine can pass six
+       hours.
+     - serious
+     - The level needs only the base's final database, so ``make signoff``
+       runs it beside the revision. Its stages took 9 minutes to the GDS
+       in r18.
+     - Open: the release run of all three levels.
+   * - H6
+     - The start database may differ from what was released.
+     - minor
+     - The release run's base views must equal release 1.1's checksums.
+     - Open: the release run. r18 started from r17's own final database,
+       which is release 1.1.
+   * - H7
+     - The closure ECO removes and places fillers.
+     - minor
+     - ``mfix_patch.py`` touches no cell or filler.
+     - ``r18``: frozen base_layers PASS, figures 0 cells added, removed,
+       moved or resized and 0 fillers touched.
+   * - H8
+     - An ID bit that goes from 0 to 1 needs an address decode.
+     - minor
+     - The new ID clears bit 30 only (0x51584C41 to 0x11584C41), a tie.
+     - ``r18``: equivalence PASS with the patched RTL; the bench reads
+       0x11584C41.

@@ -6,8 +6,10 @@ as a hard block, joins its supplies from TopMetal2 and times it with the
 Liberty model of each corner. Two levels are delivered from the same RTL:
 the base ``labasa_qx`` and the industrial-grade ECO revision
 ``labasa_qx_eco``, whose constraints carry 60 ps of hold uncertainty and a
-0.8 ns transition limit in place of 40 ps and 1.2 ns. Both have the same
-ports, pin positions and outline.
+0.8 ns transition limit in place of 40 ps and 1.2 ns. A third level,
+``labasa_qx_mfix``, is the base with the cluster hash and the ID changed in
+metal (see Metal-only level below). All three have the same ports, pin
+positions and outline.
 
 Figures marked with a run come from the final database of that run. Run
 r14 is the release build of both levels: its views are the committed ones.
@@ -334,6 +336,9 @@ Software
 - After a ``clk_core`` reset, the first output beat is an end-of-frame beat
   with the ``aborted`` flag. The consumer drops any half quad it holds when
   it sees ``tuser``.
+- Read ``ID`` to tell the levels apart: 0x51584C41 on the base and the
+  revision, 0x11584C41 on ``labasa_qx_mfix``. The quads of one frame come
+  out in another order there, and busy frames drop fewer points.
 
 Power and supply drop
 ---------------------
@@ -432,7 +437,7 @@ from the tie nets to functional nets and hooking its output to the loads.
 
 The groups of run r16 by region (the unit with the most registers within
 200 um of the group), from ``make spare-check`` on its final database.
-``runs/r16_spares.png`` marks them on the layout, and the check prints
+``runs/r17_spares.png`` marks them on the layout (r16 and r17 share it), and the check prints
 each group's centre.
 
 .. list-table::
@@ -463,6 +468,63 @@ each group's centre.
 Seven groups hold a clk_cfg flop (``u_csr``, ``u_lb1`` and ``u_labeler``
 regions, near the register file).
 
+Metal-only level
+----------------
+
+``labasa_qx_mfix`` is the base's release 1.1 database with two changes
+drawn in Metal1 to Metal4 and Via1 to Via3. No cell is added, removed,
+moved or resized, and every filler stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - base and revision
+     - ``labasa_qx_mfix``
+   * - cluster hash, both sites
+     - the 1.1 fold ``f`` (specification, Cluster table)
+     - ``h[j] = f[ORDER[j]]``, ``ORDER = (0, 7, 9, 2, 3, 5, 1, 6, 8, 4)``
+       (specification, Hash of labasa_qx_mfix)
+   * - ``ID``
+     - 0x51584C41
+     - 0x11584C41
+
+The fold's XOR gates stay as they are. Each feeds the slot logic of one
+bit over a two-pin net, and the patch moves the load end of 7 such nets at
+the append site (``queue_hash``) and 7 at the re-key site
+(``new_read_slot``). Fold bits 0, 5 and 8 keep their place, so no
+inversion is needed. Bit 30 of ``ID`` loses its address decode: pin B1 of
+``_44481_`` (``sg13g2_a21o_1``) moves to the net of the tie cell
+``u_labrow.u_mem_23689``, which then holds two pins. The edit list is
+``eco/labasa_qx_mfix/edits.txt``, and ``make mfix-level`` applies it to the
+base's final database.
+
+Spares left
+~~~~~~~~~~~
+
+The patch takes no spare cell and frees no gate, so all 67 groups and
+1,283 spare cells stay as the base has them, tied and unloaded, and every
+register still has a complete group within 200 um (``make mfix-checks``,
+run r18). The three groups beside the hash keep their six XOR-type cells
+and four clk_core flops for the next change there. The table of groups by
+region above holds for this level unchanged.
+
+The same patch on the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's closure ECO left the fold's gates, their two-pin nets, the
+slot logic's pins and ``_44481_`` as the base has them, so the same edit
+list applies to ``build/labasa_qx_eco/6_final.odb`` as it stands.
+``mfix_patch.py`` run on r17's revision database (MFIX_START set to it,
+4 threads, a scratch folder) made the same 15 edits and routed the same 16
+nets in Metal1 to Metal4 with no violation left, in 60 s. That database
+was not finished, timed or signed off. An industrial-grade level of the
+changed design would be a fourth configuration: the revision's limits, the
+same patched RTL and bench, ``[frozen]`` started from the revision's final
+database, and the revision's SDC variables (``REVISION = eco``). Its hold
+and slew bars are tighter, so a moved net that misses them would take a
+spare delay cell or buffer from the groups beside the hash.
+
 Known weaknesses
 ----------------
 
@@ -491,4 +553,6 @@ These stay open after runs r16 and r17:
   holds the pixel stream. The 640 x 480 bench frame takes 789 input cycles
   more than its 307,200 pixels.
 - Busy frames can reach the cluster hash's probe limit of 8 and drop points,
-  which are counted and flagged.
+  which are counted and flagged. On the 46 frames of the hash study the 1.1
+  hash of the base and the revision drops 47,766 points, and the reordered
+  hash of ``labasa_qx_mfix`` 545, against 442 for a random mapping.

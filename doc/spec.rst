@@ -216,7 +216,7 @@ place too. That leaves 2 x 7! = 10,080 orders, all of which the study ran.
      - 0
      - 0
      - 14, on two-pin nets
-     - +0.192 ns (r18)
+     - +0.192 ns (moved pins +0.918 ns)
    * - ``rev_b9_w8``: ``kb[j]`` on ``h[9-j]``, ``kw[j]`` on ``h[8-j]``
      - 0 / 47
      - 0
@@ -267,10 +267,18 @@ longest run of taken slots is 12 (1.1: 332) and its longest re-keying probe
 7 (1.1: 26). ``make hash-check`` checks the rule on the corpus and fails
 for the 1.1 fold.
 
-The setup slack of the chosen order is that of the routed level with its
-own extracted parasitics (run r18). The hash bits that moved stay off the
-base's worst path, which ends at ``u_boundary.ct1_addr[0]`` through bit 0,
-and the level's worst setup path is the base's, at +0.192 ns.
+The chosen order was timed before routing by ``make time-patch``, on the
+1.1 database with its extracted parasitics and the moved nets estimated
+from placement: the design's worst slack stays +0.192 ns (setup, slow
+corner) and +0.031 ns (hold, fast corner), and the moved pins keep at
+least +0.918 ns of setup and +0.213 ns of hold. Through the fold's gates
+the 1.1 base has at least +0.921 ns of setup at the append site and
++3.9 ns at the re-key site, so a reorder costs no margin that matters. The
+base's worst path, from ``u_ct1.q[48]`` through the cache compare and
+``read_blocked`` to ``u_boundary.ct1_addr[0]``, passes no XOR gate of the
+fold. The routed level with its own extracted parasitics (run r18) has the
+base's figures and paths. Candidates that move XOR inputs were not timed,
+since their nets can't be routed below Metal5.
 
 Frame end: roots and re-keying
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -72,10 +72,15 @@ proc find_net {name number} {
   return $net
 }
 
+proc is_spare {name} {
+  return [regexp "^${::spare_prefix}\\d+_" $name]
+}
+
 # Every name is looked up before the timing is read
 foreach {number words} $edits {
   lassign $words verb name pin target
   set inst [find_inst $name $number]
+  if {$verb eq "take" && ![is_spare $name]} { fail "line $number: $name is not a spare" }
   if {$verb in {rewire drive tie}} { find_iterm $inst $pin $number }
   if {$verb in {rewire drive}} { find_net $target $number }
 }
@@ -90,10 +95,6 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_spef $spef
-
-proc is_spare {name} {
-  return [regexp "^${::spare_prefix}\\d+_" $name]
-}
 
 proc sta_pin {iterm} {
   set name "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
@@ -137,11 +138,16 @@ foreach {number words} $edits {
   }
 }
 
-# Tie nets of the design with room under the fanout limit. The spare
-# groups' own ties are left alone, as the metal patch leaves them.
+# Tie nets of the design with room under the fanout limit, nearest first
+# as the metal patch picks them. The spare groups' own ties are left alone.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 proc nearest_tie {iterm kind} {
   set master [expr {$kind eq "low" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [centre [$iterm getInst]] x y
   set best {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] ne $master || [is_spare [$inst getName]]} continue
@@ -149,8 +155,8 @@ proc nearest_tie {iterm kind} {
       if {![$term isOutputSignal]} continue
       set net [$term getNet]
       if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] - 1 >= 8} continue
-      lassign [$inst getLocation] tx ty
-      set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+      lassign [centre $inst] tx ty
+      set distance [expr {hypot($tx - $x, $ty - $y)}]
       if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
     }
   }
@@ -185,7 +191,6 @@ foreach {number words} $edits {
   set inst [find_inst $name $number]
   switch $verb {
     take {
-      if {![is_spare $name]} { fail "line $number: $name is not a spare" }
       $inst setDoNotTouch 0
       lappend taken $name
       lappend log "take $name"
@@ -199,11 +204,7 @@ foreach {number words} $edits {
         if {![$iterm isOutputSignal]} { fail "line $number: $name/$pin is not an output" }
         if {[llength [$net getBTerms]]} { fail "line $number: $target is a port net" }
         foreach term [$net getITerms] {
-          if {![$term isOutputSignal]} continue
-          if {![string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
-            fail "line $number: $target is driven by [[$term getInst] getName], which must be freed first"
-          }
-          lappend log "drive: tie [[$term getInst] getName] cut from $target ([move $term ""] -> -)"
+          if {[$term isOutputSignal]} { fail "line $number: $target already has a driver, so free it first" }
         }
       }
       lappend log "$verb $name/$pin [move $iterm $net] -> $target"
@@ -258,16 +259,20 @@ dict for {name yes} $changed_nets {
 }
 set kept [string range $text 0 $first]
 set found [dict create]
-foreach block_text [lrange [split [string map [list "\n*D_NET" "\x01*D_NET"] [string range $text $first+1 end]] \x01] 0 end] {
-  regexp {^\*D_NET (\S+)} $block_text -> key
+foreach section [split [string map [list "\n*D_NET" "\x01*D_NET"] [string range $text $first+1 end]] \x01] {
+  regexp {^\*D_NET (\S+)} $section -> key
   set name [expr {[dict exists $names $key] ? [dict get $names $key] : [spef_name $key]}]
   if {[dict exists $wanted $name]} {
-    append kept "\n" [string trimright $block_text] "\n"
+    append kept "\n" [string trimright $section] "\n"
     dict set found $name 1
   }
 }
 dict for {name yes} $wanted {
   if {![dict exists $found $name]} { fail "no estimate for changed net $name" }
+}
+# With a slash inside a flat name, a reader would look for a module there
+if {[string first / [string range $kept $first end]] >= 0} {
+  set kept [string map {"*DIVIDER /" "*DIVIDER |"} $kept]
 }
 set stream [open $work/changed.spef w]
 puts $stream $kept
@@ -279,7 +284,7 @@ read_spef $work/changed.spef
 
 # REPORT
 set file [open $out w]
-puts $file "time patch: [llength $log] edits from $edits_file on $database"
+puts $file "time patch: [expr {[llength $edits] / 2}] edits from $edits_file on $database"
 puts $file "time patch: $check at the $corner corner, extracted parasitics from $spef"
 puts $file "time patch: [dict size $wanted] nets with estimated parasitics: [lsort [dict keys $wanted]]"
 foreach line $log { puts $file "edit $line" }

@@ -33,3 +33,20 @@ labasa_qx_eco,setup_slack_ns,0.207588
 labasa_qx_eco,synth_cells,44031
 labasa_qx_eco,timed_endpoints,53706
 labasa_qx_eco,wire_length_um,4.24031e+06
+labasa_qx_mfix,bench_big640_cycles,345508
+labasa_qx_mfix,bench_big640_input_cycles,307989
+labasa_qx_mfix,bench_frame_cycles,55152
+labasa_qx_mfix,bench_input_cycles,22697
+labasa_qx_mfix,cell_area_um2,1.14335e+06
+labasa_qx_mfix,core_area_um2,5.24471e+06
+labasa_qx_mfix,die_area_um2,5.42555e+06
+labasa_qx_mfix,excepted_endpoints,28
+labasa_qx_mfix,exceptions,8
+labasa_qx_mfix,hold_slack_ns,0.031426
+labasa_qx_mfix,max_delays_ns,4
+labasa_qx_mfix,period_ns,8.333
+labasa_qx_mfix,power_mw,73.3165
+labasa_qx_mfix,setup_slack_ns,0.192393
+labasa_qx_mfix,synth_cells,43842
+labasa_qx_mfix,timed_endpoints,53706
+labasa_qx_mfix,wire_length_um,4.23832e+06

@@ -145,3 +145,35 @@ mfix-xcheck-test:
 	  scripts/x_check.sh $(MFIX_SRC)/rtl/csr.v=$(MFIX_DIR)/checks/csr_irq_held.v > $(MFIX_DIR)/checks/x_check_bad.log 2>&1; \
 	grep -q "^FAIL x check: .* unknown control output" $(MFIX_DIR)/checks/x_check_bad.log \
 	  && echo "PASS x check test" || { tail -3 $(MFIX_DIR)/checks/x_check_bad.log; echo "FAIL x check test"; exit 1; }
+
+# TIMING OF AN EDIT LIST
+# The base's final database with the changed nets' parasitics estimated
+# from placement: setup at the slow corner, hold at the fast one.
+PATCH_EDITS ?= $(MFIX_EDITS)
+PATCH_TIMING := $(MFIX_DIR)/time_patch
+
+.PHONY: time-patch time-patch-test
+
+time-patch: $(MFIX_START) $(PATCH_EDITS) eco/time_patch.tcl
+	@mkdir -p $(PATCH_TIMING)
+	status=0; \
+	for corner in slow fast; do \
+	  PATCH_DB=$(MFIX_START) PATCH_EDITS=$(PATCH_EDITS) PATCH_CORNER=$$corner \
+	    PATCH_OUT=$(PATCH_TIMING)/$$corner.rpt THREADS=$(THREADS) \
+	    $(OPENROAD) eco/time_patch.tcl > $(PATCH_TIMING)/$$corner.log 2>&1 \
+	    || { tail -3 $(PATCH_TIMING)/$$corner.log; status=1; }; \
+	done; \
+	grep -h "^design" $(PATCH_TIMING)/*.rpt; exit $$status
+
+# An edit on a pin that the cell lacks must stop the script
+time-patch-test: $(MFIX_START) eco/time_patch.tcl
+	@mkdir -p $(PATCH_TIMING)
+	@if PATCH_DB=$(MFIX_START) PATCH_EDITS=tests/cases/mfix_time_patch/unknown_pin.txt PATCH_CORNER=slow \
+	    PATCH_OUT=$(PATCH_TIMING)/bad.rpt THREADS=$(THREADS) $(OPENROAD) eco/time_patch.tcl \
+	    > $(PATCH_TIMING)/bad.log 2>&1; then \
+	  echo "FAIL time patch test: a bad edit list passed"; exit 1; \
+	elif ! grep -q "^time patch: line 2: _52422_ has no pin C" $(PATCH_TIMING)/bad.log; then \
+	  tail -3 $(PATCH_TIMING)/bad.log; echo "FAIL time patch test: no verdict on the bad list"; exit 1; \
+	else \
+	  echo "PASS time patch test"; \
+	fi

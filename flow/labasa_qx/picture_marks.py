@@ -1,6 +1,6 @@
 # Run as: QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/labasa_qx/picture_marks.py
 #   -rd source=IN.png -rd marks=IN.marks -rd target=OUT.png
-# Text needs KLayout's GUI application (-z): in batch mode (-b) it crashes on the first font lookup.
+# Text needs KLayout's GUI application (-z), since in batch mode (-b) it crashes on the first font lookup.
 import pya
 
 image = pya.QImage(source)

@@ -160,7 +160,6 @@ set sites {
   new_read_slot {1020 610 1135 640}
 }
 set reach 150.0
-set margin 10.0
 
 proc nearest_site {box sites reach} {
   lassign $box ix0 iy0 ix1 iy1
@@ -206,9 +205,9 @@ gui::set_display_controls "Misc/Scale bar" visible false
 foreach net $nets {
   gui::highlight_net $net 1
 }
-set group {rewired 2 taken 3 freed 4}
+set highlight {rewired 2 taken 3 freed 4}
 dict for {name role} $roles {
-  gui::highlight_inst $name [dict get $group $role]
+  gui::highlight_inst $name [dict get $highlight $role]
 }
 
 # MARKS
@@ -219,6 +218,9 @@ set colour {rewired cyan taken magenta freed red driver orange group magenta}
 set width 1600
 set size 15
 set ruler 20
+set margin 10.0
+set label_colour [dict create]
+set label_weight [dict create]
 dict for {view objects} $members {
   set x0 Inf; set y0 Inf; set x1 -Inf; set y1 -Inf
   foreach object $objects {
@@ -248,7 +250,7 @@ dict for {view objects} $members {
   set marks [list "area $x0 $y0 $x1 $y1" "font $size" "scale $ruler"]
   set labels {}
   set kinds {}
-  set groups_taken 0
+  set used 0
   foreach object $objects {
     lassign $object kind name ox0 oy0 ox1 oy1
     lappend kinds $kind
@@ -260,7 +262,7 @@ dict for {view objects} $members {
     if {$kind eq "driver"} { lappend marks "outline orange $ox0 $oy0 $ox1 $oy1" }
     if {$kind eq "group"} {
       foreach cell [dict get $group_cells $name] {
-        if {[dict exists $roles $cell]} { set groups_taken 1 }
+        if {[dict exists $roles $cell]} { set used 1 }
         lappend marks "outline magenta [inst_box [$block findInst $cell]]"
       }
     }
@@ -278,7 +280,7 @@ dict for {view objects} $members {
   }
   lappend marks "legend line yellow rerouted net"
   if {"group" in $kinds} {
-    lappend marks "legend outline magenta [expr {$groups_taken ? "spare group" : "spare group, unused by this patch"}]"
+    lappend marks "legend outline magenta [expr {$used ? "spare group" : "spare group, unused by this patch"}]"
   }
 
   set image $folder/patch_$view.png
@@ -289,8 +291,8 @@ dict for {view objects} $members {
   fconfigure $file -encoding utf-8
   puts $file [join $marks \n]
   close $file
-  exec env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $flow_dir/picture_marks.py \
-    -rd source=$plain -rd marks=$marks_file -rd target=$image >@ stdout
+  exec klayout -z -nc -rx -r $flow_dir/picture_marks.py \
+    -rd source=$plain -rd marks=$marks_file -rd target=$image >@ stdout 2>@ stderr
   file delete $plain $marks_file
   puts "picture: $image ([llength $objects] objects marked)"
 }

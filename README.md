@@ -75,9 +75,11 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
 - The labeler sends one boundary pair a cycle, so a pixel with several pairs
   holds the front end. The 640 x 480 bench frame takes 789 input cycles more
   than its 307,200 pixels.
-- The cluster hash puts keys whose labels differ by the same pattern into one
-  slot. Busy frames can reach the probe limit of 8 and drop points, which are
-  counted and flagged.
+- The 1.1 cluster hash of the base and the revision maps neighbouring labels
+  to neighbouring slots, so busy frames build long probe runs and drop
+  points (counted and flagged): 47,766 on the 46 frames of the hash study.
+  The metal-only level `labasa_qx_mfix` reorders the hash's bits and drops
+  545 there, against 442 for a random mapping.
 - Mutants that survive the draw: `beat_column` in `pixel_in` without a
   reset (likely equivalent, the proof did not finish) and an inverted bit of
   `fit_geom`'s corner index. The latter inverts the bit in every cycle, and
@@ -85,9 +87,12 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
   equivalent by that argument and by simulation of all 12 runs; its proof
   was undecided after 600 s.
 - The worst clock pin slew at the typical corner rose from 85 ps (r14) to
-  142 ps in r16, 8 ps inside sign-off's 150 ps. The cause was not read.
-- Release 1.1's run was restarted at the closure ECO (`runs/r16.rst`),
-  and its sign-off with the release bars has not passed yet.
+  142 ps in r16 and r17, 8 ps inside sign-off's 150 ps. It is one register,
+  `u_boundary.ct_data[40]`, that the tree builder hung on a branch net
+  643 um from its driver; 136 of 8,904 clock pins sit on branch nets, 12 of
+  them spare flops at 58 to 109 ps (design review L7, integration notes).
+  Moving them to leaf buffers is a tree edit, which no metal-only change
+  makes.
 - Clock nets above the leaves are routed at twice the spacing. Sign-off's
   router check holds them to the LEF's spacing, not to that rule's.
 
