@@ -203,3 +203,67 @@ crossing range at least 54 ps inside 150 ps, each SRAM lead at least 30 ps
 inside 0.3 to 0.6 ns), the four-state reset check, the spare check, and
 the stricter antenna deck on both GDS files (10 markers each, worst ratio 200.2, none over 220). Release 1.0's
 figures, checksums and sign-off above stand for its commit 5827b29.
+
+Release 1.2 (candidate)
+-----------------------
+
+Release 1.2 adds a third level, ``labasa_qx_mfix``: the base of release 1.1
+with the cluster hash and the ``ID`` changed in metal. The base and the
+revision stay as released in 1.1. The level has been built and signed off
+from r17's base database (run r18); the release run of all three levels
+from an empty build folder has not been made yet, so the checksums below
+are r18's and 1.2 is not released.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- The cluster hash of ``labasa_qx_mfix`` takes the ten bits of the 1.1 hash
+  in the order ``(0, 7, 9, 2, 3, 5, 1, 6, 8, 4)`` at both sites
+  (specification, Hash of labasa_qx_mfix). On the 46 frames of the hash
+  study it drops 545 points where the 1.1 hash drops 47,766.
+- ``ID`` reads 0x11584C41 on the level (bit 30 cleared) and 0x51584C41 on
+  the base and the revision.
+- Quads come out in the new table's slot order, so their order within a
+  frame differs from 1.1's. The 160 x 120 bench frame takes 55,152 cycles
+  against 55,131.
+- No cell is added, removed, moved or resized, and no spare is taken: all
+  67 groups remain for the next change.
+- Timing, power and transitions equal the 1.1 base's within 0.04 mW
+  (run r18).
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+Sixteen nets were rerouted. The change draws on 7 layers, so 7 masks
+change from 1.1's base: Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4. Every device layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 stay as in 1.1, which sign-off's frozen check and ``make
+mfix-figures`` both hold.
+
+Checksums
+~~~~~~~~~
+
+Of r18's build of the level, by ``sha256sum``. The release run will give
+the table of all three levels by ``make release-sums``; its base and
+revision must equal 1.1's above, the GDS apart from its date records.
+
+.. table:: Checksums of r18's level products
+
+   ========================================================  ================================================================
+   file                                                      sha256
+   ========================================================  ================================================================
+   build/labasa_qx_mfix/6_final.gds                          ef0f72841202ebad4f3257859c9eec83ec7bea88db048b1daa863f0305dc2b33
+   build/labasa_qx_mfix/6_final.v                            d1667f3c0bd61b5cc48ab2ac7c7c74af3af3f542a31da531d75f775751395cf6
+   build/labasa_qx_mfix/views/labasa_qx_mfix_slow.spef       00055e3fec9fa5ba692f273714cf609a11590d583334636e9f87b10ce0958e2d
+   build/labasa_qx_mfix/views/labasa_qx_mfix_typ.spef        0ec0b3d566c70c1636f1dfd59ad13967e6d6c92a9c659f21073f654abd75c71d
+   build/labasa_qx_mfix/views/labasa_qx_mfix_fast.spef       6a0d3ac8cde3a437ac359c6000380e6eb1ee816e7c027d3936defd3670d70152
+   ========================================================  ================================================================
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/labasa_qx_mfix.toml --record`` on r18's build at
+f55c8b4: SIGNOFF PASS, 31 checks, setup +0.192 ns, hold +0.031 ns at
+40 ps, worst transition 0.554 ns, 73.32 mW. Its figures are the level's
+row in ``runs/signoff.csv``. Sign-off with ``--release`` has not been run
+on the level.

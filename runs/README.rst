@@ -199,6 +199,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,143,346 (56.0%)
      - 60,584 (revision 60,924)
+   * - `r18 <r18.rst>`_
+     - 2026-12-25
+     - 3c6955f
+     - candidate of the metal-only level ``labasa_qx_mfix`` on r17's base database: 16 nets rerouted, 7 masks; SIGNOFF PASS with ``--record`` at f55c8b4
+     - +0.192
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 1,143,346 (56.0%)
+     - 60,584
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a

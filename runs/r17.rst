@@ -243,3 +243,77 @@ produced the same netlists and layouts.
 
 ``r16_spares.png`` shows the routed base with the spare groups marked; r17's
 layout is r16's.
+``r17_spares.png`` draws the same layout as cells only, with the spare
+groups in magenta and their ids beside them.
+
+Worst paths
+-----------
+
+Read after the release from r17's base database with its extracted SPEF,
+one corner a session, loaded as the flow's timing check loads it; every
+slack equals ``reports/6_final.check.rpt``. r14's column is what its record
+gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, mode, corner
+     - r17 slack (ns)
+     - startpoint
+     - endpoint
+     - r14 (ns)
+   * - setup, func, slow
+     - +0.192
+     - ``u_ct1.q[48]``
+     - ``u_boundary.ct1_addr[0]``
+     - +0.323 at ``ct1_addr[1]``
+   * - hold, func, slow
+     - +0.102
+     - ``u_boundary.ct_data[14]``
+     - ``u_ct1.u_mem/A_DIN[14]``
+     - +0.126
+   * - setup, func, fast
+     - +2.474
+     - port ``m_quad_tready``
+     - ``u_quad_out.m_quad_tdata[8]``
+     - +2.628
+   * - hold, func, fast
+     - +0.031
+     - ``u_front_end.u_tile_minmax.tile_wr_addr[5]``
+     - ``u_tile.u_mem/B_ADDR[5]``
+     - +0.032
+   * - recovery, shift, slow
+     - +24.726
+     - port ``rst_core_n``
+     - ``u_tile_minmax.pixel1[2]/RESET_B``
+     - +24.168
+   * - hold, shift, slow and fast
+     - +0.102, +0.031
+     - as in func
+     - as in func
+     - +0.126, +0.032
+
+The setup path starts at cluster-table bank 1's read data register, runs
+through the cache hit compare and ``read_blocked`` (26 stages, with a
+detour of about 400 um west to ``_36974_`` at x = 1800 um and back) and
+ends at the bank's address register. It passes no XOR gate of the cluster
+hash. Its data path is r14's: the same cells, sizes and places within 6 um
+at the tree stage.
+
+The loss is in the launch clock. r14's tree hung ``u_ct1.q[48]`` straight on
+the branch net ``clknet_6_41__leaf_clk_core_regs``, 275 um from its buffer,
+so it was clocked a stage early and the path had about 0.35 ns of useful
+skew. r17's tree puts it under leaf buffer ``clkbuf_leaf_248``: at the tree
+stage its clock arrives 0.350 ns later than in r14 and the capture clock
+0.057 ns later, and the path's slack there fell from +0.372 to +0.093 ns.
+The builds are byte-equal up to global placement and part where the spare
+groups go in (70 more clk_core sinks, moved placement), so the spares
+caused it, but which of the two re-clustered this register can't be told.
+It is the straggler effect of design review L7 the other way round.
+r14's final database is not on disk, so its routed path is known only by
+endpoint and slack, and the tree-stage figures rest on placement
+estimates from r14's tree stage built again from 5827b29.
+
+Through the hash's XOR gates the base has at least +0.921 ns of setup at
+the append site and +3.9 ns at the re-key site, and at least +0.405 ns and
++0.213 ns of hold at the fast corner.

@@ -177,3 +177,26 @@ time-patch-test: $(MFIX_START) eco/time_patch.tcl
 	else \
 	  echo "PASS time patch test"; \
 	fi
+
+# The patch stage must stop on a pin that the cell lacks, and on a net whose
+# wiring would have to be redrawn on Metal5
+MFIX_PATCH_CASES := unknown_pin:has.no.pin.C metal5_net:outside.the.layers
+
+.PHONY: mfix-patch-test
+
+mfix-patch-test: $(MFIX_START) $(FLOW)/mfix_patch.py
+	@mkdir -p $(MFIX_DIR)/patch_test
+	@failed=0; \
+	for entry in $(MFIX_PATCH_CASES); do \
+	  name=$${entry%%:*}; text=$$(echo $${entry#*:} | tr . ' '); out=$(MFIX_DIR)/patch_test/$$name; \
+	  mkdir -p $$out; \
+	  if MFIX_START=$(MFIX_START) MFIX_EDITS=tests/cases/mfix_patch/$$name.txt MFIX_DIR=$$out THREADS=$(THREADS) \
+	      openroad -no_init -python -exit $(FLOW)/mfix_patch.py > $$out/patch.log 2>&1; then \
+	    echo "mfix patch test: $$name passed"; failed=1; \
+	  elif grep -q "^mfix patch: .*$$text" $$out/patch.log; then \
+	    echo "mfix patch test: $$name stopped: $$(grep '^mfix patch: ' $$out/patch.log | tail -1)"; \
+	  else \
+	    tail -3 $$out/patch.log; echo "mfix patch test: $$name stopped without its message"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS mfix patch test"; else echo "FAIL mfix patch test"; exit 1; fi

@@ -184,41 +184,38 @@ for name in sorted(old_pins):
         changed.append(net)
 
 
-def wire_layers(wire):
-    layers = set()
-    if wire is None:
-        return layers
+def path_shapes(wire):
+    """Each shape of a wire with its point: segments, vias and patches."""
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
     shape = odb.dbWirePathShape()
     while paths.getNextPath(path):
         while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                for via_box in via.getBoxes():
-                    layers.add(via_box.getTechLayer().getName())
-            else:
-                layers.add(box.getTechLayer().getName())
+            yield shape.shape, shape.point
+
+
+def wire_layers(wire):
+    layers = set()
+    if wire is None:
+        return layers
+    for box, _ in path_shapes(wire):
+        if box.isVia():
+            via = box.getTechVia() or box.getVia()
+            layers.update(via_box.getTechLayer().getName() for via_box in via.getBoxes())
+        else:
+            layers.add(box.getTechLayer().getName())
     return layers
 
 
 def wire_shapes(wire):
     shapes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                via = box.getTechVia() or box.getVia()
-                name = via.getName()
-            else:
-                name = box.getTechLayer().getName()
-            shapes.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for box, _ in path_shapes(wire):
+        if box.isVia():
+            name = (box.getTechVia() or box.getVia()).getName()
+        else:
+            name = box.getTechLayer().getName()
+        shapes.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     return sorted(shapes)
 
 
@@ -272,21 +269,11 @@ for net in block.getNets():
         net.setSpecial()
         continue
     swire = odb.dbSWire.create(net, "ROUTED")
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    shape = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(shape):
-            box = shape.shape
-            if box.isVia():
-                point = shape.point
-                if box.getTechVia() is not None:
-                    odb.dbSBox.create(swire, box.getTechVia(), point.x(), point.y(), "NONE")
-                else:
-                    odb.dbSBox.create(swire, box.getVia(), point.x(), point.y(), "NONE")
-            else:
-                odb.dbSBox.create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    for box, point in path_shapes(wire):
+        if box.isVia():
+            odb.dbSBox.create(swire, box.getTechVia() or box.getVia(), point.x(), point.y(), "NONE")
+        else:
+            odb.dbSBox.create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
     odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1

@@ -193,15 +193,7 @@ foreach group $beside {
 # CELLS AND THE REROUTED NETS
 # No layer is shown, so of the routing only the highlighted nets are drawn.
 # Highlight groups: 1 yellow, 2 cyan, 3 magenta, 4 red.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Blockages/*" visible false
-gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Misc/Regions" visible false
-gui::set_display_controls "Misc/Scale bar" visible false
+show_cells_only
 foreach net $nets {
   gui::highlight_net $net 1
 }

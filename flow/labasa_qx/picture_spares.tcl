@@ -38,15 +38,7 @@ puts "spare groups: [llength $outlines]"
 # CELLS ONLY
 # Routing, the power grid, placement regions and pins are hidden, so the
 # grey standard cells, the SRAM outlines and the magenta spares remain.
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Blockages/*" visible false
-gui::set_display_controls "Tracks/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Misc/Regions" visible false
-gui::set_display_controls "Misc/Scale bar" visible false
+show_cells_only
 select -type Inst -name ${spare_prefix}* -highlight 3
 gui::clear_selections
 

@@ -70,3 +70,16 @@ proc place_labels {outlines area width size} {
   }
   return $placed
 }
+
+# Standard cells and macro outlines only: no layer, net, blockage or track
+proc show_cells_only {} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
+  gui::set_display_controls "Tracks/*" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Regions" visible false
+  gui::set_display_controls "Misc/Scale bar" visible false
+}

@@ -7,38 +7,43 @@ and hashed boundary clusters, fits four lines to each cluster and sends
 the corners of each quad on a 64-bit AXI4-Stream. Software sets it up over
 AXI4-Lite. It is one flat block on IHP SG13G2 at 120 MHz with 14 SRAM
 macros. The ECO revision `labasa_qx_eco` tightens hold and transition
-limits for the industrial grade.
+limits for the industrial grade, and the level `labasa_qx_mfix` is the base
+with a better cluster hash and a new `ID` drawn in metal alone.
 
-![routed layout of runs r16 and r17, spare groups in green](runs/r16_spares.png)
+![cells of run r17's base, the 67 spare groups in magenta with their ids](runs/r17_spares_small.png)
 
-Targets against measured results, from run r17 (release 1.1): one
-`make signoff` of both levels from an empty build folder at 3ad93a2,
-8 threads, signed off with `--release` at 4eab00f (`runs/r17.rst`).
-The figures are from that run; figures of release 1.0 are in `runs/r14.rst`.
+Targets against measured results. The base and revision columns are run
+r17 (release 1.1): one `make signoff` of both levels from an empty build
+folder at 3ad93a2, 8 threads, signed off with `--release` at 4eab00f
+(`runs/r17.rst`). The metal-only level `labasa_qx_mfix` is run r18, built
+from r17's base database at 3c6955f and signed off at f55c8b4
+(`runs/r18.rst`); release 1.2, its release run, is still to be made.
+Figures of release 1.0 are in `runs/r14.rst`.
 
-| target | limit | base `labasa_qx` (r17) | revision `labasa_qx_eco` (r17) |
-|---|---|---|---|
-| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | same RTL |
-| outline (die area) | 5,426,000 um2 | 5,425,553 um2 | same (frozen) |
-| placed cells | | 60,584 (1,283 spares) | 60,924 |
-| spare groups, every register within 200 um | complete group | 67 groups, 16,925 um2, worst 187.1 um | 67, all unchanged |
-| scan chains | 8 | 8, shifted bit-exact | 8, shifted bit-exact |
-| DRC, LVS, antennas, routing | clean | clean | clean |
-| stricter antenna deck | ratio 220 | worst 200.2 | worst 200.2 |
-| setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.208 ns |
-| hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.030 ns |
-| clock pin slew, typical corner | 150 ps | 142.4 ps | 143.2 ps |
-| clk_cfg against clk_core at the crossings | within 150 ps | -0.047 to +0.052 ns (slow), -0.093 to -0.035 ns (fast) | -0.048 to +0.055, -0.096 to -0.037 ns |
-| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.389 to 0.568 ns | 0.391 to 0.570 ns |
-| hold buffers | under 10% of cell area | 0.93% | 0.96% |
-| static IR drop | 3% per rail | 0.06% | 0.06% |
-| power at the workload | | 73.4 mW | 73.4 mW |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (in run: failed only on `record`, the rows of r11) | SIGNOFF PASS with `--release` and in run |
+| target | limit | base `labasa_qx` (r17) | revision `labasa_qx_eco` (r17) | `labasa_qx_mfix` (r18) |
+|---|---|---|---|---|
+| frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | same RTL | 55,152 cycles |
+| outline (die area) | 5,426,000 um2 | 5,425,553 um2 | same (frozen) | same (frozen) |
+| placed cells | | 60,584 (1,283 spares) | 60,924 | 60,584, none added, moved or resized |
+| spare groups, every register within 200 um | complete group | 67 groups, 16,925 um2, worst 187.1 um | 67, all unchanged | 67, all unchanged and unused |
+| scan chains | 8 | 8, shifted bit-exact | 8, shifted bit-exact | 8, shifted bit-exact |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean |
+| stricter antenna deck | ratio 220 | worst 200.2 | worst 200.2 | see r18 |
+| setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.208 ns | +0.192 ns |
+| hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.030 ns | +0.031 ns |
+| clock pin slew, typical corner | 150 ps | 142.4 ps | 143.2 ps | 142.4 ps |
+| clk_cfg against clk_core at the crossings | within 150 ps | -0.047 to +0.052 ns (slow), -0.093 to -0.035 ns (fast) | -0.048 to +0.055, -0.096 to -0.037 ns | as the base |
+| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.389 to 0.568 ns | 0.391 to 0.570 ns | as the base |
+| hold buffers | under 10% of cell area | 0.93% | 0.96% | 0.93% |
+| static IR drop | 3% per rail | 0.06% | 0.06% | 0.06% |
+| power at the workload | | 73.4 mW | 73.4 mW | 73.3 mW |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (in run: failed only on `record`, the rows of r11) | SIGNOFF PASS with `--release` and in run | SIGNOFF PASS with `--record` (r18) |
 
 | release | commit | run | sign-off |
 |---|---|---|---|
 | 1.0 | 5827b29 | r14 at 08c8b3f | SIGNOFF PASS with `--release` on both levels; buildable from its commit by `make signoff` |
-| 1.1 | this commit | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
+| 1.1 | 9639d3f | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
+| 1.2 | not yet | candidate r18 (level `labasa_qx_mfix` only) | level SIGNOFF PASS with `--record`; the release run of all three levels is open |
 
 ## Use
 
@@ -52,10 +57,14 @@ project's scan shift, utilization, hold-buffer, clock-skew and spare-cell
 checks on the databases the flow has written (`make spare-check` alone
 reads the placed database).
 `make place` runs synthesis, floorplan and placement, and `make signoff`
-builds both levels from the RTL and signs them off: every stage to GDS with
-the closure ECO and the hand-off views, the whole sign-off run and the
+builds the three levels from the RTL and signs them off: every stage to GDS
+with the closure ECO and the hand-off views, the whole sign-off run and the
 project's own checks on the base, and beside them the industrial-grade
-revision from the base's final database. In run r17 the base took 216
+revision and the metal-only level, both from the base's final database.
+`make mfix-sources` writes the level's patched RTL, model, bench and cases
+from `eco/labasa_qx_mfix/`, `make mfix-level` applies its edit list to the
+base's final database, and `make hash-check` runs the hash study's rule.
+In run r17 the base took 216
 minutes to its views and the rest 186 more, on 8 threads with other runs
 beside it (402 minutes in all, the revision's strict antenna deck 57 of
 them); run r14, alone on the machine, took 221 minutes and 26 more for
@@ -95,6 +104,14 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
   makes.
 - Clock nets above the leaves are routed at twice the spacing. Sign-off's
   router check holds them to the LEF's spacing, not to that rule's.
+- Release 1.2 is not made: `labasa_qx_mfix` was built and signed off from
+  r17's base database (r18), but the release run of all three levels from
+  an empty build folder, alone on the machine and inside six hours, has not
+  run.
+- Setup on the base fell from +0.323 ns (r14) to +0.192 ns. The worst path's
+  launch register `u_ct1.q[48]` hung on a branch net in r14's tree and so
+  launched early; the spares changed the tree and it now sits under a leaf
+  buffer, 0.35 ns later (`runs/r17.rst`, Worst paths).
 
 ## Layout of the repository
 
@@ -103,6 +120,7 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
 | `rtl/` | Verilog, one module a file |
 | `tb/` | top-level bench and the clock-gate model for local runs |
 | `model/` | bit-exact reference model and the case generator |
+| `eco/` | the metal-only level: patches, edit list, design file, hash study |
 | `tests/` | generated cases, unit benches, model tests |
 | `flow/` | synthesis, floorplan, power grid, placement, clock, routing and ECO scripts, constraints |
 | `signoff/` | sign-off configurations, locked limits, pending items |
