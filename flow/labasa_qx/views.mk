@@ -100,3 +100,23 @@ view-readback: $(READBACK_VIEWS) $(READBACK_LATENCY) scripts/view_readback.tcl t
 	@if $(call readback,$(word 1,$(READBACK_VIEWS)),$(READBACK_OUT)/missing_slow.lib,$(word 3,$(READBACK_VIEWS)),$(READBACK_OUT)/missing.rpt) \
 	  > $(READBACK_OUT)/missing.log 2>&1; then echo "readback passed without the slow Liberty"; false; \
 	  else echo "readback without the slow Liberty fails: $$(grep -m1 -E 'Error|error' $(READBACK_OUT)/missing.log)"; fi
+
+# RELEASE COMPARE
+# The base's and the revision's products against release 1.1's, with GDS
+# date records and SPEF *DATE lines left out. The final DEF stands for the
+# final database, the metal-only level's start, whose .odb bytes differed
+# between r16 and r17 where their DEF, GDS and netlists did not. The
+# synthesis netlist is in the list too, so a run that wrote the base's
+# netlist from patched RTL fails here.
+# runs/release_1.1.sha256 was written by "release_sums.py write" from run
+# r17's build with this list.
+RELEASE_REFERENCE ?= runs/release_1.1.sha256
+RELEASE_PRODUCTS := $(BUILD)/1_synth.v $(BUILD)/6_final.def \
+  $($(DESIGN)_PRODUCTS) $($(DESIGN)_SPEF) $($(DESIGN)_COMMITTED) \
+  $(dir $(ECO_DB))6_final.def \
+  $($(DESIGN)_eco_PRODUCTS) $($(DESIGN)_eco_SPEF) $($(DESIGN)_eco_COMMITTED)
+
+.PHONY: release-compare
+
+release-compare:
+	python3 scripts/release_sums.py compare $(RELEASE_REFERENCE)
