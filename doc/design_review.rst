@@ -500,8 +500,9 @@ levels (1.2) has not been made yet.
      - ``synth.tcl`` writes into ``SYNTH_DIR`` when it is set, and the
        level's rule sets it to ``build/labasa_qx_mfix``.
      - ``r18``: the level's netlist in its own folder, equivalence PASS
-       against it. The byte compare of the base's netlist with r17's
-       belongs to the release run.
+       against it. ``make release-compare`` fails on a base netlist
+       written from the patched RTL; its run on the release build is
+       open.
    * - H3
      - Six XOR-type spares beside the hash and +0.192 ns on the base's
        worst path, which starts in the hash.
@@ -523,8 +524,9 @@ levels (1.2) has not been made yet.
        needed.
      - ``r18``: frozen PASS with Via4 to TopMetal2 held and base layers
        kept; metal-only figures 16 nets, 7 masks (Metal1 to Metal4, Via1 to
-       Via3); 0 antenna violations in the flow's check; DRC, LVS and the
-       strict antenna deck (see r18).
+       Via3); 0 antenna violations in the flow's check, DRC 0 and LVS
+       PASS, strict antenna deck worst ratio 200.2. ``make mfix-patch-test``
+       stops the patch on a net drawn on Metal5.
    * - H5
      - A release run of three levels on a shared machine can pass six
        hours.
@@ -537,8 +539,13 @@ levels (1.2) has not been made yet.
      - The start database may differ from what was released.
      - minor
      - The release run's base views must equal release 1.1's checksums.
+       ``make release-compare`` holds the base's and the revision's
+       netlists, final DEF, GDS (without date records), SPEF (without
+       ``*DATE``) and views to ``runs/release_1.1.sha256``, written from
+       r17's build.
      - Open: the release run. r18 started from r17's own final database,
-       which is release 1.1.
+       which is release 1.1. r16's build passes the compare, and a base
+       netlist from the patched RTL fails it.
    * - H7
      - The closure ECO removes and places fillers.
      - minor

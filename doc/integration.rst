@@ -505,8 +505,10 @@ Spares left
 The patch takes no spare cell and frees no gate, so all 67 groups and
 1,283 spare cells stay as the base has them, tied and unloaded, and every
 register still has a complete group within 200 um (``make mfix-checks``,
-run r18). The three groups beside the hash keep their six XOR-type cells
-and four clk_core flops for the next change there. The table of groups by
+run r18). The three groups beside the hash, g64, g65 and g66 (about 2,040
+to 2,125 um east), keep their six XOR-type cells and six clk_core flops
+for the next change there; ``runs/r18_patch_queue_hash.png`` shows them
+beside the moved nets. The table of groups by
 region above holds for this level unchanged.
 
 The same patch on the revision

@@ -115,6 +115,13 @@ Own checks on the level (``make mfix-checks`` and ``make mfix-checks-test``):
 - ``make time-patch``: worst setup +0.192 ns and hold +0.031 ns before and
   after, on the 1.1 database with the moved nets estimated; its bad edit
   list fails;
+- the strict antenna deck on the level's GDS: 10 markers, none over the
+  accepted ratio of 220, worst 200.2 (the base's);
+- ``make mfix-patch-test``: the patch stage stops on a pin that the cell
+  lacks and on a net that would be redrawn on Metal5;
+- ``make release-compare`` (for the release run): r16's and r17's builds
+  equal ``runs/release_1.1.sha256``, and a base netlist synthesized from
+  the patched RTL fails it;
 - ``make hash-check``: the chosen hash breaks none of the 26 rule frames
   (``make hash-check-test``: the 1.1 hash breaks all 26), and none of 22 on
   a second corpus drawn with seeds 3 and 4.
@@ -151,5 +158,3 @@ Not done
 - This is not the release run. Release 1.2 needs one ``make signoff`` of
   all three levels from an empty build folder, alone on the machine, whose
   base views equal release 1.1's checksums (design review H5 and H6).
-- The strict antenna deck on the level's GDS: see the closing figures
-  below.

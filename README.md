@@ -28,7 +28,7 @@ Figures of release 1.0 are in `runs/r14.rst`.
 | spare groups, every register within 200 um | complete group | 67 groups, 16,925 um2, worst 187.1 um | 67, all unchanged | 67, all unchanged and unused |
 | scan chains | 8 | 8, shifted bit-exact | 8, shifted bit-exact | 8, shifted bit-exact |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
-| stricter antenna deck | ratio 220 | worst 200.2 | worst 200.2 | see r18 |
+| stricter antenna deck | ratio 220 | worst 200.2 | worst 200.2 | worst 200.2 |
 | setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.208 ns | +0.192 ns |
 | hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.030 ns | +0.031 ns |
 | clock pin slew, typical corner | 150 ps | 142.4 ps | 143.2 ps | 142.4 ps |
