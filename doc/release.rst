@@ -259,11 +259,23 @@ revision must equal 1.1's above, the GDS apart from its date records.
    build/labasa_qx_mfix/views/labasa_qx_mfix_fast.spef       6a0d3ac8cde3a437ac359c6000380e6eb1ee816e7c027d3936defd3670d70152
    ========================================================  ================================================================
 
+Release run
+~~~~~~~~~~~
+
+Release 1.2 is one ``make signoff THREADS=8`` of all three levels from an
+empty build folder on one commit, alone on the machine, with each stage's
+start time-stamped. Afterwards ``make release-compare`` must pass (the base
+and the revision equal 1.1, design review H2 and H6), ``make
+release-sums`` gives the table for these notes, and ``signoff run
+--release`` must pass at each level. The level's record row is r18's.
+
 Sign-off
 ~~~~~~~~
 
 ``signoff run signoff/labasa_qx_mfix.toml --record`` on r18's build at
 f55c8b4: SIGNOFF PASS, 31 checks, setup +0.192 ns, hold +0.031 ns at
 40 ps, worst transition 0.554 ns, 73.32 mW. Its figures are the level's
-row in ``runs/signoff.csv``. Sign-off with ``--release`` has not been run
-on the level.
+row in ``runs/signoff.csv``. With that row committed, ``signoff run
+signoff/labasa_qx_mfix.toml --release`` on the same build from a checkout
+at dce0226 printed SIGNOFF PASS, 32 checks (record 19 of 19). These are
+the candidate's verdicts; the release run must give its own.

@@ -100,6 +100,11 @@ netlist (6 of 6), frozen (12 of 12: ports, base layers, clock tree, pins,
 pin order, outline, and Via4 to TopMetal2 unchanged), gate simulation
 (24 of 24), DRC (0) and LVS (12 of 12).
 
+With the record committed (dce0226), ``signoff run
+signoff/labasa_qx_mfix.toml --release`` on the same build, from a
+checkout at dce0226, printed ``SIGNOFF PASS labasa_qx_mfix: 32 passed``
+(record 19 of 19) at 02:01.
+
 Own checks on the level (``make mfix-checks`` and ``make mfix-checks-test``):
 
 - scan shift through the 8 chains, 1,757 cycles: PASS;

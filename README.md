@@ -37,13 +37,13 @@ Figures of release 1.0 are in `runs/r14.rst`.
 | hold buffers | under 10% of cell area | 0.93% | 0.96% | 0.93% |
 | static IR drop | 3% per rail | 0.06% | 0.06% | 0.06% |
 | power at the workload | | 73.4 mW | 73.4 mW | 73.3 mW |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (in run: failed only on `record`, the rows of r11) | SIGNOFF PASS with `--release` and in run | SIGNOFF PASS with `--record` (r18) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (in run: failed only on `record`, the rows of r11) | SIGNOFF PASS with `--release` and in run | SIGNOFF PASS with `--record`, and with `--release` at dce0226 (r18) |
 
 | release | commit | run | sign-off |
 |---|---|---|---|
 | 1.0 | 5827b29 | r14 at 08c8b3f | SIGNOFF PASS with `--release` on both levels; buildable from its commit by `make signoff` |
 | 1.1 | 9639d3f | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
-| 1.2 | not yet | candidate r18 (level `labasa_qx_mfix` only) | level SIGNOFF PASS with `--record`; the release run of all three levels is open |
+| 1.2 | not yet | candidate r18 (level `labasa_qx_mfix` only) | level SIGNOFF PASS with `--record` and `--release`; the release run of all three levels is open |
 
 ## Use
 
