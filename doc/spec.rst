@@ -184,11 +184,14 @@ The nets of ``kb`` and ``kw`` that feed the gates run on Metal5 for 8 of
 the 22 key bits at the append site and at least 6 at the re-key site, and
 Metal5 is frozen, so a candidate that moves those inputs can't be routed
 by this change. The two-pin nets after the gates lie on Metal1 to Metal4.
-Reordering the fold's bits moves only them, and it keeps the sense of
-each bit when the bits that leave an XNOR gate (0 and 8 at the append site,
-5 at the re-key site) keep their place. Bit 8 of the re-key site has no net
-of its own, since synthesis merged it into its slot logic, so it keeps its
-place too. That leaves 2 x 7! = 10,080 orders, all of which the study ran.
+Reordering the fold's bits moves only them. Bit 8 of the re-key site has
+no net of its own, since synthesis merged it into its slot logic, so it
+keeps its place. Bits 0 and 5 leave an XNOR gate at one site each (0 at
+the append site, 5 at the re-key site), so they keep their places or trade
+them, which inverts both bits at both sites alike (``c = 0x021``). The
+other seven bits can go anywhere among their places. That leaves
+2 x 7! = 10,080 orders, and ``eco/hash_study.py --orders`` runs all of
+them on the corpus (4 minutes on 8 cores).
 
 .. list-table:: Candidate hashes on the corpus (seed 1 and seed 2 halves)
    :header-rows: 1
@@ -259,7 +262,8 @@ place too. That leaves 2 x 7! = 10,080 orders, all of which the study ran.
      - 
 
 Of the 10,080 orders, 47 break no rule frame. ``order_0792351684`` drops
-the fewest points of them (545 in all, against 442 for the ideal hash).
+the fewest points of them (545 in all, against 442 for the ideal hash),
+together with ``order_0792356184``, which differs in bits 6 and 7 only.
 Chosen on the whole corpus, it was also run on a second corpus drawn with
 seeds 3 and 4: there the 1.1 hash drops 52,551 points and breaks all of its
 22 rule frames, and ``order_0792351684`` drops 944 and breaks none. Its

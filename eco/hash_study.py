@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import math
+import multiprocessing
 import os
 import random
 import sys
@@ -920,6 +922,55 @@ def write_frames(frames, folder):
     print("wrote %d frames to %s" % (len(frames), folder))
 
 
+# SLOT ORDERS
+# Every order that a metal change can make of the 1.1 fold's output bits.
+# Bit 8 stays, since the re-key site merged it into its slot logic. Bits 0
+# and 5 leave XNOR gates at one site each, so they stay, or trade places,
+# which inverts both bits at both sites (c = 0x021). The other seven bits
+# may go anywhere among their places.
+FREE_BITS = (1, 2, 3, 4, 6, 7, 9)
+ORDER_FRAMES = []
+
+
+def slot_orders():
+    for swap in (False, True):
+        for places in itertools.permutations(FREE_BITS):
+            order = [0] * 10
+            order[8] = 8
+            order[0], order[5] = (5, 0) if swap else (0, 5)
+            for j, bit in zip(FREE_BITS, places):
+                order[j] = bit
+            yield tuple(order)
+
+
+def order_hash(order):
+    return Hash("order_" + "".join(str(b) for b in order),
+                [RELEASE.terms[b] for b in order], "slot order",
+                (0x21 if order[0] == 5 else 0,))
+
+
+def order_drops(order):
+    result = evaluate(order_hash(order), ORDER_FRAMES)
+    return order, {name: row["drops"] for name, row in result.items()}
+
+
+def order_table(frames, rule, jobs):
+    ORDER_FRAMES[:] = frames
+    with multiprocessing.Pool(jobs) as pool:
+        results = pool.map(order_drops, list(slot_orders()), chunksize=40)
+    passing = sorted((sum(drops.values()), order) for order, drops in results
+                     if not any(drops[name] for name in rule))
+    print("slot orders: %d, %d break no rule frame" % (len(results),
+                                                        len(passing)))
+    for total, order in passing[:10]:
+        print("  %s  %d slot drops" % (order_hash(order).name, total))
+    chosen = [order for total, order in passing
+              if order_hash(order).name == CHOSEN]
+    if passing and order_hash(passing[0][1]).name != CHOSEN and chosen:
+        print("note: %s is not the order with the fewest drops" % CHOSEN)
+    return 0 if passing else 1
+
+
 # MAIN
 
 def named(name):
@@ -934,6 +985,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", metavar="HASHNAME")
     parser.add_argument("--table", action="store_true")
+    parser.add_argument("--orders", type=int, metavar="JOBS",
+                        help="run every slot order of the 1.1 fold on JOBS cores")
     parser.add_argument("--write", metavar="DIR")
     parser.add_argument("--seeds", type=int, nargs=2, default=list(SEEDS))
     parser.add_argument("--constant", type=int, action="append",
@@ -956,7 +1009,7 @@ def main():
                                time.time() - start))
     if args.write:
         write_frames(frames, args.write)
-        if not (args.check or args.table):
+        if not (args.check or args.table or args.orders):
             return 0
 
     cross_check(frames, RELEASE, (0,))
@@ -967,6 +1020,9 @@ def main():
           % (len(rule), len(frames)))
     if not rule:
         raise SystemExit("no rule frames, so the corpus tests nothing")
+
+    if args.orders:
+        return order_table(frames, rule, args.orders)
 
     if args.check:
         cross_check(frames, checked, checked.constants[:1])
