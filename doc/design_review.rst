@@ -465,8 +465,8 @@ Metal-only change of the cluster hash
 The plan for the first late change, a new cluster hash drawn in metal on
 the base's release 1.1 database as the level ``labasa_qx_mfix``, was read
 against the project as released at 1.1. Run r18 is the level's candidate
-build and sign-off on r17's base database. The release run of all three
-levels (1.2) has not been made yet.
+build and sign-off on r17's base database, and run r19 the release run of
+all three levels (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +534,11 @@ levels (1.2) has not been made yet.
      - The level needs only the base's final database, so ``make signoff``
        runs it beside the revision. Its stages took 9 minutes to the GDS
        in r18.
-     - Open: the release run of all three levels.
+     - ``r19``: one ``make signoff THREADS=8`` of all three levels from an
+       empty build folder at 01dd610, 03:08:57 to 08:45:24, 336.5
+       minutes. Alone on the machine to the base's views (180 minutes);
+       the level's stages (06:08:50 to 08:15:25) ran beside the
+       revision's, and the release sign-off runs beside both.
    * - H6
      - The start database may differ from what was released.
      - minor
@@ -543,8 +547,11 @@ levels (1.2) has not been made yet.
        netlists, final DEF, GDS (without date records), SPEF (without
        ``*DATE``) and views to ``runs/release_1.1.sha256``, written from
        r17's build.
-     - Open: the release run. r18 started from r17's own final database,
-       which is release 1.1. r16's build passes the compare, and a base
+     - ``r19``: ``make release-compare`` PASS, 25 files equal to
+       ``runs/release_1.1.sha256`` (the base's ``1_synth.v``, final DEF,
+       netlist, GDS without date records, SPEF without ``*DATE``, LEF,
+       Liberty and SDC views, and the revision's). r18 started from r17's
+       own final database; r16's build passes the compare, and a base
        netlist from the patched RTL fails it.
    * - H7
      - The closure ECO removes and places fillers.

@@ -12,7 +12,9 @@ metal (see Metal-only level below). All three have the same ports, pin
 positions and outline.
 
 Figures marked with a run come from the final database of that run. Run
-r14 is the release build of both levels: its views are the committed ones.
+r19 is the release build of release 1.2, all three levels. The committed
+views are those of r16 (base and revision) and r18 (the level), which r19
+reproduces byte for byte (sign-off's ``rebuilt`` check at each level).
 
 Views
 -----

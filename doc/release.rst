@@ -204,15 +204,17 @@ inside 0.3 to 0.6 ns), the four-state reset check, the spare check, and
 the stricter antenna deck on both GDS files (10 markers each, worst ratio 200.2, none over 220). Release 1.0's
 figures, checksums and sign-off above stand for its commit 5827b29.
 
-Release 1.2 (candidate)
------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds a third level, ``labasa_qx_mfix``: the base of release 1.1
 with the cluster hash and the ``ID`` changed in metal. The base and the
-revision stay as released in 1.1. The level has been built and signed off
-from r17's base database (run r18); the release run of all three levels
-from an empty build folder has not been made yet, so the checksums below
-are r18's and 1.2 is not released.
+revision stay as released in 1.1. Release 1.2 is built by run r19
+(``runs/r19.rst``): one ``make signoff THREADS=8`` of all three levels from
+an empty build folder at 01dd610, 03:08:57 to 08:45:24 (336.5 minutes).
+The level's record row in ``runs/signoff.csv`` is that of its candidate,
+run r18; the base's and the revision's are r16's, which r17 and r19
+reproduce.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -228,8 +230,11 @@ Changes since 1.1
   against 55,131.
 - No cell is added, removed, moved or resized, and no spare is taken: all
   67 groups remain for the next change.
-- Timing, power and transitions equal the 1.1 base's within 0.04 mW
-  (run r18).
+- Setup, hold, the worst transition and the clock pin slew equal the 1.1
+  base's; power is 0.04 mW lower and signal wire 305 um longer (run r19).
+- The base and the revision are release 1.1's: ``make release-compare``
+  finds their 25 products equal to ``runs/release_1.1.sha256`` (GDS
+  without date records, SPEF without ``*DATE``).
 
 Layers and masks
 ~~~~~~~~~~~~~~~~
@@ -240,42 +245,88 @@ Metal4. Every device layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
 TopMetal2 stay as in 1.1, which sign-off's frozen check and ``make
 mfix-figures`` both hold.
 
+Views
+~~~~~
+
+The level's views are named as the base's, with the level's name:
+``build/labasa_qx_mfix/6_final.gds`` and ``6_final.v``,
+``views/labasa_qx_mfix/labasa_qx_mfix.lef``,
+``views/labasa_qx_mfix/labasa_qx_mfix_{slow,typ,fast}.lib`` and
+``_{func,shift}.sdc``, and
+``build/labasa_qx_mfix/views/labasa_qx_mfix_{slow,typ,fast}.spef``. The
+pins, their order and the outline are the base's.
+
 Checksums
 ~~~~~~~~~
 
-Of r18's build of the level, by ``sha256sum``. The release run will give
-the table of all three levels by ``make release-sums``; its base and
-revision must equal 1.1's above, the GDS apart from its date records.
+The table is the output of ``make release-sums`` on r19's build,
+unedited. The GDS and SPEF files carry the time they were written, so
+their checksums differ from 1.1's and r18's; without their date records
+and ``*DATE`` lines the base's and revision's equal 1.1's (``make
+release-compare``) and the level's equal r18's. The netlists are byte-equal
+to 1.1's and r18's.
 
-.. table:: Checksums of r18's level products
+.. table:: Checksums of the build products
 
    ========================================================  ================================================================
    file                                                      sha256
    ========================================================  ================================================================
-   build/labasa_qx_mfix/6_final.gds                          ef0f72841202ebad4f3257859c9eec83ec7bea88db048b1daa863f0305dc2b33
+   build/labasa_qx/6_final.gds                               4639534bc82c2b518e224b5d8bb9d436394f621793bde9d1a431c1e4240d850c
+   build/labasa_qx/6_final.v                                 e8c22bb908cde630a44a499604d5cdd8285368f3acd9fd7ca8fa0ce6c2306c8a
+   build/labasa_qx/views/labasa_qx_slow.spef                 06819a270e609fcf5b4c59aa81a3fee84e34558b71b89783135b41db19313875
+   build/labasa_qx/views/labasa_qx_typ.spef                  8949312ac135403c981a9937b9e695775494631b5ed2abce78cb03c95e21afc4
+   build/labasa_qx/views/labasa_qx_fast.spef                 276854645c69e19b8a289c9614c20b4eecf841c3f57e3cc3425534262704ee5c
+   build/labasa_qx_eco/6_final.gds                           0a0b4581215d3faa7b1d6479f53a678026f0083a3856df579aba2bded021c2df
+   build/labasa_qx_eco/6_final.v                             161e16f33df0ec2bd93576bde7b0df92761d340ab6b933f2f3813a4c36c6bdee
+   build/labasa_qx_eco/views/labasa_qx_eco_slow.spef         3309b3300c28acec51497cfd415e9b692ba0fc4a4eefa2c2bf94d2aaebdf103e
+   build/labasa_qx_eco/views/labasa_qx_eco_typ.spef          2c5424300b6a37773708cab9dad7b2017794add878335409119d0caaf081d154
+   build/labasa_qx_eco/views/labasa_qx_eco_fast.spef         a5c397410fa672655d42146ecfe8b2326fc90be9e4647b43a4070d1ab7b62da1
+   build/labasa_qx_mfix/6_final.gds                          1d3494c6afead5fd4fa7bc62f6efcc6fee7e7f5d8d0055478983484e0b22fd0f
    build/labasa_qx_mfix/6_final.v                            d1667f3c0bd61b5cc48ab2ac7c7c74af3af3f542a31da531d75f775751395cf6
-   build/labasa_qx_mfix/views/labasa_qx_mfix_slow.spef       00055e3fec9fa5ba692f273714cf609a11590d583334636e9f87b10ce0958e2d
-   build/labasa_qx_mfix/views/labasa_qx_mfix_typ.spef        0ec0b3d566c70c1636f1dfd59ad13967e6d6c92a9c659f21073f654abd75c71d
-   build/labasa_qx_mfix/views/labasa_qx_mfix_fast.spef       6a0d3ac8cde3a437ac359c6000380e6eb1ee816e7c027d3936defd3670d70152
+   build/labasa_qx_mfix/views/labasa_qx_mfix_slow.spef       3492d09930a9b4d10aca7926b36d86fca4f73ef7ef2f88abf8ca7511b71aee66
+   build/labasa_qx_mfix/views/labasa_qx_mfix_typ.spef        419f64b2491da2149c3e1f7a1c8294ff2ccb7986900e0fa40285ee2bb7dd3e6c
+   build/labasa_qx_mfix/views/labasa_qx_mfix_fast.spef       9b1d9d3cec0bb78504461890a2ddcb8fb56d917769aa23d4c84efb09a9f805b6
    ========================================================  ================================================================
-
-Release run
-~~~~~~~~~~~
-
-Release 1.2 is one ``make signoff THREADS=8`` of all three levels from an
-empty build folder on one commit, alone on the machine, with each stage's
-start time-stamped. Afterwards ``make release-compare`` must pass (the base
-and the revision equal 1.1, design review H2 and H6), ``make
-release-sums`` gives the table for these notes, and ``signoff run
---release`` must pass at each level. The level's record row is r18's.
 
 Sign-off
 ~~~~~~~~
 
-``signoff run signoff/labasa_qx_mfix.toml --record`` on r18's build at
-f55c8b4: SIGNOFF PASS, 31 checks, setup +0.192 ns, hold +0.031 ns at
-40 ps, worst transition 0.554 ns, 73.32 mW. Its figures are the level's
-row in ``runs/signoff.csv``. With that row committed, ``signoff run
-signoff/labasa_qx_mfix.toml --release`` on the same build from a checkout
-at dce0226 printed SIGNOFF PASS, 32 checks (record 19 of 19). These are
-the candidate's verdicts; the release run must give its own.
+Inside the run, at 01dd610, sign-off printed SIGNOFF PASS at all three
+levels, and every own check passed on each. Afterwards the whole sign-off
+ran again with the release bars on r19's build, each level from its own
+checkout at 01dd610 (``runs/r19.rst``, Release sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (slow)
+     - hold (fast)
+     - worst transition
+     - power
+   * - ``labasa_qx``
+     - SIGNOFF PASS, ``--release``, 31 checks
+     - +0.192 ns
+     - +0.031 ns at 40 ps
+     - 0.554 ns (SRAM input limit 0.595)
+     - 73.35 mW
+   * - ``labasa_qx_eco``
+     - SIGNOFF PASS, ``--release``, 32 checks
+     - +0.208 ns
+     - +0.030 ns at 60 ps
+     - 0.781 ns (limit 0.8)
+     - 73.37 mW
+   * - ``labasa_qx_mfix``
+     - SIGNOFF PASS, ``--release``, 32 checks
+     - +0.192 ns
+     - +0.031 ns at 40 ps
+     - 0.554 ns (SRAM input limit 0.595)
+     - 73.32 mW
+
+Every project check passes on all three levels' final databases of r19:
+scan shift through all 8 chains, utilization, hold buffers, clock skew,
+the four-state reset check (on the patched RTL for the level), the spare
+check, the stricter antenna deck on the three GDS files (worst ratio
+200.2, none over 220), and the eco figures of the revision and of the
+level.

@@ -210,6 +210,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,143,346 (56.0%)
      - 60,584
+   * - `r19 <r19.rst>`_
+     - 2026-12-25
+     - 01dd610
+     - release 1.2: one ``make signoff`` of all three levels from an empty build folder, 336.5 min; base and revision equal r17, the level r18; SIGNOFF PASS in run and with ``--release`` on all three levels, every own check passing, ``make release-compare`` PASS
+     - +0.192 (revision +0.208)
+     - 0
+     - +0.031 (revision +0.030 at 60 ps)
+     - 0
+     - 0
+     - 1,143,346 (56.0%)
+     - 60,584 (revision 60,924)
 
 r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a
