@@ -12,15 +12,15 @@ with a better cluster hash and a new `ID` drawn in metal alone.
 
 ![cells of run r17's base, the 67 spare groups in magenta with their ids](runs/r17_spares_small.png)
 
-Targets against measured results. The base and revision columns are run
-r17 (release 1.1): one `make signoff` of both levels from an empty build
-folder at 3ad93a2, 8 threads, signed off with `--release` at 4eab00f
-(`runs/r17.rst`). The metal-only level `labasa_qx_mfix` is run r18, built
-from r17's base database at 3c6955f and signed off at f55c8b4
-(`runs/r18.rst`); release 1.2, its release run, is still to be made.
-Figures of release 1.0 are in `runs/r14.rst`.
+Targets against measured results. Every column is run r19 (release 1.2):
+one `make signoff` of all three levels from an empty build folder at
+01dd610, 8 threads, 336.5 minutes, each level signed off in the run and
+again with `--release` (`runs/r19.rst`). Its base and revision reproduce
+r17 (release 1.1) and its metal-only level reproduces r18, the level's
+candidate on r17's base database. Figures of release 1.0 are in
+`runs/r14.rst`.
 
-| target | limit | base `labasa_qx` (r17) | revision `labasa_qx_eco` (r17) | `labasa_qx_mfix` (r18) |
+| target | limit | base `labasa_qx` | revision `labasa_qx_eco` | `labasa_qx_mfix` |
 |---|---|---|---|---|
 | frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | same RTL | 55,152 cycles |
 | outline (die area) | 5,426,000 um2 | 5,425,553 um2 | same (frozen) | same (frozen) |
@@ -37,13 +37,13 @@ Figures of release 1.0 are in `runs/r14.rst`.
 | hold buffers | under 10% of cell area | 0.93% | 0.96% | 0.93% |
 | static IR drop | 3% per rail | 0.06% | 0.06% | 0.06% |
 | power at the workload | | 73.4 mW | 73.4 mW | 73.3 mW |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (in run: failed only on `record`, the rows of r11) | SIGNOFF PASS with `--release` and in run | SIGNOFF PASS with `--record`, and with `--release` at dce0226 (r18) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in run and with `--release` | SIGNOFF PASS in run and with `--release` | SIGNOFF PASS in run and with `--release` |
 
 | release | commit | run | sign-off |
 |---|---|---|---|
 | 1.0 | 5827b29 | r14 at 08c8b3f | SIGNOFF PASS with `--release` on both levels; buildable from its commit by `make signoff` |
 | 1.1 | 9639d3f | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
-| 1.2 | not yet | candidate r18 (level `labasa_qx_mfix` only) | level SIGNOFF PASS with `--record` and `--release`; the release run of all three levels is open |
+| 1.2 | 2b5b032 | r19 at 01dd610 (level's candidate r18) | SIGNOFF PASS in run and with `--release` on all three levels; base and revision equal 1.1 (`make release-compare`) |
 
 ## Use
 
@@ -64,11 +64,9 @@ revision and the metal-only level, both from the base's final database.
 `make mfix-sources` writes the level's patched RTL, model, bench and cases
 from `eco/labasa_qx_mfix/`, `make mfix-level` applies its edit list to the
 base's final database, and `make hash-check` runs the hash study's rule.
-In run r17 the base took 216
-minutes to its views and the rest 186 more, on 8 threads with other runs
-beside it (402 minutes in all, the revision's strict antenna deck 57 of
-them); run r14, alone on the machine, took 221 minutes and 26 more for
-the revision's ECO figures and strict deck.
+In run r19, on 8 threads, the base took 180
+minutes to its views alone on the machine, and the three levels' parallel
+part 156.6, with the release sign-off runs beside it more (336.5 minutes in all).
 `make sram-report`, `make picture-final`, `make picture-spares` and
 `make picture-congestion` report on the final and the route stage's
 databases.
@@ -104,10 +102,6 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
   makes.
 - Clock nets above the leaves are routed at twice the spacing. Sign-off's
   router check holds them to the LEF's spacing, not to that rule's.
-- Release 1.2 is not made: `labasa_qx_mfix` was built and signed off from
-  r17's base database (r18), but the release run of all three levels from
-  an empty build folder, alone on the machine and inside six hours, has not
-  run.
 - Setup on the base fell from +0.323 ns (r14) to +0.192 ns. The worst path's
   launch register `u_ct1.q[48]` hung on a branch net in r14's tree and so
   launched early; the spares changed the tree and it now sits under a leaf
