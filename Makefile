@@ -4,10 +4,10 @@ OPENROAD := openroad -no_init -exit
 .PHONY: test xcheck synth floorplan place picture picture-final picture-spares picture-congestion check-floorplan early clean-flow
 
 # The test command: the sign-off front checks, with coverage and mutants.
-test:
+test: sources
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
 
-xcheck:
+xcheck: sources
 	scripts/x_check.sh
 
 synth: $(BUILD)/1_synth.v
@@ -52,6 +52,7 @@ include flow/labasa_qx/checks.mk
 include flow/labasa_qx/backend.mk
 include flow/labasa_qx/views.mk
 include flow/labasa_qx/antenna.mk
+include flow/labasa_qx/fix.mk
 include flow/labasa_qx/revision.mk
 include flow/labasa_qx/mfix.mk
 

@@ -1,37 +1,37 @@
 {
   "top": "labasa_qx",
   "files": [
-    "rtl/sram_1p_512x64.v",
-    "rtl/sram_2p_512x16.v",
-    "rtl/sram_2p_512x32.v",
-    "rtl/clock_gate.v",
-    "rtl/reset_sync.v",
-    "rtl/pixel_in.v",
-    "rtl/tile_minmax.v",
-    "rtl/threshold.v",
-    "rtl/front_end.v",
-    "rtl/labeler_skid.v",
-    "rtl/labeler.v",
-    "rtl/find_engine.v",
-    "rtl/boundary_pair_queue.v",
-    "rtl/boundary.v",
-    "rtl/fit_angle.v",
-    "rtl/fit_divider.v",
-    "rtl/fit_gather.v",
-    "rtl/fit_geom_div.v",
-    "rtl/fit_geom_mul.v",
-    "rtl/fit_geom_smul.v",
-    "rtl/fit_geom_sqrt.v",
-    "rtl/fit_merge.v",
-    "rtl/fit_merge_stream.v",
-    "rtl/fit_presort.v",
-    "rtl/fit_sortnet.v",
-    "rtl/fit_geom.v",
-    "rtl/fit.v",
-    "rtl/quad_out.v",
-    "rtl/frame_ctrl.v",
-    "rtl/csr.v",
-    "rtl/labasa_qx.v"
+    "build/labasa_qx/aborted_beat/src/rtl/sram_1p_512x64.v",
+    "build/labasa_qx/aborted_beat/src/rtl/sram_2p_512x16.v",
+    "build/labasa_qx/aborted_beat/src/rtl/sram_2p_512x32.v",
+    "build/labasa_qx/aborted_beat/src/rtl/clock_gate.v",
+    "build/labasa_qx/aborted_beat/src/rtl/reset_sync.v",
+    "build/labasa_qx/aborted_beat/src/rtl/pixel_in.v",
+    "build/labasa_qx/aborted_beat/src/rtl/tile_minmax.v",
+    "build/labasa_qx/aborted_beat/src/rtl/threshold.v",
+    "build/labasa_qx/aborted_beat/src/rtl/front_end.v",
+    "build/labasa_qx/aborted_beat/src/rtl/labeler_skid.v",
+    "build/labasa_qx/aborted_beat/src/rtl/labeler.v",
+    "build/labasa_qx/aborted_beat/src/rtl/find_engine.v",
+    "build/labasa_qx/aborted_beat/src/rtl/boundary_pair_queue.v",
+    "build/labasa_qx/aborted_beat/src/rtl/boundary.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_angle.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_divider.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_gather.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_geom_div.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_geom_mul.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_geom_smul.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_geom_sqrt.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_merge.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_merge_stream.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_presort.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_sortnet.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit_geom.v",
+    "build/labasa_qx/aborted_beat/src/rtl/fit.v",
+    "build/labasa_qx/aborted_beat/src/rtl/quad_out.v",
+    "build/labasa_qx/aborted_beat/src/rtl/frame_ctrl.v",
+    "build/labasa_qx/aborted_beat/src/rtl/csr.v",
+    "build/labasa_qx/aborted_beat/src/rtl/labasa_qx.v"
   ],
   "inc": [],
   "clocks": [
@@ -61,7 +61,7 @@
   "bench": {
     "top": "labasa_qx_tb",
     "files": [
-      "tb/labasa_qx_tb.sv"
+      "build/labasa_qx/aborted_beat/src/tb/labasa_qx_tb.sv"
     ],
     "inc": [],
     "data": [

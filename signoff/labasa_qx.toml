@@ -4,7 +4,7 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/labasa_qx/1_synth.v"
+synth = "build/labasa_qx/aborted_beat/1_synth.v"
 odb = "build/labasa_qx/6_final.odb"
 gds = "build/labasa_qx/6_final.gds"
 
@@ -62,6 +62,17 @@ reason = "registers are 32-bit words, so address bits 1:0 are ignored (interface
 what = "unread_input"
 names = ["s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no writable register field lies in write data bits 17:11 or 31:25 (interface, register map)"
+
+# FROZEN DESIGN
+# The base is the closure ECO's database of release 1.2 with the aborted
+# beat's status mended in metal and spare cells. Every cell, filler and tie
+# stays in its place, and the patch draws on Metal1 to Metal4 and Via1 to
+# Via3 (make fix-figures lists them), so every layer from Via4 up must stay.
+[frozen]
+start = "build/labasa_qx/5_2_eco.odb"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only change of the aborted beat's status on the closure database of release 1.2"
 
 # HAND-OFF VIEWS
 # Copied from this level's final build by make views-commit.

@@ -4,7 +4,7 @@ design = "design.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/labasa_qx/1_synth.v"
+synth = "build/labasa_qx/aborted_beat/1_synth.v"
 odb = "build/labasa_qx_eco/6_final.odb"
 gds = "build/labasa_qx_eco/6_final.gds"
 

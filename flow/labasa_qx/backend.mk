@@ -25,8 +25,9 @@ $(STAGE_DIR)/5_2_eco.odb: $(STAGE_DIR)/5_route.odb $(FLOW)/eco.tcl $(FLOW)/extra
 	$(BACKEND) $(FLOW)/eco.tcl > $(STAGE_DIR)/eco.log 2>&1 || (tail -20 $(STAGE_DIR)/eco.log; false)
 	@cat $(STAGE_DIR)/reports/5_2_eco.passes.rpt
 
-$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_2_eco.odb $(FLOW)/finish.tcl
-	$(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/finish.log 2>&1 || (tail -20 $(STAGE_DIR)/finish.log; false)
+# The base finishes the closure database after the metal patch of fix.mk
+$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.def $(STAGE_DIR)/6_final.v $(STAGE_DIR)/6_final.sdc &: $(STAGE_DIR)/5_3_fix.odb $(FLOW)/finish.tcl
+	FINISH_START=$(STAGE_DIR)/5_3_fix.odb $(BACKEND) $(FLOW)/finish.tcl > $(STAGE_DIR)/finish.log 2>&1 || (tail -20 $(STAGE_DIR)/finish.log; false)
 	@cat $(STAGE_DIR)/reports/6_final.check.rpt
 
 # The DEF is streamed from its own folder, though the script gives LEF paths whole.
@@ -45,14 +46,15 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
 SIGNOFF_DIR := build/signoff/$(DESIGN)
 FINAL_CHECKS := CHECK_FLOORPLAN_DB=$(STAGE_DIR)/6_final.odb CHECK_SCAN_DB=$(STAGE_DIR)/6_final.odb \
   CHECK_SCAN_CHAINS=$(STAGE_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(STAGE_DIR)/6_final.odb \
-  CHECK_SPEF_SLOW=$(STAGE_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(STAGE_DIR)/6_final_fast.spef
+  CHECK_SPEF_SLOW=$(STAGE_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(STAGE_DIR)/6_final_fast.spef \
+  CHECK_SPARE_EDITS=$(FIX_EDITS)
 SIGNOFF_PARTS := $(STAGE_DIR)/signoff_parts
 
-signoff: gds views
+signoff: gds views fix-synth sources
 	@mkdir -p $(SIGNOFF_PARTS)
 	@rm -f $(SIGNOFF_PARTS)/*
 	( signoff run signoff/$(DESIGN).toml; echo $$? > $(SIGNOFF_PARTS)/base.status ) > $(SIGNOFF_PARTS)/base.out 2>&1 & \
-	( $(MAKE) checks xcheck antenna-check $(FINAL_CHECKS); echo $$? > $(SIGNOFF_PARTS)/checks.status ) > $(SIGNOFF_PARTS)/checks.out 2>&1 & \
+	( $(MAKE) checks xcheck antenna-check fix-figures fix-patch-test $(FINAL_CHECKS); echo $$? > $(SIGNOFF_PARTS)/checks.status ) > $(SIGNOFF_PARTS)/checks.out 2>&1 & \
 	( status=1; \
 	  if $(MAKE) eco-revision; then \
 	    status=0; \

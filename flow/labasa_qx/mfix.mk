@@ -8,7 +8,8 @@ MFIX_SRC := $(MFIX_DIR)/src
 MFIX_ECO := eco/$(DESIGN)_mfix
 MFIX_START ?= $(BUILD)/6_final.odb
 MFIX_EDITS := $(MFIX_ECO)/edits.txt
-MFIX_PATCHES := $(MFIX_ECO)/rtl.patch $(MFIX_ECO)/model.patch $(MFIX_ECO)/tb.patch
+# The aborted beat's patches go first, since the level starts from the mended base
+MFIX_PATCHES := $(FIX_PATCHES) $(MFIX_ECO)/rtl.patch $(MFIX_ECO)/model.patch $(MFIX_ECO)/tb.patch
 MFIX_RTL := $(patsubst rtl/%,$(MFIX_SRC)/rtl/%,$(sort $(RTL)))
 MFIX_RUN := STAGE_DIR=$(MFIX_DIR) THREADS=$(THREADS) $(OPENROAD)
 
@@ -19,7 +20,7 @@ $(MFIX_SRC)/patched.stamp: $(RTL) $(wildcard model/*.py) tb/labasa_qx_tb.sv $(MF
 	rm -rf $(MFIX_SRC)
 	mkdir -p $(MFIX_SRC)
 	cp -r rtl model tb $(MFIX_SRC)/
-	for patch in $(MFIX_PATCHES); do patch -s -d $(MFIX_SRC) -p1 < $$patch || exit 1; done
+	for patch in $(MFIX_PATCHES); do patch -s --no-backup-if-mismatch -d $(MFIX_SRC) -p1 < $$patch || exit 1; done
 	touch $@
 
 # The append cases search again for keys that collide under the new hash
@@ -44,12 +45,12 @@ $(MFIX_DIR)/1_synth.v: $(MFIX_SRC)/patched.stamp $(FLOW)/synth.tcl $(FLOW)/abc.s
 # METAL PATCH
 # The edits are made on the base's final database, and only the nets that
 # they touch are routed, with every other net held.
-$(MFIX_DIR)/5_3_mfix.odb: $(MFIX_START) $(MFIX_EDITS) $(FLOW)/mfix_patch.py
+$(MFIX_DIR)/5_3_mfix.odb: $(MFIX_START) $(MFIX_EDITS) $(FLOW)/metal_patch.py
 	@mkdir -p $(MFIX_DIR)
-	MFIX_START=$(MFIX_START) MFIX_EDITS=$(MFIX_EDITS) MFIX_DIR=$(MFIX_DIR) THREADS=$(THREADS) \
-	  openroad -no_init -python -exit $(FLOW)/mfix_patch.py > $(MFIX_DIR)/patch.log 2>&1 \
+	PATCH_START=$(MFIX_START) PATCH_EDITS=$(MFIX_EDITS) PATCH_DIR=$(MFIX_DIR) PATCH_STAGE=5_3_mfix THREADS=$(THREADS) \
+	  openroad -no_init -python -exit $(FLOW)/metal_patch.py > $(MFIX_DIR)/patch.log 2>&1 \
 	  || (tail -20 $(MFIX_DIR)/patch.log; false)
-	@grep "^mfix patch" $(MFIX_DIR)/patch.log
+	@grep "^metal patch" $(MFIX_DIR)/patch.log
 
 $(MFIX_DIR)/6_final.odb $(MFIX_DIR)/6_final.def $(MFIX_DIR)/6_final.v $(MFIX_DIR)/6_final.sdc &: \
     $(MFIX_DIR)/5_3_mfix.odb $(FLOW)/finish.tcl $(FLOW)/extract.tcl $(FLOW)/check_timing.tcl
@@ -67,14 +68,19 @@ $(MFIX_DIR)/reports/scan_chains.rpt: $(BUILD)/reports/scan_chains.rpt
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# The spare check reads the base's edits and the level's together
+$(MFIX_DIR)/spare_edits.txt: $(FIX_EDITS) $(MFIX_EDITS)
+	@mkdir -p $(MFIX_DIR)
+	cat $(FIX_EDITS) $(MFIX_EDITS) > $@
+
 mfix-level: $(MFIX_DIR)/6_final.gds $(MFIX_DIR)/6_final.odb $(MFIX_DIR)/1_synth.v $(MFIX_SRC)/cases.stamp \
-    $(MFIX_DIR)/reports/scan_chains.rpt
+    $(MFIX_DIR)/reports/scan_chains.rpt $(MFIX_DIR)/spare_edits.txt
 
 # SIGN-OFF
 MFIX_CHECKS := CHECK_FLOORPLAN_DB=$(MFIX_DIR)/6_final.odb CHECK_SCAN_DB=$(MFIX_DIR)/6_final.odb \
   CHECK_SCAN_CHAINS=$(MFIX_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(MFIX_DIR)/6_final.odb \
   CHECK_SPEF_SLOW=$(MFIX_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(MFIX_DIR)/6_final_fast.spef \
-  CHECK_SPARE_EDITS=$(MFIX_EDITS)
+  CHECK_SPARE_EDITS=$(MFIX_DIR)/spare_edits.txt
 
 mfix-checks:
 	status=0; \
@@ -184,19 +190,32 @@ MFIX_PATCH_CASES := unknown_pin:has.no.pin.C metal5_net:outside.the.layers
 
 .PHONY: mfix-patch-test
 
-mfix-patch-test: $(MFIX_START) $(FLOW)/mfix_patch.py
+mfix-patch-test: $(MFIX_START) $(FLOW)/metal_patch.py
 	@mkdir -p $(MFIX_DIR)/patch_test
 	@failed=0; \
 	for entry in $(MFIX_PATCH_CASES); do \
 	  name=$${entry%%:*}; text=$$(echo $${entry#*:} | tr . ' '); out=$(MFIX_DIR)/patch_test/$$name; \
 	  mkdir -p $$out; \
-	  if MFIX_START=$(MFIX_START) MFIX_EDITS=tests/cases/mfix_patch/$$name.txt MFIX_DIR=$$out THREADS=$(THREADS) \
-	      openroad -no_init -python -exit $(FLOW)/mfix_patch.py > $$out/patch.log 2>&1; then \
+	  if PATCH_START=$(MFIX_START) PATCH_EDITS=tests/cases/mfix_patch/$$name.txt PATCH_DIR=$$out PATCH_STAGE=5_3_mfix \
+	      THREADS=$(THREADS) openroad -no_init -python -exit $(FLOW)/metal_patch.py > $$out/patch.log 2>&1; then \
 	    echo "mfix patch test: $$name passed"; failed=1; \
-	  elif grep -q "^mfix patch: .*$$text" $$out/patch.log; then \
-	    echo "mfix patch test: $$name stopped: $$(grep '^mfix patch: ' $$out/patch.log | tail -1)"; \
+	  elif grep -q "^metal patch: .*$$text" $$out/patch.log; then \
+	    echo "mfix patch test: $$name stopped: $$(grep '^metal patch: ' $$out/patch.log | tail -1)"; \
 	  else \
 	    tail -3 $$out/patch.log; echo "mfix patch test: $$name stopped without its message"; failed=1; \
 	  fi; \
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS mfix patch test"; else echo "FAIL mfix patch test"; exit 1; fi
+
+# STRIPES RUNS
+# Input rate of a frame whose boundary pairs probe long runs, on the base's
+# and the metal-only level's bench (specification, Throughput). Outside CI.
+.PHONY: stripes
+
+stripes: $(FIX_SRC)/patched.stamp $(MFIX_SRC)/cases.stamp
+	status=0; \
+	scripts/stripes.sh base $(FIX_SRC) design.json tests/cases build/stripes/base || status=1; \
+	scripts/stripes.sh mfix $(MFIX_SRC) $(MFIX_ECO)/design.json $(MFIX_SRC)/tests/cases build/stripes/mfix || status=1; \
+	python3 scripts/probe_steps.py $(FIX_SRC)/model workload || status=1; \
+	python3 scripts/probe_steps.py $(MFIX_SRC)/model workload || status=1; \
+	exit $$status

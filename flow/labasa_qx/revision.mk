@@ -42,7 +42,8 @@ $(REVISION_DIR)/reports/scan_chains.rpt: $(BUILD)/reports/scan_chains.rpt
 # which holds the base's hold buffers and the ECO's together.
 REVISION_CHECKS := CHECK_FLOORPLAN_DB=$(REVISION_DIR)/6_final.odb CHECK_SCAN_DB=$(REVISION_DIR)/6_final.odb \
   CHECK_SCAN_CHAINS=$(REVISION_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(REVISION_DIR)/6_final.odb \
-  CHECK_SPEF_SLOW=$(REVISION_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(REVISION_DIR)/6_final_fast.spef
+  CHECK_SPEF_SLOW=$(REVISION_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(REVISION_DIR)/6_final_fast.spef \
+  CHECK_SPARE_EDITS=$(FIX_EDITS)
 
 signoff-eco: $(REVISION_DIR)/6_final.gds $(REVISION_DIR)/6_final.odb $(REVISION_DIR)/reports/scan_chains.rpt
 	status=0; \

@@ -10,7 +10,7 @@ import openroad
 
 
 def fail(message):
-    print("mfix patch: " + message)
+    print("metal patch: " + message)
     sys.exit(1)
 
 
@@ -20,17 +20,19 @@ def env(name):
     return os.environ[name]
 
 
-start_db = env("MFIX_START")
-edits_file = env("MFIX_EDITS")
-out_dir = env("MFIX_DIR")
+start_db = env("PATCH_START")
+edits_file = env("PATCH_EDITS")
+out_dir = env("PATCH_DIR")
+stage = env("PATCH_STAGE")
 threads = int(os.environ.get("THREADS", "8"))
 for path in (start_db, edits_file):
     if not os.path.isfile(path):
         fail("no file %s" % path)
 
-# The change may draw on these layers only
-ALLOWED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
-ALLOWED_CUTS = {"Via1", "Via2", "Via3"}
+# The change may draw on Metal1 up to this layer, and routes from Metal2
+TOP_LAYER = int(os.environ.get("PATCH_TOP_METAL", "4"))
+ALLOWED_LAYERS = {"Metal%d" % level for level in range(1, TOP_LAYER + 1)}
+ALLOWED_CUTS = {"Via%d" % level for level in range(1, TOP_LAYER)}
 TIE_FANOUT = 8
 
 tech = openroad.Tech()
@@ -48,7 +50,7 @@ for number, line in enumerate(open(edits_file), 1):
     if not text:
         continue
     verb = text[0]
-    shapes = {"rewire": 4, "take": 2, "drive": 4, "free": 2, "tie": 4}
+    shapes = {"rewire": 4, "take": 2, "drive": 4, "free": 2, "tie": 4, "net": 2}
     if verb not in shapes or len(text) != shapes[verb]:
         fail("line %d not understood: %s" % (number, line.strip()))
     if verb == "tie" and text[3] not in ("low", "high"):
@@ -70,7 +72,16 @@ def find_iterm(inst, pin, number):
     return iterm
 
 
+# A net is named, or given as INSTANCE/PIN for the net on that pin, which
+# holds when a buffer tree has renamed the net's branches.
 def find_net(name, number):
+    if "/" in name:
+        inst_name, pin = name.rsplit("/", 1)
+        iterm = find_iterm(find_inst(inst_name, number), pin, number)
+        net = iterm.getNet()
+        if net is None:
+            fail("line %d: %s has no net" % (number, name))
+        return net
     net = block.findNet(name)
     if net is None:
         fail("line %d: no net %s" % (number, name))
@@ -120,19 +131,36 @@ def remember(net):
                                          for it in net.getITerms())
 
 
+# dont_touch cells and nets (spares and their tie nets) refuse edits, so
+# the mark is lifted around each one
 def move(iterm, net):
     remember(iterm.getNet())
     remember(net)
+    objects = [obj for obj in (iterm.getInst(), iterm.getNet(), net) if obj is not None]
+    held = [obj.isDoNotTouch() for obj in objects]
+    for obj in objects:
+        obj.setDoNotTouch(False)
     iterm.disconnect()
     if net is not None:
         iterm.connect(net)
+    for obj, touch in zip(objects, held):
+        obj.setDoNotTouch(touch)
 
 
 taken = []
 freed = []
+created = []
 log = []
 for number, text in edits:
     verb = text[0]
+    if verb == "net":
+        if block.findNet(text[1]) is not None:
+            fail("line %d: net %s exists" % (number, text[1]))
+        odb.dbNet.create(block, text[1])
+        created.append(text[1])
+        old_pins[text[1]] = []
+        log.append("net %s" % text[1])
+        continue
     inst = find_inst(text[1], number)
     if verb == "take":
         if not inst.getName().startswith("spare_g"):
@@ -220,7 +248,7 @@ def wire_shapes(wire):
 
 
 allowed = ALLOWED_LAYERS | ALLOWED_CUTS
-report = {"taken": taken, "freed": freed, "edits": log, "nets": {}}
+report = {"taken": taken, "freed": freed, "created": created, "edits": log, "nets": {}}
 for net in changed:
     layers = wire_layers(net.getWire())
     if net.isSpecial():
@@ -234,10 +262,20 @@ for net in changed:
     if net.getWire() is not None:
         odb.dbWire.destroy(net.getWire())
 
-# Nets left without pins are removed, as a freed gate's output net
+# Nets left without pins are removed, as a freed gate's output net, and so
+# are tie nets left without loads, whose tie cell then stays unconnected
 removed_nets = []
 for net in changed:
+    pins = net.getITerms()
+    if len(pins) == 1 and not net.getBTerms() and pins[0].getInst().getMaster().getName() in ("sg13g2_tielo", "sg13g2_tiehi"):
+        tie = pins[0].getInst()
+        held = tie.isDoNotTouch()
+        net.setDoNotTouch(False)
+        tie.setDoNotTouch(False)
+        pins[0].disconnect()
+        tie.setDoNotTouch(held)
     if len(net.getITerms()) == 0 and len(net.getBTerms()) == 0:
+        net.setDoNotTouch(False)
         removed_nets.append(net.getName())
         odb.dbNet.destroy(net)
 changed = [block.findNet(name) for name in report["nets"] if name not in removed_nets]
@@ -245,11 +283,16 @@ report["removed_nets"] = removed_nets
 for net in changed:
     if len(net.getITerms()) < 2:
         fail("net %s is left with %d pins" % (net.getName(), len(net.getITerms())))
-print("mfix patch: %d edits, %d nets to route, %d removed" % (len(log), len(changed), len(removed_nets)))
+print("metal patch: %d edits, %d nets to route, %d created, %d removed"
+      % (len(log), len(changed), len(created), len(removed_nets)))
 for line in log:
     print("  " + line)
 
-edited_db = os.path.join(out_dir, "5_3_mfix_edit.odb")
+# Taken spares are dont_touch again, so that a later ECO keeps their masters
+for name in taken:
+    block.findInst(name).setDoNotTouch(True)
+
+edited_db = os.path.join(out_dir, stage + "_edit.odb")
 odb.write_db(db, edited_db)
 
 # HELD NETS
@@ -277,8 +320,8 @@ for net in block.getNets():
     odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1
-print("mfix patch: %d nets held as special wiring in %.0f s" % (held, time.time() - start))
-print("mfix patch: %d nets without wires held as they are: %s" % (len(unrouted), " ".join(unrouted[:20])))
+print("metal patch: %d nets held as special wiring in %.0f s" % (held, time.time() - start))
+print("metal patch: %d nets without wires held as they are: %s" % (len(unrouted), " ".join(unrouted[:20])))
 
 # The router writes its pin access back into the database and crashes on
 # the access points that the base's route left there, so they go first.
@@ -300,10 +343,10 @@ def tcl(command):
         fail("%s: %s" % (command.split()[0], result))
 
 
-tcl("set_routing_layers -signal Metal2-Metal4")
-tcl("global_route -verbose -congestion_report_file %s/5_3_mfix.congestion.rpt" % report_dir)
-tcl("detailed_route -output_drc %s/5_3_mfix.drc.rpt -droute_end_iter 64 -verbose 1" % report_dir)
-print("mfix patch: routed in %.0f s" % (time.time() - start))
+tcl("set_routing_layers -signal Metal2-Metal%d" % TOP_LAYER)
+tcl("global_route -verbose -congestion_report_file %s/%s.congestion.rpt" % (report_dir, stage))
+tcl("detailed_route -output_drc %s/%s.drc.rpt -droute_end_iter 64 -verbose 1" % (report_dir, stage))
+print("metal patch: routed in %.0f s" % (time.time() - start))
 
 # SPLICE
 # The routed wires are copied into the edited database, shape by shape.
@@ -368,11 +411,11 @@ for net in changed:
     if wire_shapes(dest_wire) != wire_shapes(wire):
         fail("net %s: the copied wire differs from the routed one" % net.getName())
 
-odb.write_db(target, os.path.join(out_dir, "5_3_mfix.odb"))
-with open(os.path.join(report_dir, "5_3_mfix.patch.json"), "w") as stream:
+odb.write_db(target, os.path.join(out_dir, stage + ".odb"))
+with open(os.path.join(report_dir, stage + ".patch.json"), "w") as stream:
     json.dump(report, stream, indent=1, sort_keys=True)
-with open(os.path.join(report_dir, "5_3_mfix.nets.txt"), "w") as stream:
+with open(os.path.join(report_dir, stage + ".nets.txt"), "w") as stream:
     for name in sorted(report["nets"]):
         if name not in removed_nets:
             stream.write(name + "\n")
-print("mfix patch: wrote %s" % os.path.join(out_dir, "5_3_mfix.odb"))
+print("metal patch: wrote %s" % os.path.join(out_dir, stage + ".odb"))

@@ -1,0 +1,88 @@
+# Metal-only change of release 1.2: the aborted beat after a clk_core reset
+# sets IRQ_STATUS.frame_done and the aborted flag of STATUS (bit 16).
+# Nets given as INSTANCE/PIN are the nets on those pins, since the buffer
+# trees of the closure database rename branches.
+
+# ABORT TAKEN
+# A spare flop beside quad_out, set in the cycle after the port takes a
+# beat with tuser set while no frame's end-of-frame beat is on it.
+take spare_g50_nand2
+take spare_g50_nor2
+take spare_g50_core_0
+take spare_g50_buf4
+net abort_beat_n
+rewire spare_g50_nand2 A _48492_/X                             # beat taken
+rewire spare_g50_nand2 B _68311_/A1                            # m_quad_tuser
+drive spare_g50_nand2 Y abort_beat_n
+net abort_next
+rewire spare_g50_nor2 A abort_beat_n
+rewire spare_g50_nor2 B _68436_/A                              # eof_on_port
+drive spare_g50_nor2 Y abort_next
+rewire spare_g50_core_0 D abort_next
+rewire spare_g50_core_0 RESET_B u_quad_out.eof_on_port$_DFFE_PN0P_/RESET_B
+net abort_taken
+drive spare_g50_core_0 Q abort_taken
+
+# Repeaters along the south row to frame control, about 2.6 mm west
+take spare_g40_buf4
+take spare_g23_buf4
+net abort_taken_r1
+rewire spare_g50_buf4 A abort_taken
+drive spare_g50_buf4 X abort_taken_r1
+net abort_taken_r2
+rewire spare_g40_buf4 A abort_taken_r1
+drive spare_g40_buf4 X abort_taken_r2
+net abort_taken_r3
+rewire spare_g23_buf4 A abort_taken_r2
+drive spare_g23_buf4 X abort_taken_r3
+
+# LAST FLAGS BIT 0
+# A spare flop beside frame control: set by abort_taken, cleared by
+# eof_taken and by the synchronous reset of the frame counters.
+take spare_g29_or2
+take spare_g29_nand2
+take spare_g29_a21oi
+take spare_g29_core_0
+net last_flags_0
+net last_flags_0_set
+rewire spare_g29_or2 A abort_taken_r3
+rewire spare_g29_or2 B last_flags_0
+drive spare_g29_or2 X last_flags_0_set
+net last_flags_0_keep_n
+rewire spare_g29_nand2 A last_flags_0_set
+rewire spare_g29_nand2 B _69004_/A1                            # eof_taken inverted
+drive spare_g29_nand2 Y last_flags_0_keep_n
+net last_flags_0_next
+rewire spare_g29_a21oi A1 last_flags_0_keep_n
+rewire spare_g29_a21oi A2 last_flags_0_keep_n
+rewire spare_g29_a21oi B1 _69004_/B1                           # counters' reset
+drive spare_g29_a21oi Y last_flags_0_next
+rewire spare_g29_core_0 D last_flags_0_next
+drive spare_g29_core_0 Q last_flags_0
+
+# FRAME DONE
+# irq_status[0] is set by eof_taken or abort_taken.
+take spare_g29_inv1
+take spare_g29_and2
+net abort_taken_n
+rewire spare_g29_inv1 A abort_taken_r3
+drive spare_g29_inv1 Y abort_taken_n
+net frame_done_set_n
+rewire spare_g29_and2 A _69004_/A1
+rewire spare_g29_and2 B abort_taken_n
+drive spare_g29_and2 X frame_done_set_n
+rewire _69004_ A1 frame_done_set_n
+
+# STATUS BIT 16
+# The read mux of bit 16 gains last_flags[0] under the STATUS decode.
+take spare_g08_nand2
+take spare_g08_and2
+net status_aborted_n
+rewire spare_g08_nand2 A last_flags_0
+rewire spare_g08_nand2 B _44584_/B1                            # STATUS decode
+drive spare_g08_nand2 Y status_aborted_n
+net read_bit16_n
+rewire spare_g08_and2 A _44589_/A1
+rewire spare_g08_and2 B status_aborted_n
+drive spare_g08_and2 X read_bit16_n
+rewire _44589_ A1 read_bit16_n
