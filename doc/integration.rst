@@ -296,7 +296,7 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are active low and assert asynchronously.
 Each reaches only the first stages of its domain's two-stage synchronizer,
 within 4.0 ns of the pin, with no hold check. A pulse must last at least
-four cycles of its own clock (32 ns on ``rst_core_n``, 67 ns on
+four cycles of its own clock (34 ns on ``rst_core_n``, 67 ns on
 ``rst_cfg_n``). Release needs no timing against the clock, since the
 synchronizer retimes it. ``s_pix_tready`` and the AXI4-Lite ready outputs
 stay low for at least the first two rising edges of their clock after the
@@ -470,10 +470,55 @@ each group's centre.
 Seven groups hold a clk_cfg flop (``u_csr``, ``u_lb1`` and ``u_labeler``
 regions, near the register file).
 
+Status of the aborted beat
+--------------------------
+
+From release 1.3 the aborted end-of-frame beat after a clk_core reset sets
+``IRQ_STATUS.frame_done`` and the ``aborted`` flag of ``STATUS`` when it is
+accepted (interface, Quad stream). The change is drawn in metal with spare
+cells on the closure ECO's database of release 1.2, ahead of the base's
+final stage, so the revision and the metal-only level carry it too.
+``rtl/``, ``tb/`` and the flow up to the closure ECO stay as released, so
+``make`` rebuilds that database. The mended RTL and bench are copies
+patched from ``eco/aborted_beat/`` into ``build/labasa_qx/aborted_beat/src``,
+which ``design.json`` names, and ``make fix-synth`` synthesizes them for
+the equivalence check. The edit list is ``eco/aborted_beat/edits.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - spares taken
+     - function
+   * - ``abort_taken``
+     - g50: ``core_0``, ``nand2``, ``nor2``
+     - set in the cycle after the port takes a beat with ``tuser`` high and
+       no frame's end-of-frame beat on it, cleared by ``rst_core_n``
+   * - repeaters to frame control
+     - ``buf4`` of g50, g40 and g23
+     - about 2.6 mm along the south row
+   * - ``last_flags[0]``
+     - g29: ``core_0``, ``or2``, ``nand2``, ``a21oi``
+     - set by ``abort_taken``, cleared by ``eof_taken`` and by the counters'
+       synchronous reset
+   * - ``irq_status[0]``
+     - g29: ``inv1``, ``and2``
+     - set by ``eof_taken`` or ``abort_taken``
+   * - ``STATUS`` bit 16
+     - g08: ``nand2``, ``and2``
+     - ``last_flags[0]`` under the ``STATUS`` decode, into the read mux
+
+The patch takes 14 spares from five groups and adds no cell. The tie-high
+cell of g50 drove only its flop's RESET_B, so it is left unconnected. The
+two taken flops are not on the scan chains, so ``abort_taken`` and
+``last_flags[0]`` are not tested by scan. Groups g08, g23, g29, g40 and g50
+are no longer complete, and the spare check reports the cover instead of
+requiring it (``make checks``, with the edit list).
+
 Metal-only level
 ----------------
 
-``labasa_qx_mfix`` is the base's release 1.1 database with two changes
+``labasa_qx_mfix`` is the base's final database with two more changes
 drawn in Metal1 to Metal4 and Via1 to Via3. No cell is added, removed,
 moved or resized, and every filler stays.
 
@@ -504,10 +549,9 @@ base's final database.
 Spares left
 ~~~~~~~~~~~
 
-The patch takes no spare cell and frees no gate, so all 67 groups and
-1,283 spare cells stay as the base has them, tied and unloaded, and every
-register still has a complete group within 200 um (``make mfix-checks``,
-run r18). The three groups beside the hash, g64, g65 and g66 (about 2,040
+The patch takes no spare cell and frees no gate, so every spare stays as
+the base has it (``make mfix-checks``, which reads the base's edit list and
+the level's together). The three groups beside the hash, g64, g65 and g66 (about 2,040
 to 2,125 um east), keep their six XOR-type cells and six clk_core flops
 for the next change there; ``runs/r18_patch_queue_hash.png`` shows them
 beside the moved nets. The table of groups by
@@ -519,8 +563,8 @@ The same patch on the revision
 The revision's closure ECO left the fold's gates, their two-pin nets, the
 slot logic's pins and ``_44481_`` as the base has them, so the same edit
 list applies to ``build/labasa_qx_eco/6_final.odb`` as it stands.
-``mfix_patch.py`` run on r17's revision database (MFIX_START set to it,
-4 threads, a scratch folder) made the same 15 edits and routed the same 16
+The patch stage's script, run on r17's revision database (4 threads, a
+scratch folder), made the same 15 edits and routed the same 16
 nets in Metal1 to Metal4 with no violation left, in 60 s. That database
 was not finished, timed or signed off. An industrial-grade level of the
 changed design would be a fourth configuration: the revision's limits, the
@@ -553,9 +597,14 @@ These stay open after runs r16 and r17:
   A late change that takes one of those spare flops gets that
   slew; moving such sinks to a leaf buffer would be a tree edit, so it
   belongs to a change that rebuilds the tree, not to a metal-only one.
-- The labeler sends one boundary pair a cycle, so a pixel with several pairs
-  holds the pixel stream. The 640 x 480 bench frame takes 789 input cycles
-  more than its 307,200 pixels.
+- An append probes up to 8 cluster slots at 3 cycles a table read, also
+  when the point store is full, so a frame whose pairs mostly probe long
+  runs or find no slot runs far slower than one pixel a cycle, and the full
+  pair queue holds the pixel stream. A 640 x 480 frame of one-pixel vertical
+  stripes takes about 11.1 million cycles on ``labasa_qx_mfix`` and 13.6
+  million on the base (specification, Throughput, from the stripes runs in
+  ``runs/stripes.rst``). The 640 x 480 bench frame has few keys and takes
+  789 input cycles more than its 307,200 pixels.
 - Busy frames can reach the cluster hash's probe limit of 8 and drop points,
   which are counted and flagged. On the 46 frames of the hash study the 1.1
   hash of the base and the revision drops 47,766 points, and the reordered

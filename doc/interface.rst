@@ -127,7 +127,7 @@ to the uncertainty of every path between the two clocks, in both directions,
 so the SoC's clock controller must hold the two pins to this skew.
 
 Resets are asynchronous. The shortest pulse is 4 cycles of the domain's own
-clock (32 ns on ``rst_core_n``, 67 ns on ``rst_cfg_n``). A domain leaves
+clock (34 ns on ``rst_core_n``, 67 ns on ``rst_cfg_n``). A domain leaves
 reset through a two-stage synchronizer, so ``s_pix_tready`` and the
 AXI4-Lite ready outputs stay low for at least the first two rising edges of
 their clock after the release.
@@ -135,9 +135,13 @@ their clock after the release.
 Pixel stream
 ------------
 
-The block takes one beat at most every fourth cycle, since it works on one
-pixel a cycle. A frame is ``H`` rows of ``W / 4`` beats, with ``W`` and
-``H`` from ``FRAME_SIZE`` as shadowed when the frame starts.
+In a frame the block takes one beat every fourth cycle on average, since it
+works on one pixel a cycle. A two-entry beat buffer sits behind the
+registered ``s_pix_tready``, so the block can take two beats in a row (a
+frame's first two beats are taken in consecutive cycles). Beats outside a
+frame can be taken in every cycle. A frame is ``H`` rows of ``W / 4``
+beats, with ``W`` and ``H`` from ``FRAME_SIZE`` as shadowed when the frame
+starts.
 
 - With no frame in progress, a beat with ``s_pix_tuser`` high starts a frame
   when ``CTRL.enable`` is 1. Any other beat is accepted and dropped, and
@@ -201,7 +205,8 @@ The flags are:
      - set when
    * - 0
      - ``aborted``
-     - the beat follows a clk_core reset and closes whatever was open
+     - the beat follows a clk_core reset and ends whatever the consumer
+       had open
    * - 1
      - ``framing_error``
      - a ``tlast`` or ``tuser`` out of place
@@ -219,7 +224,12 @@ The flags are:
      - a cluster over 1,024 points was skipped
 
 After every clk_core reset, the first beat is an end-of-frame beat with only
-``aborted`` set and every other field 0. A consumer that holds the first beat
+``aborted`` set and every other field 0. This beat is no frame, so
+``FRAME_COUNT`` and ``FRAME_CYCLES`` keep their values and the first frame
+after the reset is number 0. When it is accepted it sets
+``IRQ_STATUS.frame_done`` and the flags in ``STATUS`` as any end-of-frame
+beat does, and ``STATUS`` then reads 0x0001_0000 while no frame is in
+progress. A consumer that holds the first beat
 of a quad drops it when a beat with ``tuser`` arrives. ``m_quad_tvalid``
 stays high with unchanged data until the beat is accepted.
 
@@ -229,6 +239,7 @@ Registers
 Addresses are byte addresses of 32-bit registers; address bits 1:0 are
 ignored, and ``wstrb`` selects the bytes written. A read of an address not
 listed returns 0, and a write to it or to a read-only register does nothing.
+Bits outside the listed fields read 0 and ignore writes.
 Every response is OKAY. The block takes one write and one read at a time: a
 write completes when both its address and data have arrived, and each
 response must be taken before the next transfer of its kind is accepted.
@@ -286,8 +297,8 @@ another order and its drop counts differ on busy frames.
      - ``STATUS``
      - RO
      - 0
-     - bit 0 ``busy`` (a frame in progress), bits 31:16 last end-of-frame
-       flags (bits 5:0 used)
+     - bit 0 ``busy`` (a frame in progress), bits 21:16 flags of the last
+       accepted end-of-frame beat
    * - 0x020
      - ``FRAME_COUNT``
      - RO
@@ -297,7 +308,8 @@ another order and its drop counts differ on busy frames.
      - ``FRAME_CYCLES``
      - RO
      - 0
-     - cycles of the last frame, first beat to end-of-frame beat
+     - cycles of the last frame, from the cycle that accepts its first beat
+       to the cycle that accepts its end-of-frame beat, both counted
    * - 0x028
      - ``QUADS``
      - RO
@@ -360,13 +372,15 @@ saturate at their width (16 bits, ``LABELS`` and ``POINTS`` 12 bits,
 ``CLUSTERS`` 11 bits). ``FRAME_COUNT``, ``FRAME_CYCLES`` and
 ``DROPPED_BEATS`` are 32 bits and wrap.
 
-A write to ``FRAME_SIZE`` is clamped: ``width`` is rounded down to a multiple
+A write to ``FRAME_SIZE`` merges the bytes that ``wstrb`` selects with the
+old value, and the result is clamped. ``width`` is rounded down to a multiple
 of 16 and held within 32 .. 640, and ``height`` rounded down to a multiple of
 4 and held within 8 .. 480. The register reads back the clamped values.
 
-``IRQ_STATUS.frame_done`` is set when an end-of-frame beat is accepted, and
+``IRQ_STATUS.frame_done`` is set when any end-of-frame beat is accepted, and
 ``frame_error`` when that beat carries any flag but ``aborted``. A write of 1
-clears a bit. Both bits live in clk_core.
+clears a bit. Both bits live in clk_core. ``irq`` follows
+``IRQ_STATUS & IRQ_ENABLE`` within 4 clk_core cycles.
 
 Where requests meet
 -------------------
@@ -389,6 +403,14 @@ Where requests meet
      - never issued; the unit forwards the written value
    * - configuration write during a frame
      - the frame keeps the shadowed value; the next frame takes the new one
+   * - write to ``CTRL``, ``FRAME_SIZE``, ``THRESHOLD`` or ``FIT`` that
+       completes less than 4 clk_core cycles before a frame's first beat is
+       accepted
+     - the write applies to that frame or to the next. One that completes
+       earlier applies to that frame.
+   * - read of a register accepted after a write to it has completed, but
+       before the write response returns
+     - the read returns the old or the new value
    * - end-of-frame beat and a clk_core reset in one cycle
      - the beat is lost if not yet accepted; the next beat is an aborted
        end-of-frame beat

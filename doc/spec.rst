@@ -110,9 +110,10 @@ labasa_qx_mfix below).
 
 An append probes slots ``(h + k) mod 1024`` for ``k = 0 .. 7`` and stops at
 the first slot that is invalid or holds the key. When no such slot exists the
-point is dropped and counted in ``SLOT_DROPS``. When the point store already
-holds 2,048 points the point is dropped and counted in ``POINT_DROPS``; in
-that case no slot is claimed. Otherwise the point takes the next free index
+point is dropped and counted in ``SLOT_DROPS`` only, even when the store is
+full. When the point store already holds 2,048 points, a point that finds a
+slot is dropped and counted in ``POINT_DROPS``, and no slot is claimed.
+Otherwise the point takes the next free index
 ``n`` of the point store (0, 1, 2, ... in order of appends) and
 
 .. code-block:: text
@@ -313,8 +314,10 @@ Fit
 
 The new table is read in slot order 0 .. 1023, and each valid slot is one
 cluster. A cluster with ``count < MIN_POINTS`` is skipped and counted in
-``SMALL_SKIPPED``. One with ``count > 1024`` is skipped and counted in
-``BIG_SKIPPED``, and sets the frame's big-cluster flag. Every other cluster is
+``SMALL_SKIPPED`` whatever its size, and then sets no big-cluster flag. One
+with ``count > 1024`` and at least ``MIN_POINTS`` points is skipped and
+counted in ``BIG_SKIPPED``, and sets the frame's big-cluster flag. Every
+other cluster is
 fitted as follows, with ``n = count``. Division ``//`` is floor division and
 ``>>`` an arithmetic shift, both as in Python.
 
@@ -611,7 +614,7 @@ Each domain has an active-low reset, ``rst_core_n`` and ``rst_cfg_n``,
 asserted asynchronously and released through a two-stage synchronizer
 (``reset_sync``) on its own clock. With ``scan_mode`` high the raw port is
 used instead. The minimum reset pulse is 4 cycles of the domain's own clock,
-32 ns for ``rst_core_n`` and 67 ns for ``rst_cfg_n``: the synchronizer needs
+34 ns for ``rst_core_n`` and 67 ns for ``rst_cfg_n``. The synchronizer needs
 two edges, and everything else that the reset clears is cleared
 asynchronously or by the synchronous reset within those four edges. The
 cluster table and its SRAM contents are cleared after the reset ends, by a
@@ -622,10 +625,13 @@ A clk_core reset alone ends a frame in progress, empties every pipeline,
 clears counters and sticky bits and lowers ``m_quad_tvalid``. The first beat
 after it is an end-of-frame beat with the ``aborted`` flag. The clk_cfg side
 keeps its registers and reads the cleared counters. A clk_cfg reset alone
-returns the registers to their defaults, lowers ``irq`` and the AXI4-Lite
-ready and valid outputs, and drops a transfer in progress. A frame in
-progress keeps its shadowed configuration, and the next frame takes the
-defaults unless they are written again.
+returns ``CTRL``, ``FRAME_SIZE``, ``THRESHOLD``, ``FIT`` and ``IRQ_ENABLE``
+to their defaults, lowers ``irq`` and the AXI4-Lite ready and valid outputs,
+and drops a transfer in progress. ``IRQ_STATUS`` and the counters keep their
+values. A frame in progress keeps its shadowed configuration, and the next
+frame takes the defaults unless they are written again. A first beat
+accepted within 4 clk_core cycles after ``rst_cfg_n`` falls may still start a
+frame with the configuration from before the reset.
 
 In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1
 and the 25 MHz scan clock drives both clock ports. The block has full scan
@@ -839,16 +845,37 @@ remaining 39,536 cycles of the 60,000, stalls included. The budget, for
      - 3,000
      - merges left, flattening, clearing the new table, re-keying
    * - boundary stalls
-     - 4,000
-     - at most 1,600 appends of up to 3 cycles, in the worst case all stalls
+     - 5,100
+     - 1,700 probe steps of 3 cycles, in the worst case all stalls (the
+       workload's 1,592 appends take 1,693 in the model, ``make stripes``)
    * - back end total
-     - 37,000
+     - 38,100
      - under 39,536
 
 The measured figure is ``FIGURE frame_cycles`` from the bench's workload run,
 from the first accepted beat to the accepted end-of-frame beat. At one pixel
 a cycle a 640 x 480 frame takes 307,200 cycles of input, a third of the
 1,000,000 cycles that two 60 fps cameras allow at 120 MHz.
+
+That rate holds only while the boundary unit keeps up with the pairs. An
+append probes up to 8 slots, and a probe step that reads the table takes 3
+cycles: ``boundary`` issues the read, and examines the word in the third
+cycle after, when it issues the next step's read (``read_stage1`` to
+``read_stage3``). A read that meets a write to the same macro waits one
+cycle more, and a step on a slot in the two-entry slot cache takes one cycle
+and no read. The probe runs to its end even when the point store is full,
+since it tells ``SLOT_DROPS`` from ``POINT_DROPS``. When pairs come faster,
+the pair queue fills and the labeler holds the pixel stream.
+
+A frame of one-pixel vertical stripes (20 on even columns, 230 on odd ones,
+default settings) is such a worst case. Nearly every pixel below the first
+row gives three pairs, their keys build long probe runs, and the store is full
+after 2,048 points. In the stripes runs (``make stripes``, ``runs/stripes.rst``)
+a 640 x 32 frame gives 60,066 pairs, 58,018 of them dropped, and its input
+takes 657,099 cycles on the base and 538,748 on ``labasa_qx_mfix`` for 20,480
+pixels. At 640 x 480 the frame takes about 13.6 million cycles on the base and
+11.1 million on ``labasa_qx_mfix``, 11 to 14 times what two cameras allow,
+nearly all of them table reads at 3 cycles each.
 
 Floorplan
 ---------

@@ -79,9 +79,21 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
 
 ## Known weaknesses
 
-- The labeler sends one boundary pair a cycle, so a pixel with several pairs
-  holds the front end. The 640 x 480 bench frame takes 789 input cycles more
-  than its 307,200 pixels.
+- An append probes up to 8 cluster slots at 3 cycles a table read, also
+  when the point store is full, so a frame whose pairs mostly probe long
+  runs or find no slot is far slower than one pixel a cycle. A 640 x 32
+  frame of one-pixel vertical stripes (values 20 and 230, default settings)
+  gives 60,066 pairs, 58,018 of them dropped, and its input takes 538,748
+  cycles on `labasa_qx_mfix` and 657,099 on the base for 20,480 pixels; at
+  640 x 480 it takes about 11.1 million cycles on `labasa_qx_mfix`
+  (`make stripes`, `runs/stripes.rst`). The 640 x 480 bench frame has few
+  keys and takes 789 input cycles more than its 307,200 pixels.
+- The two flops that the aborted beat's metal change takes from the spares,
+  `abort_taken` and `last_flags[0]`, are not on the scan chains.
+- The unit bench `tests/unit/control_tb.v` (`make -f tests/unit/infra_tb.mk`)
+  fails 11 checks on the released RTL: it leaves `frame_ctrl`'s `eof_taken`
+  unconnected, and it has no `abort_taken` either. It is run by hand, not in
+  CI or sign-off.
 - The 1.1 cluster hash of the base and the revision maps neighbouring labels
   to neighbouring slots, so busy frames build long probe runs and drop
   points (counted and flagged): 47,766 on the 46 frames of the hash study.
@@ -114,7 +126,7 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
 | `rtl/` | Verilog, one module a file |
 | `tb/` | top-level bench and the clock-gate model for local runs |
 | `model/` | bit-exact reference model and the case generator |
-| `eco/` | the metal-only level: patches, edit list, design file, hash study |
+| `eco/` | metal changes: the aborted beat's status (all levels) and the metal-only level's hash and ID, with patches, edit lists and the hash study |
 | `tests/` | generated cases, unit benches, model tests |
 | `flow/` | synthesis, floorplan, power grid, placement, clock, routing and ECO scripts, constraints |
 | `signoff/` | sign-off configurations, locked limits, pending items |
