@@ -374,6 +374,26 @@ if {$metal_only} {
     }
   }
 }
+# TAKEN SPARES
+# Spares that an edit list in FIGURES_EDITS takes are functional cells of
+# the base from then on, and are judged as the other cells are.
+set taken_spares [dict create]
+if {[info exists ::env(FIGURES_EDITS)]} {
+  foreach edits $::env(FIGURES_EDITS) {
+    if {![file readable $edits]} {
+      fail "no edit list $edits"
+    }
+    set stream [open $edits]
+    while {[gets $stream line] >= 0} {
+      set words [regexp -inline -all {\S+} [lindex [split $line #] 0]]
+      if {[lindex $words 0] eq "take" && [llength $words] == 2} {
+        dict set taken_spares [lindex $words 1] $edits
+      }
+    }
+    close $stream
+  }
+}
+
 if {[catch {measure $::env(BASE_DB)} base]} {
   fail $base
 }
@@ -466,6 +486,7 @@ set base_spares [dict get $base spares]
 set eco_spares [dict get $eco spares]
 set spares_changed [dict create]
 dict for {name -} [dict merge $base_spares $eco_spares] {
+  if {[dict exists $taken_spares $name]} continue
   if {![dict exists $eco_spares $name]} {
     dict set spares_changed $name [list "missing in the revision"]
     continue
@@ -733,8 +754,8 @@ puts [format "%-26s %8d %8s" "ports changed" [llength $ports_changed] "of [dict 
 puts [format "%-26s %8d" "pins changed" [llength $pins_changed]]
 puts [format "%-26s %8s" "pin order" [expr {$order_same ? "same" : "changed"}]]
 puts [format "%-26s %8s" "outline" [expr {$outline_same ? "same" : "changed"}]]
-puts [format "spares: %d groups, %d cells, %d changed" [dict get $base spare_groups] [dict size $base_spares] \
-  [dict size $spares_changed]]
+puts [format "spares: %d groups, %d cells, %d taken by edit lists and judged as cells, %d changed" \
+  [dict get $base spare_groups] [dict size $base_spares] [dict size $taken_spares] [dict size $spares_changed]]
 foreach name [lrange [dict keys $spares_changed] 0 9] {
   puts "  $name: [join [dict get $spares_changed $name] {, }]"
 }

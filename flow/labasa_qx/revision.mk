@@ -65,7 +65,10 @@ FIGURES_ECO_DB ?= $(FIGURES_DIR)/6_final.odb
 FIGURES_METAL_ONLY ?=
 FIGURES_LAYERS ?=
 FIGURES_NETS ?=
+# The base's spares that its own metal change takes are cells like the others
+FIGURES_EDITS ?= $(FIX_EDITS)
 FIGURES_RUN = BASE_DB=$(1) ECO_DB=$(2) FIGURES_NETS=$(3) FIGURES_LAYERS="$(4)" FIGURES_METAL_ONLY=$(FIGURES_METAL_ONLY) \
+  FIGURES_EDITS="$(FIGURES_EDITS)" \
   $(OPENROAD) scripts/eco_figures.tcl
 
 eco-figures: scripts/eco_figures.tcl
@@ -97,7 +100,7 @@ eco-figures-test: scripts/eco_figures.tcl tests/cases/eco_figures/make_bad.tcl f
 	    level) database=$(FIGURES_ECO_DB); nets=$(FIGURES_NETS) ;; \
 	    missing) rm -f $$database ;; \
 	    layers) database=$(REVISION_START); layers= ;; \
-	    *) CASE_DB=$(REVISION_START) CASE_OUT=$$database CASE_KIND=$$name $(OPENROAD) tests/cases/eco_figures/make_bad.tcl \
+	    *) CASE_DB=$(REVISION_START) CASE_OUT=$$database CASE_KIND=$$name FIGURES_EDITS="$(FIGURES_EDITS)" $(OPENROAD) tests/cases/eco_figures/make_bad.tcl \
 	         > $(FIGURES_TEST_DIR)/$$name.make.log 2>&1 || { echo "eco figures test: no $$name case"; failed=1; continue; } ;; \
 	  esac; \
 	  $(call FIGURES_RUN,$(REVISION_START),$$database,$$nets,$$layers) > $$out 2>&1; status=$$?; \

@@ -48,7 +48,19 @@ switch $kind {
     if {![dict size $groups]} {
       error "no spares in $database"
     }
-    set inst [lindex [dict get $groups [lindex [dict keys $groups] 0] nand2] 0]
+    # The first nand2 that no edit list in FIGURES_EDITS takes
+    set taken {}
+    if {[info exists ::env(FIGURES_EDITS)]} {
+      foreach edits $::env(FIGURES_EDITS) {
+        set stream [open $edits]
+        set taken [concat $taken [regexp -all -inline -line {^take\s+(\S+)} [read $stream]]]
+        close $stream
+      }
+    }
+    foreach group [dict keys $groups] {
+      set inst [lindex [dict get $groups $group nand2] 0]
+      if {[$inst getName] ni $taken} break
+    }
     set before [[$inst getMaster] getName]
     # Spare gates are dont_touch, which odb holds against swapMaster
     $inst setDoNotTouch 0
