@@ -49,10 +49,10 @@ picture-spares: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture_spares.tcl > $(BUILD)/picture_spares.log 2>&1
 
 include flow/labasa_qx/checks.mk
+include flow/labasa_qx/fix.mk
 include flow/labasa_qx/backend.mk
 include flow/labasa_qx/views.mk
 include flow/labasa_qx/antenna.mk
-include flow/labasa_qx/fix.mk
 include flow/labasa_qx/revision.mk
 include flow/labasa_qx/mfix.mk
 

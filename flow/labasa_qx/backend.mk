@@ -54,7 +54,7 @@ signoff: gds views fix-synth sources
 	@mkdir -p $(SIGNOFF_PARTS)
 	@rm -f $(SIGNOFF_PARTS)/*
 	( signoff run signoff/$(DESIGN).toml; echo $$? > $(SIGNOFF_PARTS)/base.status ) > $(SIGNOFF_PARTS)/base.out 2>&1 & \
-	( $(MAKE) checks xcheck antenna-check fix-figures fix-patch-test $(FINAL_CHECKS); echo $$? > $(SIGNOFF_PARTS)/checks.status ) > $(SIGNOFF_PARTS)/checks.out 2>&1 & \
+	( $(MAKE) base-checks; echo $$? > $(SIGNOFF_PARTS)/checks.status ) > $(SIGNOFF_PARTS)/checks.out 2>&1 & \
 	( status=1; \
 	  if $(MAKE) eco-revision; then \
 	    status=0; \
@@ -79,6 +79,13 @@ signoff: gds views fix-synth sources
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff parts failed:$$failed"; exit 1; fi; \
 	echo "signoff parts: all passed"
+
+# The project's own checks on the base's final database, the figures of its
+# metal change and the patch stage's failing cases
+.PHONY: base-checks
+
+base-checks:
+	$(MAKE) checks xcheck antenna-check fix-figures fix-patch-test $(FINAL_CHECKS)
 
 # The revision's figures against the base, and the strict antenna deck on its GDS
 eco-figures-all:
