@@ -28,7 +28,7 @@ if {$edits ne ""} {
   if {![file readable $edits]} {
     fail "no edit list $edits"
   }
-  set words_of {rewire 4 take 2 drive 4 free 2 tie 4 net 2}
+  set words_of {rewire 4 take 2 drive 4 free 2 tie 4 net 2 reroute 2}
   set stream [open $edits]
   set number 0
   while {[gets $stream line] >= 0} {

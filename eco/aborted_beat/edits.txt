@@ -19,7 +19,7 @@ rewire spare_g50_nor2 A abort_beat_n
 rewire spare_g50_nor2 B _68436_/A                              # eof_on_port
 drive spare_g50_nor2 Y abort_next
 rewire spare_g50_core_0 D abort_next
-rewire spare_g50_core_0 RESET_B u_quad_out.eof_on_port$_DFFE_PN0P_/RESET_B
+rewire spare_g50_core_0 RESET_B u_quad_out.m_quad_tdata\[16\]$_DFFE_PN0P_/RESET_B   # a reset leaf of 7 loads
 net abort_taken
 drive spare_g50_core_0 Q abort_taken
 
@@ -86,3 +86,12 @@ rewire spare_g08_and2 A _44589_/A1
 rewire spare_g08_and2 B status_aborted_n
 drive spare_g08_and2 X read_bit16_n
 rewire _44589_ A1 read_bit16_n
+
+# ROUTING
+# Held nets whose wires stand in the way of the new connections' pin
+# access, routed again with the changed nets
+reroute _66643_/A2                                             # last_flags[4], beside _17441_ at its inverter
+reroute _66649_/A2                                             # last_flags[3], beside the STATUS decode
+reroute _68310_/Y                                              # _33539_, beside m_quad_tuser at _68311_
+reroute place15795/X                                           # over the output pin of spare_g08_nand2
+reroute _46007_/Y                                              # _16945_, beside net15795 there

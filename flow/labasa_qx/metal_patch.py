@@ -50,7 +50,7 @@ for number, line in enumerate(open(edits_file), 1):
     if not text:
         continue
     verb = text[0]
-    shapes = {"rewire": 4, "take": 2, "drive": 4, "free": 2, "tie": 4, "net": 2}
+    shapes = {"rewire": 4, "take": 2, "drive": 4, "free": 2, "tie": 4, "net": 2, "reroute": 2}
     if verb not in shapes or len(text) != shapes[verb]:
         fail("line %d not understood: %s" % (number, line.strip()))
     if verb == "tie" and text[3] not in ("low", "high"):
@@ -150,9 +150,17 @@ def move(iterm, net):
 taken = []
 freed = []
 created = []
+rerouted = []
 log = []
 for number, text in edits:
     verb = text[0]
+    # A net whose wiring blocks the pin access of a changed one is routed
+    # again with them, though its pins stay as they are
+    if verb == "reroute":
+        net = find_net(text[1], number)
+        rerouted.append(net.getName())
+        log.append("reroute %s" % net.getName())
+        continue
     if verb == "net":
         if block.findNet(text[1]) is not None:
             fail("line %d: net %s exists" % (number, text[1]))
@@ -208,8 +216,12 @@ changed = []
 for name in sorted(old_pins):
     net = block.findNet(name)
     now = sorted("%s/%s" % (it.getInst().getName(), it.getMTerm().getName()) for it in net.getITerms())
-    if now != old_pins[name]:
+    if now != old_pins[name] or name in rerouted:
         changed.append(net)
+for name in sorted(set(rerouted) - set(old_pins)):
+    net = block.findNet(name)
+    old_pins[name] = sorted("%s/%s" % (it.getInst().getName(), it.getMTerm().getName()) for it in net.getITerms())
+    changed.append(net)
 
 
 def path_shapes(wire):
@@ -347,6 +359,20 @@ tcl("set_routing_layers -signal Metal2-Metal%d" % TOP_LAYER)
 tcl("global_route -verbose -congestion_report_file %s/%s.congestion.rpt" % (report_dir, stage))
 tcl("detailed_route -output_drc %s/%s.drc.rpt -droute_end_iter 64 -verbose 1" % (report_dir, stage))
 print("metal patch: routed in %.0f s" % (time.time() - start))
+
+# A violation left stops the stage, naming the held nets in its way, which
+# the edit list can then route again with a reroute line
+drc_file = os.path.join(report_dir, stage + ".drc.rpt")
+violations = 0
+blockers = set()
+if os.path.isfile(drc_file):
+    for line in open(drc_file):
+        if line.startswith("violation type"):
+            violations += 1
+        elif line.strip().startswith("srcs:"):
+            blockers.update(name[4:] for name in line.split()[1:] if name.startswith("net:") and name[4:] not in changed_names)
+if violations:
+    fail("%d routing violations left (%s), beside the held nets %s" % (violations, drc_file, " ".join(sorted(blockers))))
 
 # SPLICE
 # The routed wires are copied into the edited database, shape by shape.
