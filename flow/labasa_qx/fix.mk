@@ -38,11 +38,11 @@ $(FIX_DIR)/1_synth.v: $(FIX_SRC)/patched.stamp $(FLOW)/synth.tcl $(FLOW)/abc.scr
 # METAL PATCH
 # On the closure ECO's database. Only the nets that the edits touch are
 # routed, with every other net held.
-$(STAGE_DIR)/5_3_fix.odb: $(STAGE_DIR)/5_2_eco.odb $(FIX_EDITS) $(FLOW)/metal_patch.py
-	PATCH_START=$(STAGE_DIR)/5_2_eco.odb PATCH_EDITS=$(FIX_EDITS) PATCH_DIR=$(STAGE_DIR) PATCH_STAGE=5_3_fix \
-	  THREADS=$(THREADS) openroad -no_init -python -exit $(FLOW)/metal_patch.py > $(STAGE_DIR)/fix_patch.log 2>&1 \
-	  || (tail -20 $(STAGE_DIR)/fix_patch.log; false)
-	@grep "^metal patch" $(STAGE_DIR)/fix_patch.log
+$(BUILD)/5_3_fix.odb: $(BUILD)/5_2_eco.odb $(FIX_EDITS) $(FLOW)/metal_patch.py
+	PATCH_START=$(BUILD)/5_2_eco.odb PATCH_EDITS=$(FIX_EDITS) PATCH_DIR=$(BUILD) PATCH_STAGE=5_3_fix \
+	  THREADS=$(THREADS) openroad -no_init -python -exit $(FLOW)/metal_patch.py > $(BUILD)/fix_patch.log 2>&1 \
+	  || (tail -20 $(BUILD)/fix_patch.log; false)
+	@grep "^metal patch" $(BUILD)/fix_patch.log
 
 # The patch stage must stop on a net that exists already and on a spare
 # that no take line names
