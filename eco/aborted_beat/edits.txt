@@ -74,12 +74,18 @@ drive spare_g29_and2 X frame_done_set_n
 rewire _69004_ A1 frame_done_set_n
 
 # STATUS BIT 16
-# The read mux of bit 16 gains last_flags[0] under the STATUS decode.
+# The read mux of bit 16 gains last_flags[0] under the STATUS decode. The
+# decode's nor2 drives it through a buffer in g29, which keeps the load
+# of the run to g08 off the decode net (1.36 ns slew without it).
+take spare_g29_buf1
 take spare_g08_nand2
 take spare_g08_and2
+net status_select
+rewire spare_g29_buf1 A _44584_/B1                             # STATUS decode
+drive spare_g29_buf1 X status_select
 net status_aborted_n
 rewire spare_g08_nand2 A last_flags_0
-rewire spare_g08_nand2 B _44584_/B1                            # STATUS decode
+rewire spare_g08_nand2 B status_select
 drive spare_g08_nand2 Y status_aborted_n
 net read_bit16_n
 rewire spare_g08_and2 A _44589_/A1
