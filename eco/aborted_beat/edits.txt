@@ -23,18 +23,32 @@ rewire spare_g50_core_0 RESET_B u_quad_out.m_quad_tdata\[16\]$_DFFE_PN0P_/RESET_
 net abort_taken
 drive spare_g50_core_0 Q abort_taken
 
-# Repeaters along the south row to frame control, about 2.6 mm west
+# Repeaters along the south row to frame control, about 2.6 mm west. The
+# runs between them stay under about 500 um, since one of 1,060 um broke
+# the Metal3 antenna rule at the next repeater's input (ratio 542).
+take spare_g07_buf4
 take spare_g40_buf4
+take spare_g21_buf4
+take spare_g62_buf4
 take spare_g23_buf4
 net abort_taken_r1
 rewire spare_g50_buf4 A abort_taken
 drive spare_g50_buf4 X abort_taken_r1
 net abort_taken_r2
-rewire spare_g40_buf4 A abort_taken_r1
-drive spare_g40_buf4 X abort_taken_r2
+rewire spare_g07_buf4 A abort_taken_r1
+drive spare_g07_buf4 X abort_taken_r2
 net abort_taken_r3
-rewire spare_g23_buf4 A abort_taken_r2
-drive spare_g23_buf4 X abort_taken_r3
+rewire spare_g40_buf4 A abort_taken_r2
+drive spare_g40_buf4 X abort_taken_r3
+net abort_taken_r4
+rewire spare_g21_buf4 A abort_taken_r3
+drive spare_g21_buf4 X abort_taken_r4
+net abort_taken_r5
+rewire spare_g62_buf4 A abort_taken_r4
+drive spare_g62_buf4 X abort_taken_r5
+net abort_taken_r6
+rewire spare_g23_buf4 A abort_taken_r5
+drive spare_g23_buf4 X abort_taken_r6
 
 # LAST FLAGS BIT 0
 # A spare flop beside frame control: set by abort_taken, cleared by
@@ -45,7 +59,7 @@ take spare_g29_a21oi
 take spare_g29_core_0
 net last_flags_0
 net last_flags_0_set
-rewire spare_g29_or2 A abort_taken_r3
+rewire spare_g29_or2 A abort_taken_r6
 rewire spare_g29_or2 B last_flags_0
 drive spare_g29_or2 X last_flags_0_set
 net last_flags_0_keep_n
@@ -65,7 +79,7 @@ drive spare_g29_core_0 Q last_flags_0
 take spare_g29_inv1
 take spare_g29_and2
 net abort_taken_n
-rewire spare_g29_inv1 A abort_taken_r3
+rewire spare_g29_inv1 A abort_taken_r6
 drive spare_g29_inv1 Y abort_taken_n
 net frame_done_set_n
 rewire spare_g29_and2 A _69004_/A1
@@ -101,3 +115,6 @@ reroute _66649_/A2                                             # last_flags[3], 
 reroute _68310_/Y                                              # _33539_, beside m_quad_tuser at _68311_
 reroute place15795/X                                           # over the output pin of spare_g08_nand2
 reroute _46007_/Y                                              # _16945_, beside net15795 there
+reroute _41354_/Y                                              # _13418_, beside the tie nets of g07
+reroute _41500_/X                                              # _13554_, beside the tie nets of g07
+reroute spare_g07_lo_1                                         # beside spare_g07_lo_2, which loses the buffer

@@ -357,7 +357,8 @@ def tcl(command):
 
 tcl("set_routing_layers -signal Metal2-Metal%d" % TOP_LAYER)
 tcl("global_route -verbose -congestion_report_file %s/%s.congestion.rpt" % (report_dir, stage))
-tcl("detailed_route -output_drc %s/%s.drc.rpt -droute_end_iter 64 -verbose 1" % (report_dir, stage))
+tcl("detailed_route -output_drc %s/%s.drc.rpt -droute_end_iter %d -verbose 1"
+    % (report_dir, stage, int(os.environ.get("PATCH_ITERATIONS", "64"))))
 print("metal patch: routed in %.0f s" % (time.time() - start))
 
 # A violation left stops the stage, naming the held nets in its way, which
@@ -373,6 +374,22 @@ if os.path.isfile(drc_file):
             blockers.update(name[4:] for name in line.split()[1:] if name.startswith("net:") and name[4:] not in changed_names)
 if violations:
     fail("%d routing violations left (%s), beside the held nets %s" % (violations, drc_file, " ".join(sorted(blockers))))
+
+# The routed nets must keep the antenna rules, since the stage adds no
+# diode: a long run takes a repeater instead
+antenna_file = os.path.join(report_dir, stage + ".antenna.rpt")
+tcl("check_antennas -report_file %s" % antenna_file)
+antenna_nets = []
+if os.path.isfile(antenna_file):
+    net_name = None
+    for line in open(antenna_file):
+        if line.startswith("Net:"):
+            net_name = line.split()[1]
+        elif "(VIOLATED)" in line and net_name not in antenna_nets:
+            antenna_nets.append(net_name)
+if antenna_nets:
+    fail("antenna rules broken on %s (%s)" % (" ".join(antenna_nets), antenna_file))
+print("metal patch: antenna rules kept on the routed nets")
 
 # SPLICE
 # The routed wires are copied into the edited database, shape by shape.
