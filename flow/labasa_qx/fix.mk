@@ -75,3 +75,14 @@ FIX_FIGURES := REVISION_START=$(BUILD)/5_2_eco.odb FIGURES_DIR=$(FIX_DIR) FIGURE
 
 fix-figures:
 	$(MAKE) eco-figures $(FIX_FIGURES)
+
+# PICTURE
+# The base's final layout, cells only, with the taken spares in magenta and
+# the routed nets in yellow
+.PHONY: picture-fix
+
+picture-fix: $(BUILD)/6_final.odb
+	PICTURE_DB=$(BUILD)/6_final.odb PICTURE_EDITS=$(FIX_EDITS) PICTURE_NETS=$(BUILD)/reports/5_3_fix.nets.txt \
+	  PICTURE_FILE=$(FIX_DIR)/6_final_fix.png QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit $(FLOW)/picture_fix.tcl \
+	  > $(FIX_DIR)/picture_fix.log 2>&1 || (tail -20 $(FIX_DIR)/picture_fix.log; false)
+	@grep "^picture" $(FIX_DIR)/picture_fix.log
