@@ -181,7 +181,8 @@ proc check {database} {
         dict set group_of [$inst getName] $group
         if {![dict exists $masters $kind]} {
           fault unparsed [$inst getName]
-        } elseif {[[$inst getMaster] getName] ne [dict get $masters $kind]} {
+        } elseif {[[$inst getMaster] getName] ne [dict get $masters $kind] && ![dict exists $::taken [$inst getName]]} {
+          # A taken spare is a functional cell, which a later ECO may resize
           fault master "[$inst getName] is [[$inst getMaster] getName]"
         }
         if {![$inst isPlaced]} {

@@ -173,6 +173,8 @@ for number, text in edits:
     if verb == "take":
         if not inst.getName().startswith("spare_g"):
             fail("line %d: %s is not a spare" % (number, inst.getName()))
+        # A taken spare is a cell like the others from now on, which a later
+        # ECO may buffer around or resize
         inst.setDoNotTouch(False)
         taken.append(inst.getName())
         log.append("take %s" % inst.getName())
@@ -299,10 +301,6 @@ print("metal patch: %d edits, %d nets to route, %d created, %d removed"
       % (len(log), len(changed), len(created), len(removed_nets)))
 for line in log:
     print("  " + line)
-
-# Taken spares are dont_touch again, so that a later ECO keeps their masters
-for name in taken:
-    block.findInst(name).setDoNotTouch(True)
 
 edited_db = os.path.join(out_dir, stage + "_edit.odb")
 odb.write_db(db, edited_db)
