@@ -565,3 +565,72 @@ all three levels (release 1.2).
      - The new ID clears bit 30 only (0x51584C41 to 0x11584C41), a tie.
      - ``r18``: equivalence PASS with the patched RTL; the bench reads
        0x11584C41.
+
+Status of the aborted beat for release 1.3
+------------------------------------------
+
+The change that sets ``IRQ_STATUS.frame_done`` and the ``aborted`` flag of
+``STATUS`` on the aborted beat, drawn in metal on the base's closure
+database for all three levels, was read against the interface, the RTL and
+bench patches in ``eco/aborted_beat/``, its edit list and the released
+netlist, with the cases worked through by hand and in simulation. No fault
+was found in the RTL change or in the edit list: ``abort_taken`` fires only
+for the aborted beat, the other flags are clear when it sets its own, and
+each taken spare gives the function that the RTL patch asks for (sign-off
+also proves the final netlists equal). The faults found are in the
+documents and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - After power-up with ``m_quad_tready`` high the aborted beat is
+       accepted before the first AXI4-Lite read can complete, so the reset
+       values 0 of ``IRQ_STATUS`` and ``STATUS`` cannot be read back.
+     - low
+     - The interface says the reset values hold only until the aborted beat
+       is accepted.
+     - ``quadreset`` and ``axil`` expect 0x1 and 0x0001_0000 after the
+       reset (``make test``)
+   * - A2
+     - The row on a write-one-to-clear in the cycle of its event said the
+       bit stays set and the interrupt stays asserted, which is wrong after
+       a clk_core reset, where the bit is clear before the aborted beat. The
+       row also leaves the meeting cycle undefined at the ports.
+     - low
+     - The outcome now reads that the bit is set and the interrupt asserted
+       if enabled. The meeting cycle at the ports is not defined yet.
+     - ``clear_meets_event`` in ``resets`` for a frame's end-of-frame beat
+       only; open for the aborted beat (README, Known weaknesses)
+   * - A3
+     - The bench checks ``irq`` 40 cycles after the aborted beat, not
+       within the 4 clk_core cycles that the interface gives. The RTL
+       raises it 1 to 2 cycles after ``IRQ_STATUS``.
+     - low
+     - None in this release, since the bench patch is what the levels were
+       signed off with.
+     - open (README, Known weaknesses)
+   * - A4
+     - The status after the aborted beat is not checked after a reset with
+       a frame's end-of-frame beat or a quad beat on the port, with
+       ``m_quad_tready`` low for long after a reset, after a clk_cfg reset
+       alone while the beat waits, or with a clear meeting the beat. The RTL
+       gives the required values in each (simulated).
+     - low
+     - None in this release, as for A3.
+     - open (README, Known weaknesses)
+   * - A5
+     - The power-up case of ``quadreset`` holds both resets for
+       8 x 8.333 ns = 66.664 ns, under the 67 ns that the interface gives as
+       the shortest ``rst_cfg_n`` pulse, and its comment calls that the
+       shortest pulse of both resets.
+     - low
+     - None in this release; the design works with it, and a pulse of the
+       stated length is longer.
+     - open (README, Known weaknesses)

@@ -8,13 +8,14 @@ the base ``labasa_qx`` and the industrial-grade ECO revision
 ``labasa_qx_eco``, whose constraints carry 60 ps of hold uncertainty and a
 0.8 ns transition limit in place of 40 ps and 1.2 ns. A third level,
 ``labasa_qx_mfix``, is the base with the cluster hash and the ID changed in
-metal (see Metal-only level below). All three have the same ports, pin
-positions and outline.
+metal (see Metal-only level below). From release 1.3 the base carries a
+metal change of its own, the status of the aborted beat, which the revision
+and the level inherit (see Status of the aborted beat below). All three
+have the same ports, pin positions and outline.
 
 Figures marked with a run come from the final database of that run. Run
-r19 is the release build of release 1.2, all three levels. The committed
-views are those of r16 (base and revision) and r18 (the level), which r19
-reproduces byte for byte (sign-off's ``rebuilt`` check at each level).
+r20 is the release build of release 1.3, all three levels, and the
+committed views are r20's (sign-off's ``rebuilt`` check at each level).
 
 Views
 -----
@@ -493,10 +494,11 @@ the equivalence check. The edit list is ``eco/aborted_beat/edits.txt``.
    * - ``abort_taken``
      - g50: ``core_0``, ``nand2``, ``nor2``
      - set in the cycle after the port takes a beat with ``tuser`` high and
-       no frame's end-of-frame beat on it, cleared by ``rst_core_n``
+       no frame's end-of-frame beat on it, reset with quad_out
    * - repeaters to frame control
-     - ``buf4`` of g50, g40 and g23
-     - about 2.6 mm along the south row
+     - ``buf4`` of g50, g07, g40, g21, g62 and g23
+     - about 2.6 mm along the south row, in runs under about 500 um so
+       that each keeps the Metal3 antenna rule
    * - ``last_flags[0]``
      - g29: ``core_0``, ``or2``, ``nand2``, ``a21oi``
      - set by ``abort_taken``, cleared by ``eof_taken`` and by the counters'
@@ -505,15 +507,21 @@ the equivalence check. The edit list is ``eco/aborted_beat/edits.txt``.
      - g29: ``inv1``, ``and2``
      - set by ``eof_taken`` or ``abort_taken``
    * - ``STATUS`` bit 16
-     - g08: ``nand2``, ``and2``
-     - ``last_flags[0]`` under the ``STATUS`` decode, into the read mux
+     - g08: ``nand2``, ``and2``; g29: ``buf1``
+     - ``last_flags[0]`` under the ``STATUS`` decode, into the read mux; the
+       buffer repeats the decode, whose ``nor2_1`` cannot drive the run to
+       g08 within the 1.2 ns slew limit
 
-The patch takes 14 spares from five groups and adds no cell. The tie-high
+The patch takes 18 spares from eight groups and adds no cell. The tie-high
 cell of g50 drove only its flop's RESET_B, so it is left unconnected. The
 two taken flops are not on the scan chains, so ``abort_taken`` and
-``last_flags[0]`` are not tested by scan. Groups g08, g23, g29, g40 and g50
-are no longer complete, and the spare check reports the cover instead of
-requiring it (``make checks``, with the edit list).
+``last_flags[0]`` are not tested by scan. Groups g07, g08, g21, g23, g29,
+g40, g50 and g62 are no longer complete, and the spare check reports the
+cover instead of requiring it (``make checks``, with the edit list). The
+patch stage holds every other net as it is, except eight whose wires
+blocked the pin access of the new connections, which the edit list routes
+again, and it stops on a routing violation or a broken antenna rule left
+on the nets it routed.
 
 Metal-only level
 ----------------

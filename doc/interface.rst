@@ -380,7 +380,10 @@ of 16 and held within 32 .. 640, and ``height`` rounded down to a multiple of
 ``IRQ_STATUS.frame_done`` is set when any end-of-frame beat is accepted, and
 ``frame_error`` when that beat carries any flag but ``aborted``. A write of 1
 clears a bit. Both bits live in clk_core. ``irq`` follows
-``IRQ_STATUS & IRQ_ENABLE`` within 4 clk_core cycles.
+``IRQ_STATUS & IRQ_ENABLE`` within 4 clk_core cycles. The reset values of
+``IRQ_STATUS`` and ``STATUS`` hold only until the aborted beat after the
+clk_core reset is accepted, which is before the first read can complete
+when ``m_quad_tready`` is high.
 
 Where requests meet
 -------------------
@@ -393,7 +396,8 @@ Where requests meet
    * - AXI4-Lite read and write of one register accepted in the same cycle
      - the read returns the value from before the write
    * - write-one-to-clear of a status bit in the clk_core cycle of its event
-     - the event wins and the bit stays set; the interrupt stays asserted
+     - the event wins and the bit is set; the interrupt is asserted if
+       enabled
    * - two merges in one parent bank
      - merges run one at a time in queue order; the result does not depend on
        the order

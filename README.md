@@ -89,7 +89,16 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
   (`make stripes`, `runs/stripes.rst`). The 640 x 480 bench frame has few
   keys and takes 789 input cycles more than its 307,200 pixels.
 - The two flops that the aborted beat's metal change takes from the spares,
-  `abort_taken` and `last_flags[0]`, are not on the scan chains.
+  `abort_taken` and `last_flags[0]`, are not on the scan chains, and `ID`
+  is 1.2's, so software cannot tell whether the aborted beat sets
+  `frame_done`.
+- The bench checks the aborted beat's status at power-up and after a
+  clk_core reset alone in mid-frame, with `irq` sampled 40 cycles after the
+  beat. It does not check the 4-cycle `irq` latency, the status after a
+  reset with a beat on the port, with `m_quad_tready` held low or after a
+  clk_cfg reset while the beat waits, nor a clear meeting the beat, and its
+  power-up pulse of 66.664 ns is under the 67 ns given as the shortest
+  `rst_cfg_n` pulse (design review A2 to A5).
 - The unit bench `tests/unit/control_tb.v` (`make -f tests/unit/infra_tb.mk`)
   fails 11 checks on the released RTL: it leaves `frame_ctrl`'s `eof_taken`
   unconnected, and it has no `abort_taken` either. It is run by hand, not in
