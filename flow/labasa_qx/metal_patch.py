@@ -237,10 +237,31 @@ def path_shapes(wire):
             yield shape.shape, shape.point
 
 
+def wire_rects(wire):
+    """The patches of a wire, which the path iterator leaves out: each RECT
+    holds four offsets from the point before it, on the current layer."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            return
+        if op == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif op == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = [wire.getData(index + k) for k in range(4)]
+            yield decoder.getLayer(), point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2
+
+
 def wire_layers(wire):
     layers = set()
     if wire is None:
         return layers
+    layers.update(rect[0].getName() for rect in wire_rects(wire))
     for box, _ in path_shapes(wire):
         if box.isVia():
             via = box.getTechVia() or box.getVia()
@@ -311,6 +332,7 @@ odb.write_db(db, edited_db)
 start = time.time()
 changed_names = {net.getName() for net in changed}
 held = 0
+patches = 0
 unrouted = []
 for net in block.getNets():
     net.clearGuides()
@@ -327,10 +349,13 @@ for net in block.getNets():
             odb.dbSBox.create(swire, box.getTechVia() or box.getVia(), point.x(), point.y(), "NONE")
         else:
             odb.dbSBox.create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    for layer, x1, y1, x2, y2 in wire_rects(wire):
+        odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "NONE")
+        patches += 1
     odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1
-print("metal patch: %d nets held as special wiring in %.0f s" % (held, time.time() - start))
+print("metal patch: %d nets held as special wiring, with %d patches, in %.0f s" % (held, patches, time.time() - start))
 print("metal patch: %d nets without wires held as they are: %s" % (len(unrouted), " ".join(unrouted[:20])))
 
 # The router writes its pin access back into the database and crashes on
