@@ -330,3 +330,109 @@ the four-state reset check (on the patched RTL for the level), the spare
 check, the stricter antenna deck on the three GDS files (worst ratio
 200.2, none over 220), and the eco figures of the revision and of the
 level.
+
+Release 1.3
+-----------
+
+Release 1.3 mends the status of the aborted beat on all three levels: when
+the aborted end-of-frame beat after a clk_core reset is accepted, it sets
+``IRQ_STATUS.frame_done`` and the ``aborted`` flag of ``STATUS``, as any
+end-of-frame beat does, and leaves the frame count and numbering as they
+are (interface, Quad stream). The change is drawn in metal with spare cells
+on release 1.2's closure database, ahead of the base's final stage, so the
+revision's closure ECO and the metal-only level start from the mended base.
+Release 1.3 is built by run r20 (``runs/r20.rst``).
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- The RTL and bench of every level are copies patched from
+  ``eco/aborted_beat/``; ``rtl/`` and ``tb/`` stay as released, and
+  ``design.json`` names the patched copies.
+- The base takes 18 spares in eight groups (integration notes, Status of
+  the aborted beat) and reroutes 47 nets on Metal1 to Metal4. No cell is
+  added, removed, moved or resized, and every filler stays.
+- ``ID`` is unchanged, so software cannot tell 1.3 from 1.2 by it.
+- The bench's ``quadreset`` run checks ``IRQ_STATUS``, ``STATUS`` and
+  ``irq`` after the aborted beat at power-up and after a clk_core reset
+  alone in mid-frame; it fails on the released RTL with 12 errors.
+- Release 1.2's checksums no longer apply to the base and the revision
+  (``make release-compare`` compares with 1.1's); the base's synthesis
+  netlist, which the layout keeps, still equals 1.1's.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The base's patch draws on Metal1 to Metal4 and Via1 to Via3, so 7 masks
+change from 1.2's base: Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4. Every device layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2 stay as in 1.2, which the base's frozen check against its closure
+database and ``make fix-figures`` both hold. The level adds its own 7 masks
+on the same layers. The revision's closure ECO places, resizes and routes
+as in 1.2, from the mended base.
+
+Views
+~~~~~
+
+The views keep their names. The LEFs equal 1.2's. The Liberty files differ
+from 1.2's by less than 1% in their numbers, and the SDC views in the
+register chosen as each port's reference pin; both are committed from r20's
+build (f4797d5).
+
+Checksums
+~~~~~~~~~
+
+The table is the output of ``make release-sums`` on r20's build, unedited.
+
+.. table:: Checksums of the build products
+
+   ========================================================  ================================================================
+   file                                                      sha256
+   ========================================================  ================================================================
+   build/labasa_qx/6_final.gds                               82a85b0b1589d4b2b8713619fe112f82b576d53163aa1f1dc3fe6bd41ae8e504
+   build/labasa_qx/6_final.v                                 e8cbf593900b71c18fbc2b05be96f0a49261e97c1589a80e0ce4066ee351be5d
+   build/labasa_qx/views/labasa_qx_slow.spef                 66a546c99b02047d453fbcf9503427991d4d79f2b285e44f0cd0f648844e08db
+   build/labasa_qx/views/labasa_qx_typ.spef                  09de2e7ec275e3c2a900438f7ad1e61a29c3f91afb0bab9f88843c5ba08395d0
+   build/labasa_qx/views/labasa_qx_fast.spef                 98bdc67e86303235777cd10ba2be223a17c9f24d5b9826847771d032735bf4b3
+   build/labasa_qx_eco/6_final.gds                           1b1e39587fdf71fc1caeec97e5b843aa20f87c95538b431bb5818b50ce44641e
+   build/labasa_qx_eco/6_final.v                             24793a42b93e0941a6cd3bda89d65203e4a8cb43bb74ca0e283fe382ec8ed33c
+   build/labasa_qx_eco/views/labasa_qx_eco_slow.spef         fdf238dd7f443106bb76dec32340976d51030a6da56874ea193e977a8775465b
+   build/labasa_qx_eco/views/labasa_qx_eco_typ.spef          33ab354026985114d084400f55aeb4479710e9e4b5a2dd65f9ed22d4e1a7a9b7
+   build/labasa_qx_eco/views/labasa_qx_eco_fast.spef         6eb31b8f10619190339c6079ed28827d12e01d13bd1b9d83fce28b9856e7de1c
+   build/labasa_qx_mfix/6_final.gds                          525588a01643b9ed297d212aaa56023af21770ae413aa2b98c2b2b87744ee228
+   build/labasa_qx_mfix/6_final.v                            6775b77206efb5ea0ccb71f4f77a08628d806c9931fb5fd85735b817aee09e0a
+   build/labasa_qx_mfix/views/labasa_qx_mfix_slow.spef       64c82eb823376a5f7afbde0f9dcb6a6e4795c950dc1d025276c11caa0cd3eac2
+   build/labasa_qx_mfix/views/labasa_qx_mfix_typ.spef        3e145d3d2057914d6f2fa145b0f59320f532780f6448bb2d6839783214159505
+   build/labasa_qx_mfix/views/labasa_qx_mfix_fast.spef       648023f02698bb6b3d1264d32226e006a00f01e1c4f91670cb7478aa869bfbc7
+   ========================================================  ================================================================
+
+Sign-off
+~~~~~~~~
+
+Inside run r20 sign-off printed SIGNOFF PASS at all three levels, and every
+own check passed on each (``runs/r20.rst``). The release bars
+(``--release``) were not run for 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (slow)
+     - hold (fast)
+     - power
+   * - ``labasa_qx``
+     - SIGNOFF PASS, 32 checks
+     - +0.192 ns
+     - +0.031 ns at 40 ps
+     - 73.36 mW
+   * - ``labasa_qx_eco``
+     - SIGNOFF PASS, 32 checks
+     - +0.226 ns
+     - +0.031 ns at 60 ps
+     - 73.37 mW
+   * - ``labasa_qx_mfix``
+     - SIGNOFF PASS, 32 checks
+     - +0.192 ns
+     - +0.031 ns at 40 ps
+     - 73.32 mW

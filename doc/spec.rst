@@ -966,7 +966,10 @@ registers within reach holds one clk_cfg flop as well. That gives 14 to
 
 Every register must have a complete group within 200 um, measured from
 the register's centre to the centre of the group's gates and flops on the
-final database. The groups go where the registers are, by a greedy cover
+final database before any change in metal. A change that takes spares
+leaves their groups incomplete, and the cover after it is reported, not
+required (the aborted beat's change of release 1.3 leaves 377 registers
+beyond 200 um of a complete group, run r20). The groups go where the registers are, by a greedy cover
 at a reach of 180 um, which leaves room for what detailed placement and
 the ECOs move later. Groups whose registers all lie within reach of other
 groups are dropped. Three more groups go within 100 um of the boundary

@@ -221,8 +221,20 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,143,346 (56.0%)
      - 60,584 (revision 60,924)
+   * - `r20 <r20.rst>`_
+     - 2026-12-25
+     - 0ed2ff5, 2e771d7
+     - release 1.3: the aborted beat's status in metal (18 spares, 47 nets) on the closure database, then all three levels; SIGNOFF PASS in run on all three levels, every own check passing
+     - +0.192 (revision +0.226)
+     - 0
+     - +0.031 (revision +0.031 at 60 ps)
+     - 0
+     - 0
+     - 1,143,346 (56.0%)
+     - 60,584 (revision 60,929)
 
-r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
+The stripes runs (``stripes.rst``) are bench runs, not layout runs, and
+have no row. r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of
 r01 gave 72,221 cells and -1.346 ns. Its logs are gone, and the r01 row is a
 later run of the same flow. r03 sizes the core. Its placed layout is in
 ``r03_place.png``. r04 takes r03's flow, on an equal placement, through the

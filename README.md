@@ -8,42 +8,46 @@ the corners of each quad on a 64-bit AXI4-Stream. Software sets it up over
 AXI4-Lite. It is one flat block on IHP SG13G2 at 120 MHz with 14 SRAM
 macros. The ECO revision `labasa_qx_eco` tightens hold and transition
 limits for the industrial grade, and the level `labasa_qx_mfix` is the base
-with a better cluster hash and a new `ID` drawn in metal alone.
+with a better cluster hash and a new `ID` drawn in metal alone. From
+release 1.3 every level sets `frame_done` and the aborted flag when the
+aborted beat after a clk_core reset is accepted, a change drawn in metal
+with 18 spare cells on the base.
 
-![cells of run r17's base, the 67 spare groups in magenta with their ids](runs/r17_spares_small.png)
+![cells of run r20's base, the aborted beat's metal change in yellow with the groups of its taken spares](runs/r20_fix_small.png)
 
-Targets against measured results. Every column is run r19 (release 1.2):
-one `make signoff` of all three levels from an empty build folder at
-01dd610, 8 threads, 336.5 minutes, each level signed off in the run and
-again with `--release` (`runs/r19.rst`). Its base and revision reproduce
-r17 (release 1.1) and its metal-only level reproduces r18, the level's
-candidate on r17's base database. Figures of release 1.0 are in
-`runs/r14.rst`.
+Targets against measured results. Every column is run r20 (release 1.3,
+`runs/r20.rst`): the base's stages to the closure ECO at 0ed2ff5, whose
+inputs are unchanged at 2e771d7, and from there at 2e771d7 the metal patch,
+the final stage and the views, then the three levels side by side, each
+signed off in the run with its own checks and with the views that f4797d5
+commits, on 8 threads. Figures of
+earlier releases are in `runs/r14.rst`, `runs/r17.rst` and `runs/r19.rst`.
 
 | target | limit | base `labasa_qx` | revision `labasa_qx_eco` | `labasa_qx_mfix` |
 |---|---|---|---|---|
 | frame of 160 x 120 with 8 clusters of 200 points | 60,000 cycles | 55,131 cycles | same RTL | 55,152 cycles |
 | outline (die area) | 5,426,000 um2 | 5,425,553 um2 | same (frozen) | same (frozen) |
-| placed cells | | 60,584 (1,283 spares) | 60,924 | 60,584, none added, moved or resized |
-| spare groups, every register within 200 um | complete group | 67 groups, 16,925 um2, worst 187.1 um | 67, all unchanged | 67, all unchanged and unused |
-| scan chains | 8 | 8, shifted bit-exact | 8, shifted bit-exact | 8, shifted bit-exact |
+| placed cells | | 60,584 (1,283 spares, 18 taken) | 60,929 | 60,584, none added, moved or resized |
+| spare groups, every register within 200 um | complete group | 67 groups; 18 spares taken in 8 groups, 377 registers left beyond 200 um (reported) | as the base | as the base, none more taken |
+| scan chains | 8 | 8, shifted bit-exact; the 2 taken flops unscanned | 8, shifted bit-exact | 8, shifted bit-exact |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | stricter antenna deck | ratio 220 | worst 200.2 | worst 200.2 | worst 200.2 |
-| setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.208 ns | +0.192 ns |
-| hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.030 ns | +0.031 ns |
+| setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.226 ns | +0.192 ns |
+| hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.031 ns | +0.031 ns |
 | clock pin slew, typical corner | 150 ps | 142.4 ps | 143.2 ps | 142.4 ps |
-| clk_cfg against clk_core at the crossings | within 150 ps | -0.047 to +0.052 ns (slow), -0.093 to -0.035 ns (fast) | -0.048 to +0.055, -0.096 to -0.037 ns | as the base |
-| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.389 to 0.568 ns | 0.391 to 0.570 ns | as the base |
+| clk_cfg against clk_core at the crossings | within 150 ps | -0.048 to +0.052 ns (slow), -0.093 to -0.035 ns (fast) | -0.059 to +0.047, -0.106 to -0.043 ns | as the base |
+| SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.389 to 0.568 ns | 0.394 to 0.573 ns | as the base |
 | hold buffers | under 10% of cell area | 0.93% | 0.96% | 0.93% |
 | static IR drop | 3% per rail | 0.06% | 0.06% | 0.06% |
 | power at the workload | | 73.4 mW | 73.4 mW | 73.3 mW |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in run and with `--release` | SIGNOFF PASS in run and with `--release` | SIGNOFF PASS in run and with `--release` |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in run | SIGNOFF PASS in run | SIGNOFF PASS in run |
 
 | release | commit | run | sign-off |
 |---|---|---|---|
 | 1.0 | 5827b29 | r14 at 08c8b3f | SIGNOFF PASS with `--release` on both levels; buildable from its commit by `make signoff` |
 | 1.1 | 9639d3f | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
 | 1.2 | 2b5b032 | r19 at 01dd610 (level's candidate r18) | SIGNOFF PASS in run and with `--release` on all three levels; base and revision equal 1.1 (`make release-compare`) |
+| 1.3 | RELEASE_COMMIT | r20 at 2e771d7 (stages to the closure ECO at 0ed2ff5) | SIGNOFF PASS in run on all three levels; not run with `--release` |
 
 ## Use
 
@@ -51,24 +55,30 @@ The test command is
 
     make test
 
-which runs `signoff run signoff/labasa_qx.toml --only lock,design,bench,coverage,mutants`.
+which writes the patched RTL and bench (`make sources`) and runs
+`signoff run signoff/labasa_qx.toml --only lock,design,bench,coverage,mutants`.
 `make xcheck` runs the four-state reset check, and `make checks` the
 project's scan shift, utilization, hold-buffer, clock-skew and spare-cell
 checks on the databases the flow has written (`make spare-check` alone
 reads the placed database).
 `make place` runs synthesis, floorplan and placement, and `make signoff`
-builds the three levels from the RTL and signs them off: every stage to GDS
-with the closure ECO and the hand-off views, the whole sign-off run and the
-project's own checks on the base, and beside them the industrial-grade
-revision and the metal-only level, both from the base's final database.
+builds the three levels from the RTL and signs them off: every stage to the
+closure ECO from the released RTL, the aborted beat's metal patch
+(`eco/aborted_beat/`), the final stage and the hand-off views, the whole
+sign-off run and the project's own checks on the base, and beside them the
+industrial-grade revision and the metal-only level, both from the base's
+final database. `make sources` and `make fix-synth` write and synthesize
+the mended RTL that the base and the revision are signed off against.
 `make mfix-sources` writes the level's patched RTL, model, bench and cases
-from `eco/labasa_qx_mfix/`, `make mfix-level` applies its edit list to the
-base's final database, and `make hash-check` runs the hash study's rule.
-In run r19, on 8 threads, the base took 180
-minutes to its views alone on the machine, and the three levels' parallel
-part 156.6, with the release sign-off runs beside it more (336.5 minutes in all).
-`make sram-report`, `make picture-final`, `make picture-spares` and
-`make picture-congestion` report on the final and the route stage's
+from `eco/aborted_beat/` and `eco/labasa_qx_mfix/`, `make mfix-level`
+applies its edit list to the base's final database, and `make hash-check`
+runs the hash study's rule. `make stripes` measures the input rate of
+striped frames (`runs/stripes.rst`). In run r20, on 8 threads and a faster
+machine than r19's, the base took 101 minutes to its closure database and
+9 more to its views with the patch, and the three levels' parallel part
+63.5 minutes (20:54:20 to 21:57:48).
+`make sram-report`, `make picture-final`, `make picture-spares`,
+`make picture-fix` and `make picture-congestion` report on the final and the route stage's
 databases.
 
 The project needs the installed tools OpenROAD, Yosys, Verilator, Icarus
