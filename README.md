@@ -47,7 +47,7 @@ earlier releases are in `runs/r14.rst`, `runs/r17.rst` and `runs/r19.rst`.
 | 1.0 | 5827b29 | r14 at 08c8b3f | SIGNOFF PASS with `--release` on both levels; buildable from its commit by `make signoff` |
 | 1.1 | 9639d3f | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
 | 1.2 | 2b5b032 | r19 at 01dd610 (level's candidate r18) | SIGNOFF PASS in run and with `--release` on all three levels; base and revision equal 1.1 (`make release-compare`) |
-| 1.3 | RELEASE_COMMIT | r20 at 2e771d7 (stages to the closure ECO at 0ed2ff5) | SIGNOFF PASS in run on all three levels; not run with `--release` |
+| 1.3 | 810675f | r20 at 2e771d7 (stages to the closure ECO at 0ed2ff5) | SIGNOFF PASS in run on all three levels; not run with `--release` |
 
 ## Use
 
