@@ -48,22 +48,28 @@ $(BUILD)/5_3_fix.odb: $(BUILD)/5_2_eco.odb $(FIX_EDITS) $(FLOW)/metal_patch.py
 # that no take line names
 FIX_PATCH_CASES := net_exists:exists untaken_spare:no.take.line.names
 
+# The cases of a patch stage test: label, start database, case folder,
+# name:message pairs (a dot for each space), stage name and work folder
+define patch_test
+@mkdir -p $(6)
+@failed=0; \
+for entry in $(4); do \
+  name=$${entry%%:*}; text=$$(echo $${entry#*:} | tr . ' '); out=$(6)/$$name; \
+  mkdir -p $$out; \
+  if PATCH_START=$(2) PATCH_EDITS=$(3)/$$name.txt PATCH_DIR=$$out PATCH_STAGE=$(5) \
+      THREADS=$(THREADS) openroad -no_init -python -exit $(FLOW)/metal_patch.py > $$out/patch.log 2>&1; then \
+    echo "$(1) patch test: $$name passed"; failed=1; \
+  elif grep -q "^metal patch: .*$$text" $$out/patch.log; then \
+    echo "$(1) patch test: $$name stopped: $$(grep '^metal patch: ' $$out/patch.log | tail -1)"; \
+  else \
+    tail -3 $$out/patch.log; echo "$(1) patch test: $$name stopped without its message"; failed=1; \
+  fi; \
+done; \
+if [ $$failed = 0 ]; then echo "PASS $(1) patch test"; else echo "FAIL $(1) patch test"; exit 1; fi
+endef
+
 fix-patch-test: $(BUILD)/5_2_eco.odb $(FLOW)/metal_patch.py
-	@mkdir -p $(FIX_DIR)/patch_test
-	@failed=0; \
-	for entry in $(FIX_PATCH_CASES); do \
-	  name=$${entry%%:*}; text=$$(echo $${entry#*:} | tr . ' '); out=$(FIX_DIR)/patch_test/$$name; \
-	  mkdir -p $$out; \
-	  if PATCH_START=$(BUILD)/5_2_eco.odb PATCH_EDITS=tests/cases/fix_patch/$$name.txt PATCH_DIR=$$out PATCH_STAGE=5_3_fix \
-	      THREADS=$(THREADS) openroad -no_init -python -exit $(FLOW)/metal_patch.py > $$out/patch.log 2>&1; then \
-	    echo "fix patch test: $$name passed"; failed=1; \
-	  elif grep -q "^metal patch: .*$$text" $$out/patch.log; then \
-	    echo "fix patch test: $$name stopped: $$(grep '^metal patch: ' $$out/patch.log | tail -1)"; \
-	  else \
-	    tail -3 $$out/patch.log; echo "fix patch test: $$name stopped without its message"; failed=1; \
-	  fi; \
-	done; \
-	if [ $$failed = 0 ]; then echo "PASS fix patch test"; else echo "FAIL fix patch test"; exit 1; fi
+	$(call patch_test,fix,$(BUILD)/5_2_eco.odb,tests/cases/fix_patch,$(FIX_PATCH_CASES),5_3_fix,$(FIX_DIR)/patch_test)
 
 # FIGURES
 # The base against its closure database, metal only

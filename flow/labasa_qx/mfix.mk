@@ -191,21 +191,7 @@ MFIX_PATCH_CASES := unknown_pin:has.no.pin.C metal5_net:outside.the.layers
 .PHONY: mfix-patch-test
 
 mfix-patch-test: $(MFIX_START) $(FLOW)/metal_patch.py
-	@mkdir -p $(MFIX_DIR)/patch_test
-	@failed=0; \
-	for entry in $(MFIX_PATCH_CASES); do \
-	  name=$${entry%%:*}; text=$$(echo $${entry#*:} | tr . ' '); out=$(MFIX_DIR)/patch_test/$$name; \
-	  mkdir -p $$out; \
-	  if PATCH_START=$(MFIX_START) PATCH_EDITS=tests/cases/mfix_patch/$$name.txt PATCH_DIR=$$out PATCH_STAGE=5_3_mfix \
-	      THREADS=$(THREADS) openroad -no_init -python -exit $(FLOW)/metal_patch.py > $$out/patch.log 2>&1; then \
-	    echo "mfix patch test: $$name passed"; failed=1; \
-	  elif grep -q "^metal patch: .*$$text" $$out/patch.log; then \
-	    echo "mfix patch test: $$name stopped: $$(grep '^metal patch: ' $$out/patch.log | tail -1)"; \
-	  else \
-	    tail -3 $$out/patch.log; echo "mfix patch test: $$name stopped without its message"; failed=1; \
-	  fi; \
-	done; \
-	if [ $$failed = 0 ]; then echo "PASS mfix patch test"; else echo "FAIL mfix patch test"; exit 1; fi
+	$(call patch_test,mfix,$(MFIX_START),tests/cases/mfix_patch,$(MFIX_PATCH_CASES),5_3_mfix,$(MFIX_DIR)/patch_test)
 
 # STRIPES RUNS
 # Input rate of a frame whose boundary pairs probe long runs, on the base's
