@@ -227,7 +227,11 @@ judged as cells (1.2: 340, 0, 278, 56 and 2,130). The level's patch moved
 the same 16 nets on the same 7 masks as in 1.2, and its spare check reads
 the base's edit list and its own together.
 
-Not run: the sign-off with ``--release`` at any level, and the revision's
-and level's own checks' failing-input tests (``make mfix-checks-test``,
-``make eco-figures-test``). ``runs/signoff.csv`` keeps r16's and r18's
+After the run, at 883399a on r20's build, ``make mfix-patch-test`` (the level's
+patch stage stops on a pin the cell lacks and on a Metal5 net) and ``make
+eco-figures-test`` (the revision's figures pass the base against itself
+and fail with 4% of its cells moved, a port pin moved, an untaken spare
+resized and no database) both passed; ``make fix-patch-test`` ran in the
+base's checks. Not run: the sign-off with ``--release`` at any level, and
+``make mfix-checks-test``. ``runs/signoff.csv`` keeps r16's and r18's
 figures, which r20 meets within 2% (``record`` passes).
