@@ -517,8 +517,10 @@ cell of g50 drove only its flop's RESET_B, so it is left unconnected. The
 two taken flops are not on the scan chains, so ``abort_taken`` and
 ``last_flags[0]`` are not tested by scan. Groups g07, g08, g21, g23, g29,
 g40, g50 and g62 are no longer complete, and the spare check reports the
-cover instead of requiring it (``make checks``, with the edit list). The
-patch stage holds every other net as it is, except eight whose wires
+cover instead of requiring it (``make checks``, with the edit list): 377
+registers lie further than 200 um from a complete group in run r20. The
+taken spares are no longer dont_touch, so the revision's closure ECO may
+buffer their nets and resize them like other cells. The patch stage holds every other net as it is, except eight whose wires
 blocked the pin access of the new connections, which the edit list routes
 again, and it stops on a routing violation or a broken antenna rule left
 on the nets it routed.
