@@ -137,7 +137,8 @@ leaf; eight reroute lines and a reset leaf of 7 loads came from those.
 
 The parallel part ran from 20:54:20 to 21:57:48 (63.5 minutes). The
 driver ran the revision's figures and strict deck a second time after its
-sign-off, as ``make signoff`` orders them, from 21:53:48.
+sign-off, as ``make signoff`` orders them, from 21:53:48 to 22:16:25, with
+the same results, and every part ended with status 0.
 
 Results
 -------
