@@ -1,5 +1,7 @@
-# Metal-only change of release 1.2: the aborted beat after a clk_core reset
-# sets IRQ_STATUS.frame_done and the aborted flag of STATUS (bit 16).
+# Metal-only change on the closure database of release 1.2: the aborted
+# beat after a clk_core reset sets IRQ_STATUS.frame_done and the aborted
+# flag of STATUS (bit 16), and the two flops that this takes are on the
+# clk_core scan chains.
 # Nets given as INSTANCE/PIN are the nets on those pins, since the buffer
 # trees of the closure database rename branches.
 
@@ -106,6 +108,19 @@ rewire spare_g08_and2 A _44589_/A1
 rewire spare_g08_and2 B status_aborted_n
 drive spare_g08_and2 X read_bit16_n
 rewire _44589_ A1 read_bit16_n
+
+# SCAN
+# Both taken flops join a clk_core chain between two neighbours on their
+# own clock leaf: abort_taken between m_quad_tdata[23] and [24] on chain 6,
+# last_flags[0] between dropped_beats[22] and [21] on chain 1. Each scan
+# enable comes from a branch of the scan_en tree with room under the
+# fanout limit of 8.
+rewire spare_g50_core_0 SCD u_quad_out.m_quad_tdata\[24\]$_DFFE_PN0P_/SCD    # m_quad_tdata[23]
+rewire spare_g50_core_0 SCE u_quad_out.m_quad_tdata\[47\]$_DFFE_PN0P_/SCE    # a branch of 5 loads
+rewire u_quad_out.m_quad_tdata\[24\]$_DFFE_PN0P_ SCD abort_taken
+rewire spare_g29_core_0 SCD u_frame_ctrl.dropped_beats\[21\]$_SDFFE_PN0P_/SCD  # dropped_beats[22]
+rewire spare_g29_core_0 SCE u_frame_ctrl.dropped_beats\[22\]$_SDFFE_PN0P_/SCE  # a branch of 6 loads
+rewire u_frame_ctrl.dropped_beats\[21\]$_SDFFE_PN0P_ SCD last_flags_0
 
 # ROUTING
 # Held nets whose wires stand in the way of the new connections' pin
