@@ -32,6 +32,7 @@ $(BUILD)/reports/3_place.summary.rpt: $(BUILD)/3_place.odb $(FLOW)/report_place.
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/3_place.odb CHECK_SCAN_CHAINS=$(BUILD)/reports/scan_chains.rpt $(OPENROAD) scripts/check_chains.tcl
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb

@@ -221,64 +221,8 @@ verdict [expr {[llength $wrong] == 0}] "signal pins on Metal1 to Metal5 [lrange 
 lassign [split $signal_layers -] bottom top
 verdict [expr {[lsearch $allowed $bottom] >= 0 && [lsearch $allowed $top] >= 0}] "flow routes signals on $signal_layers"
 
-# Scan: every flop is a scan flop on one of eight chains
-# Spare flops stay off the chains, tied and unloaded, as the spare check holds them
-set flops 0
-set spare_flops 0
-set plain {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master] && [regexp {^spare_g\d+_(core|cfg)_\d+$} [$inst getName]]} {
-    incr spare_flops
-  } elseif {[string match sg13g2_sdf* $master]} {
-    incr flops
-  } elseif {[string match sg13g2_df* $master]} {
-    lappend plain [$inst getName]
-  }
-}
-verdict [expr {[llength $plain] == 0}] "[llength $plain] flops without scan [lrange $plain 0 3]"
-
-proc scan_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-set stitched 0
-for {set index 0} {$index < 8} {incr index} {
-  set length 0
-  set ok 1
-  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  while {1} {
-    set driver [scan_driver $net]
-    if {$driver eq "NULL"} {
-      set ok [expr {[$net getName] eq "scan_in\[$index\]" || [llength [lsearch -all [lmap b [$net getBTerms] {$b getName}] "scan_in\\\[$index\\\]"]] > 0}]
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-      incr length
-      set previous_flop $inst
-      set net [[$inst findITerm SCD] getNet]
-    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dly* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      set ok 0
-      break
-    }
-    if {$net eq "NULL"} {
-      set ok 0
-      break
-    }
-  }
-  verdict [expr {$ok && $length > 0}] "chain $index from scan_in\[$index\] to scan_out\[$index\], $length flops"
-  incr stitched $length
-}
-verdict [expr {$stitched == $flops}] "$stitched of $flops scan flops on chains, $spare_flops spare flops off them"
+# Scan: the chain check (scripts/check_chains.tcl), which make
+# check-floorplan runs after this on the placed database
 
 # No chain continues from a synchronizer's first stage to anything but its second
 set wrong {}

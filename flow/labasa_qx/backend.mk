@@ -45,12 +45,12 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.def $(FLOW)/gds.py
 # GDS, so they run even when its sign-off fails.
 SIGNOFF_DIR := build/signoff/$(DESIGN)
 FINAL_CHECKS := CHECK_FLOORPLAN_DB=$(STAGE_DIR)/6_final.odb CHECK_SCAN_DB=$(STAGE_DIR)/6_final.odb \
-  CHECK_SCAN_CHAINS=$(STAGE_DIR)/reports/scan_chains.rpt CHECK_CTS_DB=$(STAGE_DIR)/6_final.odb \
+  CHECK_SCAN_CHAINS=$(FIX_CHAINS) CHECK_CTS_DB=$(STAGE_DIR)/6_final.odb \
   CHECK_SPEF_SLOW=$(STAGE_DIR)/6_final_slow.spef CHECK_SPEF_FAST=$(STAGE_DIR)/6_final_fast.spef \
   CHECK_SPARE_EDITS=$(FIX_EDITS)
 SIGNOFF_PARTS := $(STAGE_DIR)/signoff_parts
 
-signoff: gds views fix-synth sources
+signoff: gds views fix-synth sources fix-chains
 	@mkdir -p $(SIGNOFF_PARTS)
 	@rm -f $(SIGNOFF_PARTS)/*
 	( signoff run signoff/$(DESIGN).toml; echo $$? > $(SIGNOFF_PARTS)/base.status ) > $(SIGNOFF_PARTS)/base.out 2>&1 & \
@@ -85,7 +85,7 @@ signoff: gds views fix-synth sources
 .PHONY: base-checks
 
 base-checks:
-	$(MAKE) checks xcheck antenna-check fix-figures fix-patch-test $(FINAL_CHECKS)
+	$(MAKE) checks xcheck antenna-check fix-figures fix-patch-test chain-check-test $(FINAL_CHECKS)
 
 # The revision's figures against the base, and the strict antenna deck on its GDS
 eco-figures-all:

@@ -11,9 +11,60 @@ CHECK_CTS_DB ?= build/be/4_cts.odb
 # The final-database runs give CHECK_SCAN_DB, and the spare check follows it
 CHECK_SPARE_DB ?= $(CHECK_SCAN_DB)
 
-.PHONY: checks scan-check util-check hold-check skew-check spare-check spare-check-test sram-report clock-pin-report
+.PHONY: checks chain-check chain-check-test scan-check util-check hold-check skew-check spare-check spare-check-test \
+  sram-report clock-pin-report
 
-checks: scan-check util-check hold-check skew-check spare-check
+checks: chain-check scan-check util-check hold-check skew-check spare-check
+
+# SCAN CHAINS
+# Every functional flop on one of the chains, each at the chain report's
+# length, and the spares that the edit list leaves untaken off them. Then
+# the shift of every chain at that length through the database's netlist.
+CHECK_SPARE_EDITS ?=
+CHAIN_RUN = CHECK_DB=$(1) CHECK_SCAN_CHAINS=$(2) CHECK_SPARE_EDITS=$(3) $(OPENROAD) scripts/check_chains.tcl
+
+chain-check:
+	$(call CHAIN_RUN,$(CHECK_SCAN_DB),$(CHECK_SCAN_CHAINS),$(CHECK_SPARE_EDITS))
+
+# A level changed in metal must pass, and fail with its taken flops cut out
+# of their chains again, with their edit list left out (they count as
+# untaken spares then), with a chain's length off by one in the report,
+# and with no edit list or no report where one is named.
+CHAIN_TEST_DIR ?= $(BUILD)/chain_test
+CHAIN_CASES := good:PASS unstitched:FAIL untaken:FAIL length:FAIL noedits:FAIL noreport:FAIL
+
+chain-check-test: scripts/check_chains.tcl flow/lib/chains.tcl tests/cases/chains/make_bad.tcl
+	@mkdir -p $(CHAIN_TEST_DIR)
+	@failed=0; \
+	for entry in $(CHAIN_CASES); do \
+	  name=$${entry%%:*}; want=$${entry#*:}; out=$(CHAIN_TEST_DIR)/$$name.out; expected=$(CHAIN_TEST_DIR)/$$name.expect; \
+	  database=$(CHECK_SCAN_DB); report=$(CHECK_SCAN_CHAINS); edits=$(CHECK_SPARE_EDITS); : > $$expected; \
+	  case $$name in \
+	    unstitched) database=$(CHAIN_TEST_DIR)/$$name.odb; \
+	       CASE_DB=$(CHECK_SCAN_DB) CASE_EDITS=$(CHECK_SPARE_EDITS) CASE_OUT=$$database \
+	         $(OPENROAD) tests/cases/chains/make_bad.tcl > $(CHAIN_TEST_DIR)/$$name.make.log 2>&1 \
+	         || { echo "chain check test: no $$name case"; failed=1; continue; }; \
+	       sed -n 's/^expect //p' $(CHAIN_TEST_DIR)/$$name.make.log > $$expected ;; \
+	    untaken) edits=; echo "untaken spare flops on a chain" > $$expected ;; \
+	    length) report=$(CHAIN_TEST_DIR)/$$name.rpt; \
+	       awk '$$1 == "chain" && $$2 == 0 { $$4 = $$4 + 1 } { print }' $(CHECK_SCAN_CHAINS) > $$report; \
+	       echo "chain 0 has" > $$expected ;; \
+	    noedits) edits=$(CHAIN_TEST_DIR)/none.edits; rm -f $$edits; echo "no edit list" > $$expected ;; \
+	    noreport) report=$(CHAIN_TEST_DIR)/none.rpt; rm -f $$report; echo "no chain report" > $$expected ;; \
+	  esac; \
+	  $(call CHAIN_RUN,$$database,$$report,$$edits) > $$out 2>&1; status=$$?; \
+	  verdict=$$(grep -E "^(PASS|FAIL) chain check:" $$out | head -1); got=$${verdict%% *}; \
+	  ok=1; [ "$$got" = "$$want" ] || ok=0; \
+	  case $$want:$$status in PASS:0|FAIL:1) ;; *) ok=0 ;; esac; \
+	  [ $$want = PASS ] || [ -s $$expected ] || ok=0; \
+	  while IFS= read -r text; do \
+	    case "$$verdict" in *"$$text"*) ;; *) echo "chain check test: $$name verdict does not name $$text"; ok=0 ;; esac; \
+	  done < $$expected; \
+	  echo "chain check test: $$name gave $${got:-nothing} (exit $$status), expected $$want"; \
+	  [ $$ok = 1 ] || { failed=1; tail -3 $$out; }; \
+	  [ $$database = $(CHECK_SCAN_DB) ] || rm -f $$database; \
+	done; \
+	if [ $$failed = 0 ]; then echo "PASS chain check test"; else echo "FAIL chain check test"; exit 1; fi
 
 scan-check:
 	scripts/scan_shift.sh $(CHECK_SCAN_DB) $(CHECK_SCAN_CHAINS)
@@ -33,7 +84,6 @@ skew-check:
 # within 200 um of every register. With an edit list (a level changed in
 # metal) the spares it takes must be in use and the gates it frees tied
 # like spares, and the cover is reported but not required.
-CHECK_SPARE_EDITS ?=
 SPARE_RUN = CHECK_DB=$(1) CHECK_SPARE_EDITS=$(2) $(OPENROAD) scripts/spare_check.tcl
 
 spare-check:

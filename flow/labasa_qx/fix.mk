@@ -12,7 +12,7 @@ FIX_PATCHES := $(FIX_ECO)/rtl.patch $(FIX_ECO)/tb.patch
 FIX_EDITS := $(FIX_ECO)/edits.txt
 FIX_RTL := $(patsubst rtl/%,$(FIX_SRC)/rtl/%,$(sort $(RTL)))
 
-.PHONY: sources fix-synth fix-patch-test
+.PHONY: sources fix-synth fix-patch-test fix-chains
 
 # PATCHED COPIES
 $(FIX_SRC)/patched.stamp: $(RTL) $(wildcard model/*.py) tb/labasa_qx_tb.sv $(FIX_PATCHES)
@@ -23,6 +23,8 @@ $(FIX_SRC)/patched.stamp: $(RTL) $(wildcard model/*.py) tb/labasa_qx_tb.sv $(FIX
 	touch $@
 
 sources: $(FIX_SRC)/patched.stamp
+
+fix-chains: $(FIX_CHAINS)
 
 # SYNTHESIS
 # The mended RTL, synthesized into its own folder for the equivalence check.
@@ -43,6 +45,15 @@ $(BUILD)/5_3_fix.odb: $(BUILD)/5_2_eco.odb $(FIX_EDITS) $(FLOW)/metal_patch.py
 	  THREADS=$(THREADS) openroad -no_init -python -exit $(FLOW)/metal_patch.py > $(BUILD)/fix_patch.log 2>&1 \
 	  || (tail -20 $(BUILD)/fix_patch.log; false)
 	@grep "^metal patch" $(BUILD)/fix_patch.log
+
+# The chains as the patched database has them: the edit list stitches the
+# two flops that it takes into chains 6 and 1
+FIX_CHAINS := $(BUILD)/reports/scan_chains_fix.rpt
+
+$(FIX_CHAINS): $(BUILD)/5_3_fix.odb $(BUILD)/reports/scan_chains.rpt $(FLOW)/chain_report.tcl flow/lib/chains.tcl
+	CHAIN_DB=$(BUILD)/5_3_fix.odb CHAIN_REPORT_IN=$(BUILD)/reports/scan_chains.rpt CHAIN_REPORT_OUT=$@ \
+	  $(OPENROAD) $(FLOW)/chain_report.tcl > $(BUILD)/chain_report.log 2>&1 || (tail -20 $(BUILD)/chain_report.log; false)
+	@grep "^chain report" $(BUILD)/chain_report.log
 
 # The patch stage must stop on a net that exists already and on a spare
 # that no take line names

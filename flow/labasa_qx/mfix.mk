@@ -63,8 +63,9 @@ $(MFIX_DIR)/6_final.gds: $(MFIX_DIR)/6_final.def $(FLOW)/gds.py
 	  > $(MFIX_DIR)/gds.log 2>&1 || (tail -20 $(MFIX_DIR)/gds.log; false)
 	@tail -1 $(MFIX_DIR)/gds.log
 
-# The chains are the base's, since the patch takes no flop
-$(MFIX_DIR)/reports/scan_chains.rpt: $(BUILD)/reports/scan_chains.rpt
+# The chains are the base's after its metal change, since the level's own
+# patch takes no flop
+$(MFIX_DIR)/reports/scan_chains.rpt: $(FIX_CHAINS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 

@@ -32,8 +32,9 @@ $(REVISION_DIR)/6_final.gds: $(REVISION_DIR)/6_final.def $(FLOW)/gds.py
 	  > $(REVISION_DIR)/gds.log 2>&1 || (tail -20 $(REVISION_DIR)/gds.log; false)
 	@tail -1 $(REVISION_DIR)/gds.log
 
-# The chains are stitched at placement, which the ECO does not repeat
-$(REVISION_DIR)/reports/scan_chains.rpt: $(BUILD)/reports/scan_chains.rpt
+# The chains are the base's after its metal change, which the ECO does not
+# touch
+$(REVISION_DIR)/reports/scan_chains.rpt: $(FIX_CHAINS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
