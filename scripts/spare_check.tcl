@@ -25,28 +25,12 @@ if {[info exists ::env(CHECK_SPARE_EDITS)]} {
 set taken [dict create]
 set freed [dict create]
 if {$edits ne ""} {
-  if {![file readable $edits]} {
-    fail "no edit list $edits"
+  source $root/flow/lib/edits.tcl
+  if {[catch {read_edit_list $edits} list]} {
+    fail $list
   }
-  set words_of {rewire 4 take 2 drive 4 free 2 tie 4 net 2 reroute 2}
-  set stream [open $edits]
-  set number 0
-  while {[gets $stream line] >= 0} {
-    incr number
-    set words [regexp -inline -all {\S+} [lindex [split $line #] 0]]
-    if {![llength $words]} continue
-    set verb [lindex $words 0]
-    if {![dict exists $words_of $verb] || [llength $words] != [dict get $words_of $verb] ||
-        ($verb eq "tie" && [lindex $words 3] ni {low high})} {
-      close $stream
-      fail "edit list line $number not understood: [string trim $line]"
-    }
-    switch $verb {
-      take { dict set taken [lindex $words 1] $number }
-      free { dict set freed [lindex $words 1] $number }
-    }
-  }
-  close $stream
+  set taken [dict get $list taken]
+  set freed [dict get $list freed]
   puts "edit list $edits: take lines [dict size $taken], free lines [dict size $freed]"
 }
 

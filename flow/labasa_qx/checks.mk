@@ -16,6 +16,21 @@ CHECK_SPARE_DB ?= $(CHECK_SCAN_DB)
 
 checks: chain-check scan-check util-check hold-check skew-check spare-check
 
+# CHECK TESTS
+# The verdict of one case of a check's test, in the shell loop of its
+# recipe: the check's first PASS or FAIL line in $$out ($(1) names the
+# check) against $$want, with a FAIL naming each line of $$expected.
+# Sets ok, and failed on a miss.
+judge_case = verdict=$$(grep -E "^(PASS|FAIL) $(1):" $$out | head -1); got=$${verdict%% *}; \
+  ok=1; [ "$$got" = "$$want" ] || ok=0; \
+  case $$want:$$status in PASS:0|FAIL:1) ;; *) ok=0 ;; esac; \
+  [ $$want = PASS ] || [ -s $$expected ] || ok=0; \
+  while IFS= read -r text; do \
+    case "$$verdict" in *"$$text"*) ;; *) echo "$(1) test: $$name verdict does not name $$text"; ok=0 ;; esac; \
+  done < $$expected; \
+  echo "$(1) test: $$name gave $${got:-nothing} (exit $$status), expected $$want"; \
+  [ $$ok = 1 ] || { failed=1; tail -3 $$out; }
+
 # SCAN CHAINS
 # Every functional flop on one of the chains, each at the chain report's
 # length, and the spares that the edit list leaves untaken off them. Then
@@ -53,15 +68,7 @@ chain-check-test: scripts/check_chains.tcl flow/lib/chains.tcl tests/cases/chain
 	    noreport) report=$(CHAIN_TEST_DIR)/none.rpt; rm -f $$report; echo "no chain report" > $$expected ;; \
 	  esac; \
 	  $(call CHAIN_RUN,$$database,$$report,$$edits) > $$out 2>&1; status=$$?; \
-	  verdict=$$(grep -E "^(PASS|FAIL) chain check:" $$out | head -1); got=$${verdict%% *}; \
-	  ok=1; [ "$$got" = "$$want" ] || ok=0; \
-	  case $$want:$$status in PASS:0|FAIL:1) ;; *) ok=0 ;; esac; \
-	  [ $$want = PASS ] || [ -s $$expected ] || ok=0; \
-	  while IFS= read -r text; do \
-	    case "$$verdict" in *"$$text"*) ;; *) echo "chain check test: $$name verdict does not name $$text"; ok=0 ;; esac; \
-	  done < $$expected; \
-	  echo "chain check test: $$name gave $${got:-nothing} (exit $$status), expected $$want"; \
-	  [ $$ok = 1 ] || { failed=1; tail -3 $$out; }; \
+	  $(call judge_case,chain check); \
 	  [ $$database = $(CHECK_SCAN_DB) ] || rm -f $$database; \
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS chain check test"; else echo "FAIL chain check test"; exit 1; fi
@@ -123,15 +130,7 @@ spare-check-test: scripts/spare_check.tcl tests/cases/spares/make_bad.tcl
 	       sed -n 's/^expect //p' $(SPARE_TEST_DIR)/$$name.make.log > $$expected ;; \
 	  esac; \
 	  $(call SPARE_RUN,$$database,$$edits) > $$out 2>&1; status=$$?; \
-	  verdict=$$(grep -E "^(PASS|FAIL) spare check:" $$out | head -1); got=$${verdict%% *}; \
-	  ok=1; [ "$$got" = "$$want" ] || ok=0; \
-	  case $$want:$$status in PASS:0|FAIL:1) ;; *) ok=0 ;; esac; \
-	  [ $$want = PASS ] || [ -s $$expected ] || ok=0; \
-	  while IFS= read -r text; do \
-	    case "$$verdict" in *"$$text"*) ;; *) echo "spare check test: $$name verdict does not name $$text"; ok=0 ;; esac; \
-	  done < $$expected; \
-	  echo "spare check test: $$name gave $${got:-nothing} (exit $$status), expected $$want"; \
-	  [ $$ok = 1 ] || { failed=1; tail -3 $$out; }; \
+	  $(call judge_case,spare check); \
 	  [ $$database = $(CHECK_SPARE_DB) ] || rm -f $$database; \
 	done; \
 	if [ $$failed = 0 ]; then echo "PASS spare check test"; else echo "FAIL spare check test"; exit 1; fi

@@ -78,29 +78,9 @@ proc read_chain_report {path} {
 }
 
 # Spares that an edit list takes: each is a functional cell from then on
+source [file join [file dirname [info script]] edits.tcl]
 proc edit_list_takes {path} {
-  if {![file readable $path]} {
-    error "no edit list $path"
-  }
-  set words_of {rewire 4 take 2 drive 4 free 2 tie 4 net 2 reroute 2}
-  set taken {}
-  set stream [open $path]
-  set number 0
-  while {[gets $stream line] >= 0} {
-    incr number
-    set words [regexp -inline -all {\S+} [lindex [split $line #] 0]]
-    if {![llength $words]} continue
-    set verb [lindex $words 0]
-    if {![dict exists $words_of $verb] || [llength $words] != [dict get $words_of $verb]} {
-      close $stream
-      error "edit list line $number not understood: [string trim $line]"
-    }
-    if {$verb eq "take"} {
-      lappend taken [lindex $words 1]
-    }
-  }
-  close $stream
-  return $taken
+  return [dict keys [dict get [read_edit_list $path] taken]]
 }
 
 # A spare flop is named spare_gNN_core_N or spare_gNN_cfg_N. Taken ones are
