@@ -24,8 +24,6 @@ $(FIX_SRC)/patched.stamp: $(RTL) $(wildcard model/*.py) tb/labasa_qx_tb.sv $(FIX
 
 sources: $(FIX_SRC)/patched.stamp
 
-fix-chains: $(FIX_CHAINS)
-
 # SYNTHESIS
 # The mended RTL, synthesized into its own folder for the equivalence check.
 # The layout keeps the released netlist.
@@ -49,6 +47,8 @@ $(BUILD)/5_3_fix.odb: $(BUILD)/5_2_eco.odb $(FIX_EDITS) $(FLOW)/metal_patch.py
 # The chains as the patched database has them: the edit list stitches the
 # two flops that it takes into chains 6 and 1
 FIX_CHAINS := $(BUILD)/reports/scan_chains_fix.rpt
+
+fix-chains: $(FIX_CHAINS)
 
 $(FIX_CHAINS): $(BUILD)/5_3_fix.odb $(BUILD)/reports/scan_chains.rpt $(FLOW)/chain_report.tcl flow/lib/chains.tcl
 	CHAIN_DB=$(BUILD)/5_3_fix.odb CHAIN_REPORT_IN=$(BUILD)/reports/scan_chains.rpt CHAIN_REPORT_OUT=$@ \
