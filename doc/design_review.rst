@@ -574,11 +574,12 @@ The change that sets ``IRQ_STATUS.frame_done`` and the ``aborted`` flag of
 database for all three levels, was read against the interface, the RTL and
 bench patches in ``eco/aborted_beat/``, its edit list and the released
 netlist, with the cases worked through by hand and in simulation. No fault
-was found in the RTL change or in the edit list: ``abort_taken`` fires only
-for the aborted beat, the other flags are clear when it sets its own, and
-each taken spare gives the function that the RTL patch asks for (sign-off
-also proves the final netlists equal). The faults found are in the
-documents and the bench.
+was found in the function of the RTL change or of the edit list:
+``abort_taken`` fires only for the aborted beat, the other flags are clear
+when it sets its own, and each taken spare gives the function that the RTL
+patch asks for (sign-off also proves the final netlists equal). The faults
+found are in the documents, the bench, and the scan of the two taken
+flops (A6).
 
 .. list-table::
    :header-rows: 1
@@ -634,3 +635,18 @@ documents and the bench.
      - None in this release; the design works with it, and a pulse of the
        stated length is longer.
      - open (README, Known weaknesses)
+   * - A6
+     - Release 1.3's edit list connects the two taken flops' D, Q and one
+       RESET_B only, and leaves their SCD and SCE on the spare ties, so
+       ``abort_taken`` and ``last_flags[0]`` are off the chains and the
+       block is not full scan at any level. The floorplan check counted
+       every flop named like a spare as a spare, so it passed.
+     - serious
+     - Release 1.4's edit list stitches both into clk_core chains in
+       metal (integration notes, Scan). The chain check takes the spares
+       that the edit list takes as functional flops and runs on the final
+       database of every level.
+     - ``r21``: chain check PASS on all three levels, 8,827 of 8,827
+       functional flops on chains, and FAIL on release 1.3's base from
+       r20 naming both flops; scan shift through chains 1 and 6 at 1,246
+       and 1,245 flops; ``chain-check-test``

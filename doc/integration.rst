@@ -14,8 +14,8 @@ and the level inherit (see Status of the aborted beat below). All three
 have the same ports, pin positions and outline.
 
 Figures marked with a run come from the final database of that run. Run
-r20 is the release build of release 1.3, all three levels, and the
-committed views are r20's (sign-off's ``rebuilt`` check at each level).
+r21 is the release build of release 1.4, all three levels, and the
+committed views are r21's (sign-off's ``rebuilt`` check at each level).
 
 Views
 -----
@@ -377,7 +377,8 @@ Shift mode has ``scan_mode`` and ``scan_en`` at 1, with the tester's 25 MHz
 clock (40 ns) on both clock ports. ``scan_mode`` also routes the raw reset
 ports to the flops. Every port is driven and strobed 8 ns from the scan
 clock. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, both on the
-west edge. The chains of run r08:
+west edge. Every functional flop is on a chain at all three levels
+(``make chain-check``, run r21). The chains as laid out:
 
 .. list-table::
    :header-rows: 1
@@ -386,18 +387,32 @@ west edge. The chains of run r08:
      - ports
      - domain
      - flops
-   * - 0 to 5
-     - ``scan_in[0:5]``, ``scan_out[0:5]``
+   * - 0, 2 to 5
+     - ``scan_in[0]``, ``scan_in[2:5]``, ``scan_out[0]``, ``scan_out[2:5]``
      - ``clk_core``
      - 1,245 each
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_core``
+     - 1,246
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk_core``
-     - 1,244
+     - 1,245
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk_cfg``
      - 111
+
+Placement stitches the registers by location, 1,245 on chains 0 to 5 and
+1,244 on chain 6 (``build/labasa_qx/reports/scan_chains.rpt``). The aborted
+beat's metal change (Status of the aborted beat) stitches its two flops in:
+``last_flags[0]`` (``spare_g29_core_0``) into chain 1 between
+``u_frame_ctrl.dropped_beats[22]`` and ``[21]``, and ``abort_taken``
+(``spare_g50_core_0``) into chain 6 between ``u_quad_out.m_quad_tdata[23]``
+and ``[24]``. The patch stage writes the chains as laid out to
+``build/labasa_qx/reports/scan_chains_fix.rpt``, which the chain check and
+the scan shift of every level read.
 
 Spare cells
 -----------
@@ -431,8 +446,10 @@ from the tie nets to functional nets and hooking its output to the loads.
   g19, g53, g03, g07, g20, g63, g27 and g44. The other clk_core spare flops
   sit on leaf nets (at most 56 ps). Where a change has the choice, it
   takes a flop from a group not in that list.
-- Spare flops are not on the scan chains. A taken flop is unscanned unless
-  the change stitches it into a chain in metal.
+- Untaken spare flops are not on the scan chains. A change that takes one
+  stitches it into a chain of its domain in metal, in the same edit list,
+  and ``make chain-check`` counts the flops that the edit list takes as
+  functional flops, which must be on a chain.
 - ``make spare-check`` lists the spares by kind and region, proves each
   tied and unloaded, and fails unless every register has a complete group
   within 200 um. ``make picture-spares`` marks the groups on the final
@@ -512,13 +529,16 @@ the equivalence check. The edit list is ``eco/aborted_beat/edits.txt``.
        buffer repeats the decode, whose ``nor2_1`` cannot drive the run to
        g08 within the 1.2 ns slew limit
 
-The patch takes 18 spares from eight groups and adds no cell. The tie-high
-cell of g50 drove only its flop's RESET_B, so it is left unconnected. The
-two taken flops are not on the scan chains, so ``abort_taken`` and
-``last_flags[0]`` are not tested by scan. Groups g07, g08, g21, g23, g29,
+The patch takes 18 spares from eight groups and adds no cell. Three tie
+cells are left unconnected: g50's tie-high, which drove only its flop's
+RESET_B, and the tie-lows ``spare_g50_tielo_3`` and ``spare_g29_tielo_3``,
+which drove only their flops' SCE. Both taken flops are on clk_core
+chains (Scan), each between two neighbours on its own clock leaf, with its
+scan enable from a branch of the ``scan_en`` tree that has room under the
+fanout limit of 8. Groups g07, g08, g21, g23, g29,
 g40, g50 and g62 are no longer complete, and the spare check reports the
 cover instead of requiring it (``make checks``, with the edit list): 377
-registers lie further than 200 um from a complete group in run r20. The
+registers lie further than 200 um from a complete group in run r21. The
 taken spares are no longer dont_touch, so the revision's closure ECO may
 buffer their nets and resize them like other cells. The patch stage holds every other net as it is, except eight whose wires
 blocked the pin access of the new connections, which the edit list routes

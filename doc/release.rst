@@ -353,6 +353,9 @@ Changes since 1.2
   the aborted beat) and reroutes 47 nets on Metal1 to Metal4. No cell is
   added, removed, moved or resized, and every filler stays.
 - ``ID`` is unchanged, so software cannot tell 1.3 from 1.2 by it.
+- The two flops that the change takes, ``abort_taken`` and
+  ``last_flags[0]``, are not on the scan chains, so 1.3 is not full scan
+  at any level; release 1.4 stitches them in.
 - The bench's ``quadreset`` run checks ``IRQ_STATUS``, ``STATUS`` and
   ``irq`` after the aborted beat at power-up and after a clk_core reset
   alone in mid-frame; it fails on the released RTL with 12 errors.
@@ -433,6 +436,116 @@ own check passed on each (``runs/r20.rst``). The release bars
      - 73.37 mW
    * - ``labasa_qx_mfix``
      - SIGNOFF PASS, 32 checks
+     - +0.192 ns
+     - +0.031 ns at 40 ps
+     - 73.32 mW
+
+Release 1.4
+-----------
+
+Release 1.4 restores full scan on all three levels. Release 1.3's metal
+change of the aborted beat took two spare flops for ``abort_taken`` and
+``last_flags[0]`` and left them off the scan chains; its edit list now
+also stitches both into clk_core chains, on the same closure database of
+release 1.2. The function, the RTL and bench copies and ``ID`` are 1.3's.
+Release 1.4 is built by run r21 (``runs/r21.rst``).
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- ``spare_g29_core_0`` (``last_flags[0]``) is on chain 1 between
+  ``u_frame_ctrl.dropped_beats[22]`` and ``[21]``, and ``spare_g50_core_0``
+  (``abort_taken``) on chain 6 between ``u_quad_out.m_quad_tdata[23]`` and
+  ``[24]``, each with its scan enable from a branch of the ``scan_en`` tree.
+  Chain 1 has 1,246 flops and chain 6 has 1,245 (integration notes, Scan).
+  Every functional flop is on a chain at every level.
+- The base's patch routes 49 nets (31 existing, 18 new; 1.3: 29 and 18) on
+  Metal1 to Metal4 and leaves three tie cells unconnected (1.3: one). No
+  cell is added, removed, moved or resized, and every filler stays.
+- ``make chain-check`` counts the spares that a level's edit list takes as
+  functional flops, which must be on a chain at the lengths of the chain
+  report; it runs in every level's own checks and fails on 1.3's base.
+  The patch stage writes the chain report of the patched base
+  (``build/labasa_qx/reports/scan_chains_fix.rpt``), which the scan shift
+  of every level reads.
+- The revision's closure ECO ran again from the mended base: setup
+  +0.215 ns (1.3: +0.226), hold +0.030 ns at 60 ps (+0.031), 345 cells
+  added, 279 resized, 56 moved. The base and the level have 1.3's slack.
+- ``ID`` is unchanged, so software cannot tell 1.4 from 1.3 or 1.2 by it.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+As in 1.3, the base's patch draws on Metal1 to Metal4 and Via1 to Via3, 7
+masks against 1.2's base, and every other layer stays as in 1.2 (the
+base's frozen check against its closure database and ``make
+fix-figures``). Against 1.3 the same 7 masks change, at the stitched nets.
+
+Views
+~~~~~
+
+The views keep their names, and the LEFs equal 1.3's. The Liberty values
+differ from 1.3's by at most 0.018 on the base and the level and 0.088 on
+the revision, and the revision's SDC views name other reference
+registers; all are committed from r21's build (1d409d6).
+
+Checksums
+~~~~~~~~~
+
+The table is the output of ``make release-sums`` on r21's build,
+unedited.
+
+.. table:: Checksums of the build products
+
+   ========================================================  ================================================================
+   file                                                      sha256
+   ========================================================  ================================================================
+   build/labasa_qx/6_final.gds                               15f52372a3c1d05328624c8d0f21dbe613d92ef830956e0ada9fb06ebc743d8e
+   build/labasa_qx/6_final.v                                 62c4c36b8ee5060c3c1263df93ad466a0a00007f340ac48e34f0c10528993fbb
+   build/labasa_qx/views/labasa_qx_slow.spef                 aa8d70f24c2da4958154fda14a7d43f4e34d5e50dee31b007b56324267a28fc2
+   build/labasa_qx/views/labasa_qx_typ.spef                  151610faaa893ba0ab2f58a02dcd37c15b03a952621143e484086b965c2aeee1
+   build/labasa_qx/views/labasa_qx_fast.spef                 e95bec6bae0572fe545ff027833243c874460836cfb9607558190d817792abfa
+   build/labasa_qx_eco/6_final.gds                           a04d84f6c3adcea2e304703688c74ab972e30171b37932325b9037af195b6da3
+   build/labasa_qx_eco/6_final.v                             d85f0387354c6e76a8f59a1f61cec93d253f497f997ec89b1ac83c4ff5c1741e
+   build/labasa_qx_eco/views/labasa_qx_eco_slow.spef         faf4ca3ef150f1180a2064fd60a412b9ca4825c41dd571a1010956b004fe6416
+   build/labasa_qx_eco/views/labasa_qx_eco_typ.spef          567a8f94643e3e532c26b3498e1fbd4adbe9cad632710380b23f8b4760bc6c58
+   build/labasa_qx_eco/views/labasa_qx_eco_fast.spef         b8e27caa7690b12163d2121a3954089227b5f04282346a9c4e8f15a5718255e4
+   build/labasa_qx_mfix/6_final.gds                          7c9fcd4da2ee4a8691192f97bb333ee93bbdc198dcd3e8e56cebcd324ae2e608
+   build/labasa_qx_mfix/6_final.v                            b57682c63c15b0ac6b896e671b9173976d1fb83375c5fa65d54eab4ffe3e405d
+   build/labasa_qx_mfix/views/labasa_qx_mfix_slow.spef       033190fb91557c9f5de5ae02f1411d339204b0f70ae767f5084f8328a4f701f9
+   build/labasa_qx_mfix/views/labasa_qx_mfix_typ.spef        c27ceef8968d51c347dfb84f18a089d139dfc88611b9a9b836ae3a893323981e
+   build/labasa_qx_mfix/views/labasa_qx_mfix_fast.spef       2e407efc51b82d7cbe6a69022ca44d4434c99233e145f835f5055dbb2b979d05
+   ========================================================  ================================================================
+
+Sign-off
+~~~~~~~~
+
+Inside run r21 the revision and the level printed SIGNOFF PASS, and the
+base's sign-off was ended by the out-of-memory killer after 26 passing
+checks; every own check passed on each level. The release bars then ran
+on r21's build, each level from its own checkout at 1d409d6
+(``runs/r21.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup (slow)
+     - hold (fast)
+     - power
+   * - ``labasa_qx``
+     - SIGNOFF PASS, ``--release``, 32 checks
+     - +0.192 ns
+     - +0.031 ns at 40 ps
+     - 73.36 mW
+   * - ``labasa_qx_eco``
+     - SIGNOFF PASS, ``--release``, 32 checks
+     - +0.215 ns
+     - +0.030 ns at 60 ps
+     - 73.37 mW
+   * - ``labasa_qx_mfix``
+     - SIGNOFF PASS, ``--release``, 32 checks
      - +0.192 ns
      - +0.031 ns at 40 ps
      - 73.32 mW

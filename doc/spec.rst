@@ -997,8 +997,10 @@ such groups) can't put a group within 200 um of every register.
 - Spare flops are not in the scan chains. They are created after the
   chains are stitched, so the 8 chains keep the lengths that the
   registers give them, and a spare stays tied and unloaded, which the
-  spare check can prove. A spare flop taken by a later change is
-  therefore not scanned unless that change also stitches it in metal.
+  spare check can prove. Since the block has full scan, a change that
+  takes a spare flop also stitches it into a chain of its domain in
+  metal, and the chain check counts the flops that its edit list takes
+  as functional flops, which must be on a chain.
 - Once legalized, every spare is FIRM. Neither the closure ECO nor the
   industrial-grade revision may use, move, resize or remove one, which
   ``make eco-figures`` checks.

@@ -232,6 +232,17 @@ area with utilization over the core (cells and macros).
      - 0
      - 1,143,346 (56.0%)
      - 60,584 (revision 60,929)
+   * - `r21 <r21.rst>`_
+     - 2026-12-26
+     - 3f9593a, 4a5bc31, 1d409d6
+     - release 1.4: the aborted beat's two taken flops stitched into scan chains 1 and 6 in metal (49 nets) on r20's closure database, then all three levels; SIGNOFF PASS with ``--release`` on all three levels (in run on the revision and the level; the base's run ended by the out-of-memory killer), every own check passing, chain check 8,827 of 8,827 flops on chains
+     - +0.192 (revision +0.215)
+     - 0
+     - +0.031 (revision +0.030 at 60 ps)
+     - 0
+     - 0
+     - 1,143,346 (56.0%)
+     - 60,584 (revision 60,929)
 
 The stripes runs (``stripes.rst``) are bench runs, not layout runs, and
 have no row. r01 ran at ``PRESORT_RUN`` = 8 and r02 and r03 at 4. The first placement of

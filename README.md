@@ -11,17 +11,18 @@ limits for the industrial grade, and the level `labasa_qx_mfix` is the base
 with a better cluster hash and a new `ID` drawn in metal alone. From
 release 1.3 every level sets `frame_done` and the aborted flag when the
 aborted beat after a clk_core reset is accepted, a change drawn in metal
-with 18 spare cells on the base.
+with 18 spare cells on the base; from release 1.4 the two flops it takes
+are on the scan chains, so every level is full scan.
 
-![cells of run r20's base, the aborted beat's metal change in yellow with the groups of its taken spares](runs/r20_fix_small.png)
+![cells of run r21's base, the aborted beat's metal change in yellow with the groups of its taken spares](runs/r21_fix_small.png)
 
-Targets against measured results. Every column is run r20 (release 1.3,
-`runs/r20.rst`): the base's stages to the closure ECO at 0ed2ff5, whose
-inputs are unchanged at 2e771d7, and from there at 2e771d7 the metal patch,
-the final stage and the views, then the three levels side by side, each
-signed off in the run with its own checks and with the views that f4797d5
-commits, on 8 threads. Figures of
-earlier releases are in `runs/r14.rst`, `runs/r17.rst` and `runs/r19.rst`.
+Targets against measured results. Every column is run r21 (release 1.4,
+`runs/r21.rst`): r20's stages to the closure ECO (inputs unchanged since
+0ed2ff5), then at 3f9593a the metal patch with the scan stitch, the final
+stage, the views, the revision and the metal-only level, and at 4a5bc31
+each level's sign-off and own checks on 8 threads; the release sign-off
+ran at 1d409d6, which commits the views. Figures of earlier releases are
+in `runs/r14.rst`, `runs/r17.rst`, `runs/r19.rst` and `runs/r20.rst`.
 
 | target | limit | base `labasa_qx` | revision `labasa_qx_eco` | `labasa_qx_mfix` |
 |---|---|---|---|---|
@@ -29,18 +30,18 @@ earlier releases are in `runs/r14.rst`, `runs/r17.rst` and `runs/r19.rst`.
 | outline (die area) | 5,426,000 um2 | 5,425,553 um2 | same (frozen) | same (frozen) |
 | placed cells | | 60,584 (1,283 spares, 18 taken) | 60,929 | 60,584, none added, moved or resized |
 | spare groups, every register within 200 um | complete group | 67 groups; 18 spares taken in 8 groups, 377 registers left beyond 200 um (reported) | as the base | as the base, none more taken |
-| scan chains | 8 | 8, shifted bit-exact; the 2 taken flops unscanned | 8, shifted bit-exact | 8, shifted bit-exact |
+| full scan, 8 chains | every flop on a chain | 8,827 of 8,827 functional flops on chains, the 2 taken spare flops among them; shifted bit-exact | same | same |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | stricter antenna deck | ratio 220 | worst 200.2 | worst 200.2 | worst 200.2 |
-| setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.226 ns | +0.192 ns |
-| hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.031 ns | +0.031 ns |
+| setup, 120 MHz, 250 ps uncertainty | met | +0.192 ns | +0.215 ns | +0.192 ns |
+| hold, 40 ps (base) or 60 ps (revision) | met | +0.031 ns | +0.030 ns | +0.031 ns |
 | clock pin slew, typical corner | 150 ps | 142.4 ps | 143.2 ps | 142.4 ps |
-| clk_cfg against clk_core at the crossings | within 150 ps | -0.048 to +0.052 ns (slow), -0.093 to -0.035 ns (fast) | -0.059 to +0.047, -0.106 to -0.043 ns | as the base |
+| clk_cfg against clk_core at the crossings | within 150 ps | -0.051 to +0.052 ns (slow), -0.094 to -0.035 ns (fast) | -0.066 to +0.048, -0.114 to -0.043 ns | as the base |
 | SRAM clock ahead of registers, slow corner | 0.3 to 0.6 ns | 0.389 to 0.568 ns | 0.394 to 0.573 ns | as the base |
 | hold buffers | under 10% of cell area | 0.93% | 0.96% | 0.93% |
 | static IR drop | 3% per rail | 0.06% | 0.06% | 0.06% |
 | power at the workload | | 73.4 mW | 73.4 mW | 73.3 mW |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS in run | SIGNOFF PASS in run | SIGNOFF PASS in run |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (in the run, ended by the out-of-memory killer after 26 passing checks) | SIGNOFF PASS in run and with `--release` | SIGNOFF PASS in run and with `--release` |
 
 | release | commit | run | sign-off |
 |---|---|---|---|
@@ -48,6 +49,7 @@ earlier releases are in `runs/r14.rst`, `runs/r17.rst` and `runs/r19.rst`.
 | 1.1 | 9639d3f | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
 | 1.2 | 2b5b032 | r19 at 01dd610 (level's candidate r18) | SIGNOFF PASS in run and with `--release` on all three levels; base and revision equal 1.1 (`make release-compare`) |
 | 1.3 | 810675f | r20 at 2e771d7 (stages to the closure ECO at 0ed2ff5) | SIGNOFF PASS in run on all three levels; not run with `--release` |
+| 1.4 | RELCOMMIT | r21 at 3f9593a and 4a5bc31 (stages to the closure ECO r20's) | RELROW |
 
 ## Use
 
@@ -58,9 +60,9 @@ The test command is
 which writes the patched RTL and bench (`make sources`) and runs
 `signoff run signoff/labasa_qx.toml --only lock,design,bench,coverage,mutants`.
 `make xcheck` runs the four-state reset check, and `make checks` the
-project's scan shift, utilization, hold-buffer, clock-skew and spare-cell
-checks on the databases the flow has written (`make spare-check` alone
-reads the placed database).
+project's chain, scan shift, utilization, hold-buffer, clock-skew and
+spare-cell checks on the databases the flow has written (`make spare-check`
+and `make chain-check` alone read the placed database).
 `make place` runs synthesis, floorplan and placement, and `make signoff`
 builds the three levels from the RTL and signs them off: every stage to the
 closure ECO from the released RTL, the aborted beat's metal patch
@@ -73,10 +75,11 @@ the mended RTL that the base and the revision are signed off against.
 from `eco/aborted_beat/` and `eco/labasa_qx_mfix/`, `make mfix-level`
 applies its edit list to the base's final database, and `make hash-check`
 runs the hash study's rule. `make stripes` measures the input rate of
-striped frames (`runs/stripes.rst`). In run r20, on 8 threads and a faster
-machine than r19's, the base took 101 minutes to its closure database and
-9 more to its views with the patch, and the three levels' parallel part
-63.5 minutes (20:54:20 to 21:57:48).
+striped frames (`runs/stripes.rst`). In run r20, on 8 threads, the base
+took 101 minutes to its closure database and 9 more to its views with the
+patch, and the three levels' parallel part 63.5 minutes. In run r21 that
+part, with the base's checks, took 59 minutes, and three sign-offs beside
+the strict antenna deck exceeded the machine's 47 GB once (`runs/r21.rst`).
 `make sram-report`, `make picture-final`, `make picture-spares`,
 `make picture-fix` and `make picture-congestion` report on the final and the route stage's
 databases.
@@ -98,10 +101,8 @@ reads), and the IHP SG13G2 kit under `$PDK_ROOT`. The design is flat, so the tim
   640 x 480 it takes about 11.1 million cycles on `labasa_qx_mfix`
   (`make stripes`, `runs/stripes.rst`). The 640 x 480 bench frame has few
   keys and takes 789 input cycles more than its 307,200 pixels.
-- The two flops that the aborted beat's metal change takes from the spares,
-  `abort_taken` and `last_flags[0]`, are not on the scan chains, and `ID`
-  is 1.2's, so software cannot tell whether the aborted beat sets
-  `frame_done`.
+- `ID` is 1.2's at every later release, so software cannot tell whether
+  the aborted beat sets `frame_done`.
 - The bench checks the aborted beat's status at power-up and after a
   clk_core reset alone in mid-frame, with `irq` sampled 40 cycles after the
   beat. It does not check the 4-cycle `irq` latency, the status after a
