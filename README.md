@@ -49,7 +49,7 @@ in `runs/r14.rst`, `runs/r17.rst`, `runs/r19.rst` and `runs/r20.rst`.
 | 1.1 | 9639d3f | r17 at 3ad93a2 | SIGNOFF PASS with `--release` on both levels at 4eab00f; every own check passing on both |
 | 1.2 | 2b5b032 | r19 at 01dd610 (level's candidate r18) | SIGNOFF PASS in run and with `--release` on all three levels; base and revision equal 1.1 (`make release-compare`) |
 | 1.3 | 810675f | r20 at 2e771d7 (stages to the closure ECO at 0ed2ff5) | SIGNOFF PASS in run on all three levels; not run with `--release` |
-| 1.4 | RELCOMMIT | r21 at 3f9593a and 4a5bc31 (stages to the closure ECO r20's) | RELROW |
+| 1.4 | 17d8fd4 | r21 at 3f9593a and 4a5bc31 (stages to the closure ECO r20's) | SIGNOFF PASS with `--release` on all three levels at 1d409d6, in run on the revision and the level; every own check passing |
 
 ## Use
 
